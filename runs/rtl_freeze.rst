@@ -73,3 +73,32 @@ in its clock tree up to its 77 gates, against 0.13 mW disabled. The
 change is to stop such a slice at its top gate between occasions, which
 needs a wake-up ahead of its first sample and bench runs of its own, so
 it was not made inside this pass.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - report that asks for it
+     - bench
+   * - ``srs_corr_sum``: ``near_valid`` and ``hub_valid`` load every
+       cycle instead of under one enable for all eight slices; each
+       slice's ``near_data`` loads on that slice's ``cor_valid`` alone,
+       and ``output_enable`` masks only ``near_valid``. Outputs are
+       unchanged: ``hub_data`` loads on ``near_valid`` only.
+     - top clock tree of the full pass (SS, ``func``): clock gates
+       ``u_corr_sum/_13162_`` and ``_13126_`` (``near_data`` of the
+       slices in the top row) -224.9 and -220.5 ps on ENA, whose enable
+       took ``output_enable`` from the sequencer in the corridor
+     - 12 of 12 runs pass (``make sim``)
+   * - ``srs_slice_ctrl``: the status pipes' first and second stages
+       (``overrun``, ``tag_error``, ``busy``) load every cycle instead
+       of under an enable that compared all eight slices' bits. For
+       ``overrun`` and ``tag_error`` this is the same function; ``busy``
+       now drops when the slice's ``output_enable`` drops, where the old
+       enable could hold a stopped slice's last busy bit
+     - same run: ``u_slice_ctrl/busy_1[0..7]`` -157.0 to -150.9 ps,
+       ``tag_error_1`` and ``overrun`` -119 to -82 ps
+     - 12 of 12 runs pass (``make sim``)

@@ -24,31 +24,15 @@ proc report_eco_figures { stage } {
 report_eco_figures before
 
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Every instance's master and every net's pins before the edits, so that only new and resized cells
-# move and only nets whose pins changed are routed again.
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
+# Every instance's master before the edits, so that only new and resized cells move.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} } {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
 }
 
 # UPPER SUB-BAND BANKS
@@ -198,68 +182,32 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# REROUTE TOUCHED NETS
-set touched {}
-foreach inst [concat $changed $moved] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    dict set touched [$net getName] $net
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net getSigType] in {POWER GROUND} || [dict exists $touched $name] } {
-    continue
-  }
-  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] } {
-    dict set touched $name $net
-  }
-}
-
-# A cell placed beside an existing one can take the access point that the old wire of a neighbouring
-# pin lands on, and the router then stops with DRT-1231. Nets of cells within two sites and one row
-# of a new or resized cell are therefore routed again too.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach_x [expr {2 * $site_width}]
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach_x}]
-  set x1 [expr {[$box xMax] + $reach_x}]
-  set y0 [expr {[$box yMin] - $row_height}]
-  set y1 [expr {[$box yMax] + $row_height}]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1 } {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]] } {
-        dict set touched [$net getName] $net
-        incr neighbours
-      }
-    }
-  }
-}
-puts "eco: $neighbours nets of neighbouring cells added"
-
+# ROUTE AGAIN ON M2 TO M5
+# Rerouting only the nets that the edits touched (691, with the neighbours of new cells) stopped twice on
+# DRT-1231 on untouched flops' scan inputs, and each retry started the router again at more
+# violations (1,700, then 2,263, then 2,826). Every signal wire is destroyed instead and the slice is
+# routed again from a new global route. The route stays on M2 to M5: the slice's abstract blocks only
+# the base layout's M6 shapes, over which the top routes, so the ECO must add no M6 wire.
 proc destroy_wire { net } {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-foreach net [dict values $touched] {
-  destroy_wire $net
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    destroy_wire $net
+    incr destroyed
+  }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: wires of $destroyed signal nets destroyed"
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set eco_top_layer M5
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$eco_top_layer 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$eco_top_layer
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$eco_top_layer
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
 
 # DETAILED ROUTE
 # Should the router still find a pin without an access point, that pin's net loses its wire and the
@@ -267,7 +215,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set attempts 3
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 } message]
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $eco_top_layer \
+    -drc_report_iter_step 5 -verbose 1 } message]
   set output [utl::teeStringEnd]
   if { !$failed } {
     break

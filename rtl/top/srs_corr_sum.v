@@ -34,11 +34,13 @@ module srs_corr_sum (
 
   wire [7:0] cor_arrival = cor_valid & output_enable;
 
+  // The valid bits load every cycle: a shared enable would OR all eight slices' cor_valid into one
+  // clock gate, and each slice's near stage stands by that slice, up to 450 um from the others.
   always @(posedge clk) begin
     if (!rst_n) begin
       near_valid <= 8'd0;
       hub_valid <= 8'd0;
-    end else if ((|cor_arrival) | (|near_valid) | (|hub_valid)) begin
+    end else begin
       near_valid <= cor_arrival;
       hub_valid <= near_valid;
     end
@@ -47,8 +49,11 @@ module srs_corr_sum (
   genvar s;
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_transport
+      // The near stage's data loads on the slice's own cor_valid, so that its clock gate's enable
+      // comes from the slice alone; output_enable, from the sequencer in the corridor, masks only
+      // near_valid, and hub_data loads on near_valid alone.
       always @(posedge clk) begin
-        if (cor_arrival[s])
+        if (cor_valid[s])
           near_data[42*s +: 42] <= cor_data[42*s +: 42];
       end
 

@@ -257,20 +257,14 @@ module srs_slice_ctrl (
       tag_error <= 8'd0;
       busy <= 8'd0;
     end else begin
-      if ((|slice_sts_overrun) | (|overrun_1) | (|overrun)) begin
-        overrun_1 <= slice_sts_overrun & output_enable;
-        overrun <= overrun_1;
-      end
-
-      if ((|slice_sts_tag_error) | (|tag_error_1) | (|tag_error)) begin
-        tag_error_1 <= slice_sts_tag_error & output_enable;
-        tag_error <= tag_error_1;
-      end
-
-      if ((slice_sts_busy != busy_1) | (busy_1 != busy)) begin
-        busy_1 <= slice_sts_busy & output_enable;
-        busy <= busy_1;
-      end
+      // The first stage loads every cycle: an enable shared by the eight slices' status bits would
+      // bring each slice's output to one clock gate in the corridor in the same cycle.
+      overrun_1 <= slice_sts_overrun & output_enable;
+      overrun <= overrun_1;
+      tag_error_1 <= slice_sts_tag_error & output_enable;
+      tag_error <= tag_error_1;
+      busy_1 <= slice_sts_busy & output_enable;
+      busy <= busy_1;
     end
   end
 
