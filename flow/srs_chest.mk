@@ -12,7 +12,7 @@ CHEST_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CHEST_CONFIG) WORK_HOME=$(C
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(CHEST_DONT_USE)"
 
 .PHONY: chest-synth chest-floorplan chest-place chest-cts chest-grt chest-route chest-final chest-gds
-.PHONY: chest-cts-trial chest-figures chest-bumps chest-signoff chest-repair-trial chest-grid-drop chest-timing chest-clean chest-image
+.PHONY: chest-grt-probe chest-cts-trial chest-figures chest-bumps chest-signoff chest-repair-trial chest-grid-drop chest-timing chest-clean chest-image
 
 $(CHEST_OUTLINE): flow/scripts/top_slice_outline.tcl
 	tclsh $< $(dir $@)
@@ -23,12 +23,12 @@ chest-synth: $(CHEST_OUTLINE)
 chest-floorplan: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) floorplan
 
-chest-place: $(CHEST_OUTLINE)
-	$(CHEST_ORFS) place
-
 # CHEST_STAGE=do- runs a stage on the saved database of the one before, without remaking earlier stages
-# whose sources have changed since.
+# whose sources have changed since; for chest-place that is floorplan and placement on the saved netlist.
 CHEST_STAGE ?=
+chest-place: $(CHEST_OUTLINE)
+	$(CHEST_ORFS) $(if $(CHEST_STAGE),do-floorplan do-place,place)
+
 chest-cts: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) $(CHEST_STAGE)cts
 
@@ -79,6 +79,16 @@ chest-repair-trial: $(CHEST_OUTLINE)
 chest-grid-drop: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grid_drop.tcl \
 	  RUN_LOG_NAME_STEM=grid_drop GRID_DB=$(CHEST_RESULTS)/2_floorplan.odb
+
+# One global route of a saved stage, not written back: overflow before rip-up (PROBE_ITER=0) or after
+# a few iterations, at the adjustment PROBE_ADJ.
+PROBE_STAGE ?= 3_place
+PROBE_ADJ ?= 0.25
+PROBE_ITER ?= 0
+chest-grt-probe: $(CHEST_OUTLINE)
+	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt_probe.tcl \
+	  RUN_LOG_NAME_STEM=grt_probe_$(PROBE_STAGE)_$(PROBE_ADJ)_$(PROBE_ITER) PROBE_DB=$(CHEST_RESULTS)/$(PROBE_STAGE).odb \
+	  PROBE_ADJ=$(PROBE_ADJ) PROBE_ITER=$(PROBE_ITER)
 
 chest-timing: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_timing.tcl \

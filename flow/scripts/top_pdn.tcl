@@ -4,9 +4,27 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# SLICE AREAS
+# The slice's abstract blocks M1 to M5 whole but only its own shapes on M6, so that the top can route
+# over it there. pdngen would then run the top's M6 straps across the slices between the slice's own,
+# and M5 straps a micron into their outlines. Each slice's outline is blocked on M1, M2, M5 and M6
+# while the grid is built; top_pdn_post.tcl removes these blockages after pdngen.
+set pdn_block [ord::get_db_block]
+set pdn_tech [[ord::get_db] getTech]
+foreach inst [$pdn_block getInsts] {
+  if { [[$inst getMaster] getName] ne "srs_slice" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {M1 M2 M5 M6} {
+    odb::dbObstruction_create $pdn_block [$pdn_tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # STANDARD CELL GRID
 # Rails and the M5 and M6 straps serve the channels, the corridor and the hub. Over a slice they stop at
-# its obstruction, since M1 to M6 belong to the slice there.
+# its outline.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -54,6 +54,7 @@ export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(CHEST_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL        = $(CHEST_SCRIPTS)/top_pdn_post.tcl
 
 # PLACEMENT
 export PLACE_DENSITY                 = 0.55
