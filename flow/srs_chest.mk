@@ -85,10 +85,11 @@ chest-grid-drop: $(CHEST_OUTLINE)
 PROBE_STAGE ?= 3_place
 PROBE_ADJ ?= 0.25
 PROBE_ITER ?= 0
+PROBE_ADJ_M7 ?= $(PROBE_ADJ)
 chest-grt-probe: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt_probe.tcl \
-	  RUN_LOG_NAME_STEM=grt_probe_$(PROBE_STAGE)_$(PROBE_ADJ)_$(PROBE_ITER) PROBE_DB=$(CHEST_RESULTS)/$(PROBE_STAGE).odb \
-	  PROBE_ADJ=$(PROBE_ADJ) PROBE_ITER=$(PROBE_ITER)
+	  RUN_LOG_NAME_STEM=grt_probe_$(PROBE_STAGE)_$(PROBE_ADJ)_$(PROBE_ADJ_M7)_$(PROBE_ITER) \
+	  PROBE_DB=$(CHEST_RESULTS)/$(PROBE_STAGE).odb PROBE_ADJ=$(PROBE_ADJ) PROBE_ADJ_M7=$(PROBE_ADJ_M7) PROBE_ITER=$(PROBE_ITER)
 
 chest-timing: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_timing.tcl \

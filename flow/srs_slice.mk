@@ -13,7 +13,7 @@ SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(S
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-gds
-.PHONY: slice-eco slice-check slice-figures slice-views slice-image slice-clean
+.PHONY: slice-eco slice-eco-timing slice-check slice-figures slice-views slice-image slice-clean
 
 slice-synth:
 	$(SLICE_ORFS) synth
@@ -42,6 +42,13 @@ slice-gds: slice-final
 slice-eco: $(SLICE_RESULTS)/6_final.odb
 	ECO_SOURCE_DIR=$(SLICE_RESULTS) $(SLICE_ORFS) --no-print-directory FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(SLICE_ORFS) --no-print-directory FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory slice-eco-timing
+
+# The ECO's timing round on its own routed and extracted result, then its report and GDS again.
+slice-eco-timing:
+	$(SLICE_ORFS) --no-print-directory FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(SLICE_ORFS) --no-print-directory FLOW_VARIANT=eco do-6_report do-gds
 
 slice-check:

@@ -215,8 +215,8 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DI
 set attempts 3
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
+  # set_routing_layers above bounds the detailed route too.
   set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $eco_top_layer \
     -drc_report_iter_step 5 -verbose 1 } message]
   set output [utl::teeStringEnd]
   if { !$failed } {
