@@ -32,8 +32,9 @@ chest-place: $(CHEST_OUTLINE)
 chest-cts: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) $(CHEST_STAGE)cts
 
+# The top's own global-route stage (top_grt.tcl), on the saved tree database.
 chest-grt: $(CHEST_OUTLINE)
-	$(CHEST_ORFS) $(CHEST_STAGE)grt
+	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 chest-route: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) $(if $(CHEST_STAGE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)

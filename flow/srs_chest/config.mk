@@ -88,7 +88,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export POST_GLOBAL_ROUTE_TCL = $(CHEST_SCRIPTS)/global_connect.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(CHEST_SCRIPTS)/top_grt_setup.tcl
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Overflow after 5, 10, 15, 20, 25 and 30 iterations of one round: 694, 459, 571, 597, 795, 782.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The stage's repair after routing took 18 minutes for repair_design alone and had not ended when the
 # first pass stopped; the tree stage's repair already ran on placement parasitics. What routing leaves
 # goes to the ECO on the routed database.
