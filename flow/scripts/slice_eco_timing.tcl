@@ -36,20 +36,19 @@ for { set round 1 } { $round <= 20 } { incr round } {
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
       -slack_max [sta::time_sta_ui $margin]] {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set inst [$pin instance]
+      set inst [[get_property $point pin] instance]
       if { $inst eq "NULL" } {
         continue
       }
-      dict set candidates [get_full_name $inst] 1
+      # The database's names escape the brackets that STA's do not, so the instance is converted.
+      set db_inst [sta::sta_to_db_inst $inst]
+      if { $db_inst ne "NULL" } {
+        dict set candidates [$db_inst getName] $db_inst
+      }
     }
   }
   set round_swaps 0
-  foreach name [dict keys $candidates] {
-    set inst [$block findInst $name]
-    if { $inst eq "NULL" } {
-      continue
-    }
+  foreach inst [dict values $candidates] {
     set master [[$inst getMaster] getName]
     if { ![regexp {^(.*)_ASAP7_75t_L$} $master -> base] } {
       continue
