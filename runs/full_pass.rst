@@ -360,3 +360,170 @@ check fails its own parasitics item for want of a final SPEF):
 The check's clock arrivals at the slice pins (slice 0: 923.6 ps at SS)
 are later than the tree stage's own report (671.9 ps); the cause of the
 difference was not looked into in this pass.
+
+Second session of the pass
+--------------------------
+
+Same machine, build folder kept. Commits 385ee70 to 3daec5c and the
+record commit after them.
+
+Slice abstract over M6
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/slice_views.tcl`` now writes the abstract with M1 to M5
+blocked whole and, on M6, only the slice's own shapes: its abstract
+without bloating gave 182 M6 rectangles, 12.8% of the slice's area
+(supply straps and the base layout's 203 um of signal wire). The supply
+straps stay the VDD and VSS pins. The top's grid script blocks each
+slice outline on M1, M2, M5 and M6 while ``pdngen`` runs and removes the
+32 blockages after it (``top_pdn_post.tcl``): without them ``pdngen``
+ran the top's M6 straps across the slices between the slice's own.
+
+Slice ECO, second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make slice-eco THREADS=6`` with every signal wire destroyed after the
+edits (67,249 nets) and a new global route on M2 to M5 (24.6% usage, no
+overflow): the detailed route went 20,238, 3,430, ..., 6, 0 violations
+and ended clean; the ECO adds no M6 wire, so the abstract's M6 shapes
+stay a superset of the layout's. The flow's final report then read setup
+-4.09 ps (TNS -4.45 ps) at SS: routing every net again moved the slack
+by 5.5 ps. ``make slice-eco-timing`` (``slice_eco_timing.tcl``) swapped
+the 88 LVT cells on the paths under +5 ps to their SLVT twins in place
+(same footprint and pins, wires untouched): +6.0 ps in its own STA on
+the ECO's SPEF. ``repair_timing`` had stopped there with RSZ-0074, since
+it rebuilds a changed net from a global route, and a first version of
+the swap found one cell only, since STA's names lack the database's
+escaped brackets.
+
+Sign-off of the eco layout: ``signoff run signoff/srs_slice.toml -D
+layout=eco --record --out build/signoff_full/srs_slice_eco -j 6`` (72
+minutes; figures written to ``runs/signoff.csv``). Verdict SIGNOFF FAIL
+with 25 checks passed, and the only two failures were pending rows under
+which nothing fails any more: ``routing`` (the two M4 spacing markers are
+gone: 0 router violations, 0 DRC violations) and ``clocks`` (the clock
+pin's slew is met). Both rows are removed; the run was not repeated
+after that, so no SIGNOFF PASS line stands for the slice yet. Figures:
+
+- setup WNS: func and scan_capture +6.0 ps SS, +320.9 ps FF, +257.3 ps
+  TT; scan_shift +5,516.7 ps SS, +5,710.6 ps FF
+- hold WNS, every mode: +10.1 ps SS, +4.0 ps FF, +10.3 ps TT
+- routing 0 router violations; drc 0 violations; lvs pass (metal traced,
+  fakerams as LEF pins); antenna N/A (no rules in the kit)
+- power 25.39 mW at TT on the full-load run (16.09 mW of it the fakerams'
+  estimate); IR drop 0.266% (1.86 mV, limit 0.4%, estimate)
+- coverage, mutants (90% and 90%), gatesim, equiv, rtl, crossings,
+  electrical, slack, corners, sdc, placement (53.47%), size (56,838 logic
+  cells) pass
+
+Own checks on the eco layout (``make check-phys-slice``): utilization
+53.47%, SLVT 2.81% (1,878 of 66,840), gated flops 90.24%, nothing above
+M6; clk_core skew 91.2 ps at SS (bar 101.7, 111.9 on the base layout)
+and 52.9 ps at FF, insertion 368.4 and 223.8 ps: all pass, and the
+``own:srs_slice_clock_skew`` row is removed. The scan flush and the
+slice's flat timing were not run again on the eco layout.
+
+``signoff/srs_slice.toml`` now judges the eco layout by default. The
+slice's views were written again from it (``make slice-views
+SLICE_VIEW_VARIANT=eco``); the top's second placement, tree and global
+route read the base layout's views, whose M6 shapes contain the eco's.
+
+Top RTL after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes with their report lines are in ``rtl_freeze``: the
+correlation transport's valid bits and the status pipes load every cycle.
+All 12 bench runs pass (``make sim``, 33 s).
+
+Top placement and tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make chest-place THREADS=8`` (synthesis, floorplan, placement; again
+with ``CHEST_STAGE=do-`` after the grid change), then ``make chest-cts
+CHEST_STAGE=do- THREADS=8`` (24 minutes). After the tree (SS, placement
+parasitics): setup WNS -133.0 ps, TNS -0.75 ns (-223.1 and -4.53 before
+the RTL change), hold +10.0 ps after 20,704 hold buffers. Worst
+endpoints (``report_checks`` on ``4_cts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - slack (ps)
+     - cause
+   * - ``u_tap_merge/_4276_/ENA``
+     - -135.4
+     - slice 0's ``tap_valid`` (584 ps clock-to-output at the slice pin)
+       reaches the gate of ``word_data_1`` for slice 0 through three
+       long-wire buffers (238 ps on one); the first return stage stands
+       by the corridor, not by the slice
+   * - ``scan_out[31]``
+     - -111.8
+     - slice 7's ``scan_out[3]`` (629 ps at the slice pin) straight to
+       the port against a 30% output budget
+   * - ``u_tap_merge/_4273_/ENA``, ``u_reg_mirror/_3441_/ENA``
+     - -75.4, -68.8
+     - clock-gate enables after long wires
+
+The next placement should pin each slice's first return stage of the tap
+merge by that slice's tap pins, and ``scan_out`` needs a register at the
+top or a budget that the slice's clock-to-output can meet.
+
+Top global route
+~~~~~~~~~~~~~~~~
+
+``make chest-grt-probe`` (``top_grt_probe.tcl``) routes a saved stage
+once without writing it back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database, setting
+     - overflow
+   * - 3_place of the first grid (straps over the slices), 0.25, before rip-up
+     - 1,837 (47,694 with the old abstract)
+   * - same, after 30 iterations
+     - 93, all on M7
+   * - 4_cts, 0.25, before rip-up
+     - 2,324 (M7 628, M3 508, M2 385)
+   * - 4_cts, 0.25 with M7 at 0, after 15 iterations
+     - 773 (M7 592)
+
+The stock stage at 0.25 ran four rounds of 30 iterations in 70 minutes
+(each round after the router relaxed the clock nets' non-default rule on
+a few nets; 700 to 1,574 overflow at each report) and was stopped. With
+M7 at full capacity and the clock nets' rule taken off before routing
+(``top_grt_setup.tcl``), one round gave 694, 459, 571, 597, 795 and 782
+after 5 to 30 iterations, and then the stock stage stopped twice after
+its route: GRT-0116 in its incremental route after power recovery, and,
+with that allowed, EST-0005 in its parasitic estimate. The stage is now
+the project's own ``top_grt.tcl`` (route once, estimate, report, write),
+with 10 iterations. ``make chest-grt THREADS=8``::
+
+   M6             2701068        146729            5.43%             4 /  0 / 87
+   M7             6353124         49272            0.78%             0 /  8 / 529
+   Total         15615201       1305108            8.36%             8 / 10 / 679
+   worst slack max -135.0
+   tns max -2899.7
+   worst slack min -73.1
+
+at global-route parasitics, with no repair in the stage: the worst slew
+is 758.9 ps against 320 on ``u_slice_ctrl/tag_error_1[0]`` D. The
+overflow lies around the ends of the row 1 and row 2 channels at the
+corridor (x 160 to 300 um, y 200 to 260 and 440 to 560), mostly single
+wires on M7.
+
+Top detailed route
+~~~~~~~~~~~~~~~~~~
+
+``make chest-route CHEST_STAGE=do- THREADS=8`` stopped after 10.5
+minutes (15.3 GB) with DRT-0255 on 12 nets, all on pins of the west
+matrix SRAM (``u_coef_broadcast/u_matrix_high``, mirrored MY, pins at
+x = 497.53 to 497.55 um): ``rd_out[0]``, ``[43]``, ``[100]``, ``[154]``,
+``[221]``, ``wd_in[4]``, ``[47]``, ``[114]`` and others. The router's
+access points for them lie at x = 498.75 um, beyond the core grid's M5
+VDD strap at x = 498.31 to 498.43 um in the 20 um readout channel, and
+the maze route finds no path. The cause was not found in the session:
+the top has no routed database, no GDS and no sign-off run on a final
+database, and the flat timing, scan flush and power of the hierarchy
+were not run on a final netlist.

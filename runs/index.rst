@@ -333,3 +333,30 @@ folder.
      - 
      - 
      - skew 327.7 ps, SLVT 2.01%, gated 92.62%
+   * - slice ECO, every net rerouted on M2 to M5, then 88 LVT to SLVT swaps; whole sign-off (``full_pass``)
+     - 3daec5c
+     - sign-off, eco layout
+     - +6.0
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 53.47%
+   * - top tree, second placement (``full_pass``)
+     - 3daec5c
+     - clock tree
+     - -133.0
+     - -750
+     - +10.0
+     - 
+     - 
+     - 20,704 hold buffers
+   * - top global route, own stage, 10 iterations (``full_pass``)
+     - 3daec5c
+     - global route; detailed route stopped (DRT-0255)
+     - -135.0
+     - -2,900
+     - -73.1
+     - 679
+     - 
+     - 

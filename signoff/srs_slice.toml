@@ -1,10 +1,10 @@
 include = "signoff/srs_slice.limits.toml"
 design = "designs/srs_slice.json"
 
-# The layout judged: base from the stock flow, or eco from flow/scripts/slice_eco.tcl on it
-# (signoff run ... -D layout=eco).
+# The layout judged: eco, from flow/scripts/slice_eco.tcl and slice_eco_timing.tcl on the stock flow's base
+# layout (make slice-eco), or base (signoff run ... -D layout=base).
 [vars]
-layout = "base"
+layout = "eco"
 
 [files]
 synth = "build/flow_slice/results/asap7/srs_slice/base/1_2_yosys.v"

@@ -25,15 +25,16 @@ placement): the west arm of six slices and the south arm of two as
 abstracts, the 10 um channels, the corridor and the hub with the top's
 logic and matrix SRAMs, and the notch left to the FFT. Not routed.*
 
-**Status: not signed off. RTL frozen at f38ac5a.** The RTL, reference
+**Status: not signed off. RTL frozen at f38ac5a, with two top-level
+timing changes after it (`runs/rtl_freeze.rst`).** The RTL, reference
 model and testbench are complete at full size, and all 12 bench runs pass
-on the RTL. In the first full pass (`runs/full_pass.rst`) the slice went
-from RTL to GDS and through the whole sign-off, which passes every check
-but two: two M4 spacing markers and one clock pin's slew. An ECO for both
-is scripted. The top was placed and its clock tree built; its global
-route ends at an overflow of 326 and its repair had not finished when
-the pass ended, so the top has no routed layout, no GDS and no sign-off
-run on a final database.
+on the RTL. In the full pass (`runs/full_pass.rst`) the slice's ECO layout
+went through the whole sign-off, whose only two failures were pending
+rows under which nothing fails any more (removed; the run was not
+repeated, so there is no SIGNOFF PASS line yet). The top was placed, its
+tree built and globally routed at an overflow of 679, but its detailed
+route stopped on 12 pins of one matrix SRAM (DRT-0255), so the top has
+no routed layout, no GDS and no sign-off run on a final database.
 
 ## RTL freeze
 
@@ -59,8 +60,8 @@ estimates.
 
 | target | specification | measured | record, commit |
 |---|---|---|---|
-| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off on the routed slice, every mode: setup +1.4 ps SS, +310.5 ps FF; hold +15.1 ps SS, +4.4 ps FF | `full_pass`, 29c61da |
-| core clock, top | as above | setup -223.1 ps, TNS -4.53 ns at the clock tree; hold +10.0 ps after 18,514 buffers | `full_pass`, 112f48b |
+| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off on the eco layout, every mode: setup +6.0 ps SS, +320.9 ps FF; hold +10.1 ps SS, +4.0 ps FF | `full_pass`, 3daec5c |
+| core clock, top | as above | setup -133.0 ps, TNS -0.75 ns at the clock tree, hold +10.0 ps after 20,704 buffers; at global route -135.0 ps, hold -73.1 ps (no repair) | `full_pass`, 3daec5c |
 | fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]` | `full_pass`, 90b67bd |
 | fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles; N = 512: 295,138 of 296,912 | bench `full_load` and `n512`, f38ac5a |
 | alignment loop | at most 28 cycles | 25 cycles, 28 when a slice misses its window | `bench_completion` |
@@ -68,16 +69,16 @@ estimates.
 | top cells of its own | about 14,000 (estimate) | 63,280 at the clock tree, of which 18,514 hold buffers; 38,015 at first synthesis | `full_pass`, 112f48b; `doc/floorplan.rst` |
 | all placed cells | about 238,000 | 597,944 (8 x 66,833 and the top's 63,280 at the tree) | `full_pass`, 112f48b |
 | slice utilization | 53% | 53.47% | `full_pass`, 29c61da |
-| slice routing | clean, M1 to M6 | 2 M4 spacing markers, nothing above M6 | `full_pass`, 29c61da |
-| top routing | clean, M1 to M7 | global route ends at an overflow of 326 (adjustment 0.10); no detailed route | `full_pass`, 9fd1540 |
+| slice routing | clean, M1 to M6 | eco layout: 0 router and 0 DRC violations, signals on M2 to M5 | `full_pass`, 3daec5c |
+| top routing | clean, M1 to M7 | global route ends at an overflow of 679 (529 on M7); detailed route stopped on DRT-0255 (12 SRAM pins) | `full_pass`, 3daec5c |
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `full_pass`, d916fa0 |
 | flops behind clock gates | at least 90% per level | slice 90.24%, top 92.62% at the clock tree | `full_pass`, 29c61da (slice), d916fa0 (top) |
 | SLVT share | at most 32% of cells | slice 2.68%, top 2.01% at the clock tree | `full_pass`, 29c61da (slice), d916fa0 (top) |
 | static IR drop | 2.0% top, 0.4% slice at full load | slice 0.273% VDD, 0.271% VSS (estimate); at 1.25 times full load, top pre-route and slice together 1.50% VDD, 1.48% VSS (estimate) | `full_pass`, 29c61da (slice), 2cbe133 (1.25 times) |
 | idle and partial-load power | at most 15% and 60% of full load | idle 26.1%, partial 53.5% of 83.5 mW (top at the tree, estimate) | `full_pass`, 2cbe133 |
 | no SRAM enable in idle | none asserted | none of 50 asserted, slice and top netlists | `full_pass`, 2cbe133 |
-| sign-off, slice | SIGNOFF PASS | 22 checks pass; routing (2 markers) and clocks (one pin's slew) open | `full_pass`, 29c61da |
-| sign-off, top | SIGNOFF PASS | not run on a final database | `full_pass`, 9fd1540 |
+| sign-off, slice | SIGNOFF PASS | eco layout: 25 checks pass; routing and clocks failed only on their stale pending rows, now removed; not run again | `full_pass`, 3daec5c |
+| sign-off, top | SIGNOFF PASS | not run on a final database | `full_pass`, 3daec5c |
 
 ## What is closed and what is open
 
@@ -94,30 +95,32 @@ Closed:
   coverage 99.26% of lines and 97.00% of branches at the slice, mutants
   90%
 - constraints for `func`, `scan_shift` and `scan_capture` at both levels
-- the slice from RTL to GDS, its views, and every sign-off check on it
-  but the two below
-- own checks on the slice: scan flush of its 4 chains, flat timing in
-  every mode at SS and FF, utilization, SLVT share, gated flops, layers
+- the slice from RTL to GDS with its ECO (`make slice-eco`), its views,
+  and every sign-off check on the eco layout (3daec5c): the run's only
+  failures were two pending rows with nothing left under them
+- own checks on the slice: utilization, SLVT share, gated flops, layers
+  and clock skew on the eco layout; scan flush of its 4 chains and flat
+  timing in every mode at SS and FF on the base layout
 - the top through placement, clock tree and global route, from committed
-  scripts; its SLVT share (2.01%), gated flops (92.62%) and channels
-  (9.984 to 9.990 um) pass on the tree database
+  scripts, routing over the slices on M6; its SLVT share (2.01%), gated
+  flops (92.62%) and channels (9.984 to 9.990 um) pass on the first tree
+  database
 
 Open (each with its figure in `signoff/pending` or `runs/`):
 
-- slice: 2 M4 spacing markers and 132.85 ps of clock slew on one pin (the
-  same register sets the own skew check's 111.9 ps at SS against 101.7);
-  `flow/scripts/slice_eco.tcl` addresses both, but its detailed route
-  stopped twice on DRT-1231 and had not finished when the pass ended
+- slice: a whole sign-off run on the eco layout after its two stale
+  pending rows were removed, and the scan flush and flat timing on that
+  layout
 - top clocks in the own check on the tree database: skew 327.7 ps at SS
   (bar 101.7), insertion up to 1,150 ps, slice registers 51 to 285 ps
   after the top registers facing them (bar 50)
-- top: setup -223 ps at the tree (slice status and `cor_valid` crossing
-  the die in one cycle), slice clock leads of 42 to 215 ps against 245,
-  and a global route at an overflow of 326, three quarters of it over the
-  slices, whose abstract leaves the top only M7 (the next trial routes the
-  slice on M2 to M5 and blocks its M6 only at the straps); then detailed
-  route, GDS,
-  the whole sign-off, scan flush and flat timing of the hierarchy
+- top: setup -133 ps at the tree (the tap merge's first return stage
+  for slice 0 placed by the corridor, and `scan_out[31]` straight from a
+  slice), slice clock leads of 42 to 215 ps against 245 (first tree),
+  a global route at an overflow of 679 around the channels' east ends,
+  and a detailed route that stopped on 12 pins of the west matrix SRAM
+  (DRT-0255, cause not found); then GDS, the whole sign-off, scan flush
+  and flat timing of the hierarchy
 - idle power at 26.1% of full load against 15% (a design change after
   the freeze); IR drop at 1.25 times full load passes (1.50%) but only on
   the top's pre-route grid
@@ -137,8 +140,9 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make cases` | regenerates the test cases and fails if they differ |
 | `make slice-place`, `make chest-place` | each level through placement |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-gds` | the slice's later stages |
-| `make slice-views`, `make slice-eco` | the slice's Liberty and LEF views, one session a corner; the ECO on its routed database |
-| `make chest-cts CHEST_STAGE=do-`, `make chest-grt CHEST_STAGE=do-` | a top stage on the saved database of the one before |
+| `make slice-views`, `make slice-eco` | the slice's Liberty and LEF views, one session a corner; the ECO on its routed database, then its timing round (`make slice-eco-timing`) |
+| `make chest-cts CHEST_STAGE=do-`, `make chest-grt`, `make chest-route CHEST_STAGE=do-` | a top stage on the saved database of the one before |
+| `make chest-grt-probe PROBE_STAGE=4_cts PROBE_ADJ=0.25` | one global route of a saved top stage, not written back, for its overflow |
 | `signoff run signoff/srs_slice.toml --record` | the slice's whole sign-off, its figures into `runs/signoff.csv` |
 | `make check-phys-slice`, `make check-scan-flush`, `make check-flat-timing`, `make check-power-ratios`, `make check-ir-125` | the project's own checks (`checks/`) |
 
