@@ -18,12 +18,13 @@ the four sub-band SRAMs on the long edges, the projection and tap stores at
 the south, the logic and its M2 to M5 wiring in the central column, and the
 ports on the north edge.*
 
-![Top at the clock tree](doc/images/srs_chest.png)
+![Top at global route](doc/images/srs_chest.png)
 
-*The top at its clock tree (4_cts of the first full pass, 90b67bd
-placement): the west arm of six slices and the south arm of two as
-abstracts, the 10 um channels, the corridor and the hub with the top's
-logic and matrix SRAMs, and the notch left to the FFT. Not routed.*
+*The top at global route (5_1_grt of the full pass's second session,
+3daec5c, drawn by `make chest-image CHEST_IMAGE_STAGE=5_1_grt`): the west
+arm of six slices and the south arm of two as abstracts, the 10 um
+channels, the corridor and the hub with the top's logic and matrix SRAMs,
+and the notch left to the FFT. Not detailed-routed.*
 
 **Status: not signed off. RTL frozen at f38ac5a, with two top-level
 timing changes after it (`runs/rtl_freeze.rst`).** The RTL, reference
