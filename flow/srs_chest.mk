@@ -36,8 +36,10 @@ chest-cts: $(CHEST_OUTLINE)
 chest-grt: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 
+# Detailed route always runs on the saved global route: the stock target would rebuild 5_1_grt with the
+# stock stage, which stops on this design's leftover congestion.
 chest-route: $(CHEST_OUTLINE)
-	$(CHEST_ORFS) $(if $(CHEST_STAGE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	$(CHEST_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 chest-final: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) $(if $(CHEST_STAGE),do-finish do-gds,finish)

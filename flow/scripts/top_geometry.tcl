@@ -80,6 +80,25 @@ namespace eval chest {
     [list [lindex $south_x 0] [lindex $row_y 0]] \
     [list [lindex $south_x 1] [lindex $row_y 0]]]
 
+  # MATRIX SRAMS
+  # Both sit at the east end of the hub with their pins facing each other across the readout channel.
+  # The fakeram's pins are 24 nm M4 squares on its west edge, so the west SRAM is mirrored. Its pin
+  # column then fell where M3 and M5 tracks cross it (the east SRAM's pins have none), and the detailed
+  # route stopped in its first round with DRT-0255 on twelve of its pins. Moved 10 nm east, no M3 or M5
+  # track crosses its pins (the nearest M5 track is 4 nm west of them), and the router passed that point.
+  # top_sram_access.tcl checks the rule before detailed routing.
+  variable sram_mirror_shift 0.010
+  proc sram_slots { width height } {
+    variable hub
+    variable sram_gap
+    variable sram_mirror_shift
+    lassign $hub x0 y0 x1 y1
+    set y [expr {$y0 + ($y1 - $y0 - $height) / 2}]
+    set east_x [expr {$x1 - $width}]
+    set west_x [expr {$east_x - $sram_gap - $width + $sram_mirror_shift}]
+    return [list [list $west_x $y MY] [list $east_x $y R0]]
+  }
+
   if { $north_margin < $margin } {
     error "top_geometry.tcl: north margin [format %.2f $north_margin] um is under $margin um"
   }

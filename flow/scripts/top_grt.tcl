@@ -1,7 +1,7 @@
 # TOP GLOBAL ROUTE STAGE
 # Replaces the stock stage, whose steps after the first route stop on the congestion that this one
 # leaves to the detailed router: its incremental route after power recovery ended with GRT-0116, and
-# with that allowed (top_grt_setup.tcl) its parasitic estimate then found no routes (EST-0005). The
+# with -allow_congestion added to that call its parasitic estimate then found no routes (EST-0005). The
 # stage therefore routes once, estimates, reports, and writes the database; repair is left to the
 # ECO on the routed database.
 utl::set_metrics_stage "globalroute__{}"

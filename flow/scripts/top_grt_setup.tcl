@@ -23,16 +23,3 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "top_grt_setup: non-default rule taken off $ndr_nets clock nets"
 
-# INCREMENTAL ROUTES
-# The stage's later incremental routes (after power recovery) take no -allow_congestion, so the
-# remainder that the first route left stopped the stage with GRT-0116 after 19 minutes of routing.
-# Those calls get the flag too; the remainder goes to the detailed router as intended above.
-if { [info commands ::global_route_stock] eq "" } {
-  rename ::global_route ::global_route_stock
-  proc ::global_route { args } {
-    if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
-      lappend args -allow_congestion
-    }
-    uplevel 1 [list ::global_route_stock {*}$args]
-  }
-}

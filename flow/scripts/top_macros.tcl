@@ -37,17 +37,12 @@ dict for {index inst} $slices {
 
 # MATRIX SRAMS
 # Both sit at the east end of the hub with their pins facing each other across the readout channel,
-# where the store's read mux and the root of the coefficient broadcast are placed.
+# where the store's read mux and the root of the coefficient broadcast are placed (chest::sram_slots).
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_of fakeram7_256x256]]
 if { [llength $srams] != 2 } {
   error "top_macros.tcl: expected two fakeram7_256x256, found [llength $srams]"
 }
 set sram_master [chest::find_master fakeram7_256x256]
-set sram_width [chest::um [$sram_master getWidth]]
-set sram_height [chest::um [$sram_master getHeight]]
-lassign $chest::hub hub_x0 hub_y0 hub_x1 hub_y1
-set sram_y [expr {$hub_y0 + ($hub_y1 - $hub_y0 - $sram_height) / 2}]
-set east_x [expr {$hub_x1 - $sram_width}]
-set west_x [expr {$east_x - $chest::sram_gap - $sram_width}]
-fix_macro [lindex $srams 0] $west_x $sram_y MY
-fix_macro [lindex $srams 1] $east_x $sram_y R0
+foreach sram $srams slot [chest::sram_slots [chest::um [$sram_master getWidth]] [chest::um [$sram_master getHeight]]] {
+  fix_macro $sram {*}$slot
+}

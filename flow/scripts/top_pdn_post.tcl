@@ -24,3 +24,6 @@ if { $removed != 4 * [llength $outlines] } {
   error "top_pdn_post.tcl: removed $removed slice blockages, expected [expr {4 * [llength $outlines]}]"
 }
 puts "top_pdn_post: removed the $removed grid blockages over [llength $outlines] slices"
+
+# The core grid's M5 straps leave the pin-side halo of each top-level SRAM (see top_sram_strip.tcl).
+source [file join [file dirname [info script]] top_sram_strip.tcl]

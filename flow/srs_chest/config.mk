@@ -95,6 +95,12 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter
 # goes to the ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_FILLCELL_TCL     = $(CHEST_SCRIPTS)/global_connect.tcl
+# The matrix SRAMs' slots, pin-side halos and tracks, checked (and set on a database from an older
+# floorplan) before the detailed route.
+export PRE_DETAIL_ROUTE_TCL  = $(CHEST_SCRIPTS)/top_sram_access.tcl
+# At most 20 rounds, so that a run with the global route's leftover overflow ends within a session;
+# what it leaves is counted and goes to the ECO on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.

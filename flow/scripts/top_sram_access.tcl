@@ -1,0 +1,98 @@
+# PRE_DETAIL_ROUTE_TCL of the top: the matrix SRAMs' pin access before detailed routing.
+#
+# 1. Each SRAM stands where chest::sram_slots puts it (top_geometry.tcl). A database whose floorplan
+#    predates the west SRAM's 10 nm offset gets it here: the macro moves, its supply vias stay on the
+#    M5 straps that cross its M4 bars, and its pins move 10 nm within their guides' GCells.
+# 2. The core grid's M5 straps leave the pin-side halos (top_sram_strip.tcl).
+# 3. No M3 or M5 track crosses an SRAM pin, as at the east SRAM, whose pins routed before the west
+#    SRAM moved; the stage stops otherwise.
+source [file join [file dirname [info script]] top_geometry.tcl]
+
+namespace eval sram_access {
+
+  proc tracks_near { block layer_name lo hi } {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if { $grid eq "NULL" || [$grid getNumGridPatternsX] == 0 } {
+      error "top_sram_access.tcl: no vertical tracks on $layer_name"
+    }
+    set near {}
+    for { set i 0 } { $i < [$grid getNumGridPatternsX] } { incr i } {
+      lassign [$grid getGridPatternX $i] origin count step
+      set first [expr {max(0, int(ceil(double($lo - $origin) / $step)))}]
+      for { set k $first } { $k < $count } { incr k } {
+        set x [expr {$origin + $k * $step}]
+        if { $x > $hi } {
+          break
+        }
+        if { $x >= $lo } {
+          lappend near $x
+        }
+      }
+    }
+    return $near
+  }
+
+  proc run { block } {
+    set srams {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
+        lappend srams $inst
+      }
+    }
+    set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+    if { [llength $srams] != 2 } {
+      error "top_sram_access.tcl: expected two fakeram7_256x256, found [llength $srams]"
+    }
+    set master [[lindex $srams 0] getMaster]
+    set slots [chest::sram_slots [chest::um [$master getWidth]] [chest::um [$master getHeight]]]
+    foreach sram $srams slot $slots {
+      lassign $slot x y orient
+      if { [$sram getOrient] ne $orient } {
+        error "top_sram_access.tcl: [$sram getName] is [$sram getOrient], its slot is $orient"
+      }
+      lassign [$sram getLocation] old_x old_y
+      set new_x [chest::dbu $x]
+      set new_y [chest::dbu $y]
+      if { $new_x != $old_x || $new_y != $old_y } {
+        if { abs($new_x - $old_x) > 100 || $new_y != $old_y } {
+          error "top_sram_access.tcl: [$sram getName] at ($old_x $old_y), its slot at ($new_x $new_y)"
+        }
+        $sram setPlacementStatus PLACED
+        $sram setLocation $new_x $new_y
+        $sram setPlacementStatus FIRM
+        puts "top_sram_access: [$sram getName] moved [expr {$new_x - $old_x}] nm east to its slot"
+      } else {
+        puts "top_sram_access: [$sram getName] in its slot"
+      }
+    }
+
+    source [file join [file dirname [info script]] top_sram_strip.tcl]
+
+    set crossed 0
+    foreach sram $srams {
+      set pins 0
+      foreach iterm [$sram getITerms] {
+        if { [$iterm getSigType] in {POWER GROUND} } {
+          continue
+        }
+        set box [$iterm getBBox]
+        incr pins
+        foreach layer {M3 M5} {
+          foreach x [tracks_near $block $layer [$box xMin] [$box xMax]] {
+            incr crossed
+            if { $crossed <= 10 } {
+              puts "top_sram_access: $layer track x = $x nm across [$sram getName]/[[$iterm getMTerm] getName] ([$box xMin] to [$box xMax])"
+            }
+          }
+        }
+      }
+      puts "top_sram_access: [$sram getName]: $pins signal pins checked"
+    }
+    if { $crossed > 0 } {
+      error "top_sram_access.tcl: $crossed M3 or M5 tracks across SRAM pins"
+    }
+    puts "top_sram_access: no M3 or M5 track across an SRAM pin"
+  }
+}
+
+sram_access::run [ord::get_db_block]
