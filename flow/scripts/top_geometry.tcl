@@ -82,21 +82,29 @@ namespace eval chest {
 
   # MATRIX SRAMS
   # Both sit at the east end of the hub with their pins facing each other across the readout channel.
-  # The fakeram's pins are 24 nm M4 squares on its west edge, so the west SRAM is mirrored. Its pin
-  # column then fell where M3 and M5 tracks cross it (the east SRAM's pins have none), and the detailed
-  # route stopped in its first round with DRT-0255 on twelve of its pins. Moved 10 nm east, no M3 or M5
-  # track crosses its pins (the nearest M5 track is 4 nm west of them), and the router passed that point.
-  # top_sram_access.tcl checks the rule before detailed routing.
-  variable sram_mirror_shift 0.010
+  # The fakeram's pins are 24 nm M4 squares on its west edge, so the west SRAM is mirrored. Where the
+  # pins stand against the M5 tracks (48 nm pitch) decided whether the detailed router could use them:
+  # - west SRAM at the hub's grid, an M5 and an M3 track across its pin column: the route stopped in its
+  #   first round with DRT-0255 (no path) on twelve of its pins;
+  # - east SRAM at the hub's edge, an M5 track 2 nm off its pins on the open side: three of its nets
+  #   came out of the second round unconnected (DRT-0206), which stopped the route;
+  # - west SRAM 10 nm east, the nearest M5 track 20 nm off its pins on the open side and 4 nm inside
+  #   the macro: its pins routed through both rounds.
+  # Each SRAM therefore stands where no M3 or M5 track crosses its pins and the nearest M5 track on the
+  # open side is 20 nm off: the west one 10 nm east, the east one 30 nm west of the grid positions.
+  # top_sram_access.tcl checks both rules before detailed routing.
+  variable sram_west_shift 0.010
+  variable sram_east_shift -0.030
   proc sram_slots { width height } {
     variable hub
     variable sram_gap
-    variable sram_mirror_shift
+    variable sram_west_shift
+    variable sram_east_shift
     lassign $hub x0 y0 x1 y1
     set y [expr {$y0 + ($y1 - $y0 - $height) / 2}]
     set east_x [expr {$x1 - $width}]
-    set west_x [expr {$east_x - $sram_gap - $width + $sram_mirror_shift}]
-    return [list [list $west_x $y MY] [list $east_x $y R0]]
+    set west_x [expr {$east_x - $sram_gap - $width + $sram_west_shift}]
+    return [list [list $west_x $y MY] [list [expr {$east_x + $sram_east_shift}] $y R0]]
   }
 
   if { $north_margin < $margin } {

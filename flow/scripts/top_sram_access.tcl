@@ -1,11 +1,12 @@
 # PRE_DETAIL_ROUTE_TCL of the top: the matrix SRAMs' pin access before detailed routing.
 #
 # 1. Each SRAM stands where chest::sram_slots puts it (top_geometry.tcl). A database whose floorplan
-#    predates the west SRAM's 10 nm offset gets it here: the macro moves, its supply vias stay on the
-#    M5 straps that cross its M4 bars, and its pins move 10 nm within their guides' GCells.
+#    predates the SRAMs' offsets (10 nm east for the west one, 30 nm west for the east one) gets them
+#    here: the macro moves, its supply vias stay on the M5 straps that cross its M4 bars, and its pins
+#    move by those few nanometres within their guides' GCells.
 # 2. The core grid's M5 straps leave the pin-side halos (top_sram_strip.tcl).
-# 3. No M3 or M5 track crosses an SRAM pin, as at the east SRAM, whose pins routed before the west
-#    SRAM moved; the stage stops otherwise.
+# 3. No M3 or M5 track crosses an SRAM pin, and the nearest M5 track on the pin's open side is at
+#    least 20 nm off it (the reasons are in top_geometry.tcl); the stage stops otherwise.
 source [file join [file dirname [info script]] top_geometry.tcl]
 
 namespace eval sram_access {
@@ -31,6 +32,8 @@ namespace eval sram_access {
     }
     return $near
   }
+
+  variable open_side_clearance 20
 
   proc run { block } {
     set srams {}
@@ -71,6 +74,7 @@ namespace eval sram_access {
     set crossed 0
     foreach sram $srams {
       set pins 0
+      set open_east [expr {[$sram getOrient] in {MY R180}}]
       foreach iterm [$sram getITerms] {
         if { [$iterm getSigType] in {POWER GROUND} } {
           continue
@@ -85,13 +89,25 @@ namespace eval sram_access {
             }
           }
         }
+        variable open_side_clearance
+        if { $open_east } {
+          set near [tracks_near $block M5 [$box xMax] [expr {[$box xMax] + $open_side_clearance - 1}]]
+        } else {
+          set near [tracks_near $block M5 [expr {[$box xMin] - $open_side_clearance + 1}] [$box xMin]]
+        }
+        foreach x $near {
+          incr crossed
+          if { $crossed <= 10 } {
+            puts "top_sram_access: M5 track x = $x nm under $open_side_clearance nm off the open side of [$sram getName]/[[$iterm getMTerm] getName] ([$box xMin] to [$box xMax])"
+          }
+        }
       }
       puts "top_sram_access: [$sram getName]: $pins signal pins checked"
     }
     if { $crossed > 0 } {
-      error "top_sram_access.tcl: $crossed M3 or M5 tracks across SRAM pins"
+      error "top_sram_access.tcl: $crossed M3 or M5 tracks across SRAM pins or too near their open side"
     }
-    puts "top_sram_access: no M3 or M5 track across an SRAM pin"
+    puts "top_sram_access: no M3 or M5 track across an SRAM pin, none within $open_side_clearance nm of its open side"
   }
 }
 

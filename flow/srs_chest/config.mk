@@ -98,9 +98,10 @@ export POST_FILLCELL_TCL     = $(CHEST_SCRIPTS)/global_connect.tcl
 # The matrix SRAMs' slots, pin-side halos and tracks, checked (and set on a database from an older
 # floorplan) before the detailed route.
 export PRE_DETAIL_ROUTE_TCL  = $(CHEST_SCRIPTS)/top_sram_access.tcl
-# At most 20 rounds, so that a run with the global route's leftover overflow ends within a session;
-# what it leaves is counted and goes to the ECO on the routed database.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Three rounds: the first two took 24 and 27 minutes at 8 threads (20,093 and 4,519 violations), and
+# the first full pass needs a routed top with time left for its GDS and sign-off. What the rounds
+# leave is counted by sign-off and goes to the ECO on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # FINISHING
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
