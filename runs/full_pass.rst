@@ -527,3 +527,93 @@ the maze route finds no path. The cause was not found in the session:
 the top has no routed database, no GDS and no sign-off run on a final
 database, and the flat timing, scan flush and power of the hierarchy
 were not run on a final netlist.
+
+Third session of the pass
+-------------------------
+
+Same machine, build folder kept. Commits fedd453 onwards.
+
+Slice sign-off
+~~~~~~~~~~~~~~
+
+``signoff run signoff/srs_slice.toml --record --out
+build/signoff_full/srs_slice_eco3 -j 6`` on f853b59 (the eco layout of
+3daec5c, unchanged since): **SIGNOFF PASS srs_slice: 27 passed; not
+applicable: frozen, antenna, rebuilt, levels, goals, faults, record**
+(4,314 s). Its 17 figures in ``runs/signoff.csv`` equal the previous
+run's to the last digit (setup +5.984 ps and hold +3.98 ps worst over
+modes and corners, 25.39 mW, 62,378 synthesized cells). Notes that the
+run printed and that stand as limits of the sign-off, not as misses:
+the deck ran on 60 of the die's 299 windows (17,941 markers in 14 rules
+that stock blocks break too are not judged); the ``rtl`` check rests
+759 of 15,534 compare points on 20,000 random cycles; LVS traces metal
+only (the kit has no LVS deck) and takes the fakerams as LEF pins; the
+fakerams' timing views are typical only, so paths through them are
+estimates; five mutants survive and are listed in the run's notes.
+
+Own checks on the eco layout, not run there before:
+
+- ``make check-scan-flush LEVEL=slice``: 4 chains, 4,906 flops (1,225
+  to 1,227 a chain), 201 to 203 bits checked a chain, 0 mismatches,
+  SCAN FLUSH PASS (93 s of simulation)
+- ``make check-flat-timing FLAT_SLICE_ONLY=1``: every mode at SS and
+  FF passes; func and scan_capture setup +6.0 ps SS, +320.9 ps FF, hold
+  +10.0 ps SS, +4.0 ps FF; scan_shift setup +5,513.3 ps SS, +5,704.0 ps
+  FF, hold +39.6 ps SS, +13.5 ps FF (0 loaded drivers without
+  parasitics, about 40 s and 0.95 GB a session)
+
+Top detailed route
+~~~~~~~~~~~~~~~~~~
+
+The second session's route had stopped in its first round on DRT-0255
+(no path) at twelve pins of the mirrored west matrix SRAM. Three runs of
+``make chest-route`` on the saved global route (5_1_grt of 3daec5c)
+found the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SRAM positions
+     - result
+   * - M5 straps cleared from the SRAMs' pin-side halos
+       (``top_sram_strip.tcl``), 8 threads
+     - as placed
+     - DRT-0255 on the same twelve pins after 9 minutes: the two straps
+       0.57 and 0.76 um off the pins were not the cause
+   * - west SRAM 10 nm east, 8 threads
+     - west pins 20 nm from the nearest M5 track on their open side, none
+       across them
+     - the west pins routed through rounds 0 and 1 (20,093 and 4,519
+       violations); after round 1 three nets of the east SRAM
+       (``sram_rdata_low[28]``, ``[31]``, ``[174]``) came out unconnected
+       (DRT-0206, 56 minutes); the east SRAM's pins have an M5 track 2 nm
+       off their open side
+   * - both moved: west 10 nm east, east 30 nm west, 12 threads (fedd453 to
+       b9df758, ``-droute_end_iter 3``)
+     - both SRAMs' pins 20 nm from the nearest M5 track on their open side
+     - rounds 0 to 3: 20,129, 6,590, 5,692 and 3,849 violations, 51
+       minutes, 18.7 GB; routed database written, 0 antenna violations
+       (the kit has no antenna rules)
+
+At the unmoved west position an M5 and an M3 track crossed the 24 nm pin
+column. ``top_geometry.tcl`` (``chest::sram_slots``) now places both
+SRAMs at the moved positions from the floorplan on, and
+``top_sram_access.tcl`` runs before the detailed route: it moves an SRAM
+of an older floorplan to its slot (the routed database is the 5_1_grt of
+3daec5c so moved), clears the straps, and stops the stage if an M3 or
+M5 track crosses an SRAM pin or an M5 track stands under 20 nm off a
+pin's open side. On the unmoved database it failed as it should (1,046
+tracks across the west SRAM's pins, and the east SRAM's M5 track at x =
+517,548 nm, 2 nm off ``rd_out[0]``); on the moved one it passed.
+
+Where the 3,849 violations of round 3 lie (``5_route_drc.rpt``, 2,643
+markers by location): 2,357 in the 20 um readout channel between the
+two matrix SRAMs (x 495 to 520 um, y 245 to 340 um), where 1,046 pins
+face each other across 16 um of rows; 232 at the corridor end of the row
+2 channel (x 250 to 300 um, y 450 to 500 um); the rest scattered. By
+layer, mostly M4 and M5 (eolKeepOut 953 on M5 and 595 on M4, Rect Only
+500 and Metal Spacing 408 on M4, Short 373 on M4). The readout channel
+is a floorplan matter: a wider channel, or the SRAMs' pins facing away
+from each other, is the next floorplan's change, and more rounds of the
+router are the next route's.

@@ -98,9 +98,9 @@ export POST_FILLCELL_TCL     = $(CHEST_SCRIPTS)/global_connect.tcl
 # The matrix SRAMs' slots, pin-side halos and tracks, checked (and set on a database from an older
 # floorplan) before the detailed route.
 export PRE_DETAIL_ROUTE_TCL  = $(CHEST_SCRIPTS)/top_sram_access.tcl
-# Three rounds: the first two took 24 and 27 minutes at 8 threads (20,093 and 4,519 violations), and
-# the first full pass needs a routed top with time left for its GDS and sign-off. What the rounds
-# leave is counted by sign-off and goes to the ECO on the routed database.
+# Rounds 0 to 3 only, so that the first full pass has a routed top with time left for its GDS and
+# sign-off: at 12 threads they left 20,129, 6,590, 5,692 and 3,849 violations in 51 minutes, the last
+# round 5 minutes of it. What they leave is counted by sign-off; more rounds are the next step.
 export DETAILED_ROUTE_END_ITERATION = 3
 
 # FINISHING
