@@ -617,3 +617,98 @@ layer, mostly M4 and M5 (eolKeepOut 953 on M5 and 595 on M4, Rect Only
 is a floorplan matter: a wider channel, or the SRAMs' pins facing away
 from each other, is the next floorplan's change, and more rounds of the
 router are the next route's.
+
+Top GDS and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+``make chest-final CHEST_STAGE=do- THREADS=12`` on the routed database
+(fill, final report, GDS merge with the slice's eco GDS: 9 minutes). The
+flow's final report read setup -147.7 ps, TNS -3.60 ns, with every
+corner loaded in one session. ``make chest-bumps`` wrote the same 336
+VDD and 168 VSS feed points as before.
+
+``signoff run signoff/srs_chest.toml -D slice_variant=eco --record --out
+build/signoff_full/srs_chest -j 12`` (the whole sign-off, every mode at
+SS, TT and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure or cause
+   * - lock, size, placement, design, equiv, grid, bench, parasitics,
+       corners, coverage, power, gatesim, exceptions, constrained, sdc,
+       ir, mutants
+     - pass
+     - gatesim 24 of 24 on the final netlist; IR drop at the bumps passes
+       (estimate: fakeram power from its views)
+   * - slack
+     - open
+     - setup -147.7 ps SS in func and scan_capture (59 endpoints, -3.30
+       ns), ``scan_out[31]`` -36.5 ps; hold -94.6 ps SS, -95.0 TT, -93.5
+       FF into the slices (``u_tap_merge/slice_tap_pull[7]`` to slice
+       7)
+   * - clocks
+     - open
+     - port-register skew 203.8 ps SS (limit 50.9); clock-pin slew 282.7
+       ps TT (limit 60) on 239 pins
+   * - routing
+     - open
+     - 4 of 36 items; the router's 3,849 violations
+   * - electrical
+     - fail
+     - 87 pins over the 320 ps slew limit at SS (697 ps worst)
+   * - lvs
+     - fail
+     - 92 shorts where the router left them; 6 of 7 items pass
+   * - macros
+     - fail
+     - the slice's LEF differs on M6 from the one the layout was made
+       with (base abstract in the database, eco views in the folder)
+   * - rtl
+     - fail
+     - 184 of 9,169 registers not shown equal to the RTL (183 unmatched
+       or undecided in ``u_align_ctrl`` and ``u_cordic``, one differing:
+       ``u_cordic.start_z[1]``); not analysed yet
+   * - structure
+     - fail
+     - ``ahb_hresp`` constant and 10 AHB inputs unread, as the interface
+       specifies, with no ``[[allow]]`` entry
+   * - crossings
+     - fail
+     - no ``[[crossing]]`` entry existed for the top (743 crossings in
+       func, 2,311 in scan_capture)
+
+After the run, ``signoff/srs_chest.toml`` got the entries that the
+specification supports ("Register file and crossings" and the interface's
+"AHB-Lite slave"): the two channels' request and acknowledge as
+synchronizers, their held words (and the register file's held matrix
+word and address) as qualified by the request, each reset into its
+synchronizer in func and, in scan_capture, the bypassed resets as
+``other``; ``ahb_hresp`` as a constant output and ``ahb_haddr[1:0]``,
+``ahb_htrans[0]``, ``ahb_hburst`` and ``ahb_hprot`` as unread inputs.
+``signoff run signoff/srs_chest.toml -D slice_variant=eco --only
+crossings,structure --out build/signoff_only/chest_cross -j 2``:
+structure 7 of 7 and crossings 11 of 11 pass (the scan_capture reset
+entry is taken on its reason, not verified). The whole run was not
+repeated with them.
+
+Own checks on the routed top:
+
+- ``make check-phys-chest``: utilization, SLVT 3.05% (1,991 of 65,229),
+  gated flops 92.62%, layers, channels (9.984 to 9.990 um) pass; clocks
+  fail: clk_core skew 351.4 ps SS and 266.1 ps FF (bar 101.7), insertion
+  1,109.4 ps SS; each slice's registers 63.7 to 329.1 ps at SS after the
+  top registers facing them (bar 50)
+- ``make check-scan-flush LEVEL=chest``: 38 chains, 48,326 flops (929 to
+  1,630 a chain) through the slices' eco netlist, 0 mismatches, SCAN
+  FLUSH PASS (1,428 s of simulation)
+- ``make check-flat-timing`` (top's final netlist and SPEF, the slice's
+  eco netlist and SPEF in each copy, about 7 minutes and 7.7 GB a
+  session): fails, func setup -186.9 ps SS, hold -200.2 ps SS and -190.1
+  ps FF, scan_capture setup -77.7 ps SS, scan_shift hold -21.5 ps SS and
+  -68.8 ps FF; each session also reported 2,985 loaded drivers without
+  parasitics, which is not analysed yet
+- power ratios, SRAM enables in idle and IR drop at 1.25 times full load
+  were not run on the routed top

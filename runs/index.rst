@@ -360,3 +360,30 @@ folder.
      - 679
      - 
      - 
+   * - slice whole sign-off, eco layout: SIGNOFF PASS (``full_pass``)
+     - f853b59
+     - sign-off, eco layout
+     - +6.0
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 53.47%
+   * - top detailed route, SRAMs moved off the M5 tracks, rounds 0 to 3, 12 threads (``full_pass``)
+     - b9df758
+     - routed, GDS
+     - -147.7 (flow report)
+     - -3,601
+     - 
+     - 679 (global route)
+     - 3,849 router violations
+     - 64% (flow's design area)
+   * - top whole sign-off on the routed top (``full_pass``)
+     - b9df758
+     - sign-off, routed top
+     - -147.7
+     - -3,302
+     - -94.6 (SS)
+     - 
+     - 92 LVS shorts
+     - 

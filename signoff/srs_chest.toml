@@ -42,6 +42,66 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched by placement"
 
+# CROSSINGS
+# doc/spec.rst, "Register file and crossings": a four-phase mirror channel (fabric to core) and a status
+# channel (core to fabric), each a request and an acknowledge through two-flop synchronizers, with the
+# data held stable while the request is up.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_mirror.request", "u_reg_mirror.acknowledge", "u_reg_mirror.status_request", "u_reg_mirror.status_acknowledge"]
+reason = "the two channels' request and acknowledge, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_mirror.channel_value", "u_reg_mirror.channel_index", "u_reg_mirror.channel_kind"]
+gated_by = ["u_reg_mirror.request"]
+reason = "mirror channel word, loaded before the request rises and held until the acknowledge returns; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.matrix_hold_word", "u_ahb_regs.matrix_hold_addr"]
+gated_by = ["u_reg_mirror.request"]
+reason = "a committed matrix word and its address are held in the register file while the mirror channel carries the matrix transfer; the core writes the store on the synchronized request of that transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_mirror.status_data"]
+gated_by = ["u_reg_mirror.status_request"]
+reason = "status word, loaded with the status request and held until its acknowledge returns; the fabric side copies it on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset.u_core_sync.stage"]
+modes = ["func"]
+reason = "asynchronous core reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_reset.u_fabric_sync.stage"]
+modes = ["func"]
+reason = "asynchronous fabric reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["scan_capture"]
+reason = "in scan mode srs_reset bypasses both reset synchronizers (test_mode), so the tester drives the resets straight to the registers and holds them static through capture"
+
+# PORTS THAT THE DESIGN DOES NOT USE
+# doc/interface.rst, "AHB-Lite slave": word transfers of any burst type, every transfer answered OKAY,
+# hprot not used.
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave answers every transfer OKAY: other sizes and unmapped addresses read zero and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "registers sit at word addresses; a transfer is taken on htrans[1] (NONSEQ or SEQ), so SEQ is served as NONSEQ and BUSY as IDLE; every burst is served as single transfers; hprot is not used"
+
 [power]
 mode = "func"
 workload = "test=full_load"

@@ -18,24 +18,26 @@ the four sub-band SRAMs on the long edges, the projection and tap stores at
 the south, the logic and its M2 to M5 wiring in the central column, and the
 ports on the north edge.*
 
-![Top at global route](doc/images/srs_chest.png)
+![Routed top](doc/images/srs_chest.png)
 
-*The top at global route (5_1_grt of the full pass's second session,
-3daec5c, drawn by `make chest-image CHEST_IMAGE_STAGE=5_1_grt`): the west
-arm of six slices and the south arm of two as abstracts, the 10 um
-channels, the corridor and the hub with the top's logic and matrix SRAMs,
-and the notch left to the FFT. Not detailed-routed.*
+*The routed top (6_final of the full pass's third session, layout of
+b9df758, drawn by `make chest-image`): the west arm of six slices and the
+south arm of two as abstracts, the 10 um channels, the corridor and the
+hub with the top's logic and matrix SRAMs, and the notch left to the FFT.
+The route stopped after four rounds with 3,849 violations.*
 
-**Status: not signed off. RTL frozen at f38ac5a, with two top-level
-timing changes after it (`runs/rtl_freeze.rst`).** The RTL, reference
-model and testbench are complete at full size, and all 12 bench runs pass
-on the RTL. In the full pass (`runs/full_pass.rst`) the slice's ECO layout
-went through the whole sign-off, whose only two failures were pending
-rows under which nothing fails any more (removed; the run was not
-repeated, so there is no SIGNOFF PASS line yet). The top was placed, its
-tree built and globally routed at an overflow of 679, but its detailed
-route stopped on 12 pins of one matrix SRAM (DRT-0255), so the top has
-no routed layout, no GDS and no sign-off run on a final database.
+**Status: `srs_slice` signed off (SIGNOFF PASS on its eco layout);
+`srs_chest` routed and through the whole sign-off, not signed off. RTL
+frozen at f38ac5a, with two top-level timing changes after it
+(`runs/rtl_freeze.rst`).** The RTL, reference model and testbench are
+complete at full size, and all 12 bench runs pass on the RTL. In the full
+pass (`runs/full_pass.rst`) the slice's eco layout passed every sign-off
+check, and its scan flush and flat timing pass on it. The top was routed
+in four rounds that left 3,849 violations, mostly in the readout channel
+between its matrix SRAMs, and written to GDS; its whole sign-off run
+fails on timing (-147.7 ps setup, -94.6 ps hold), clocks, routing, LVS
+shorts, slew, the slice LEF's M6 and the RTL comparison, each in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -61,8 +63,8 @@ estimates.
 
 | target | specification | measured | record, commit |
 |---|---|---|---|
-| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off on the eco layout, every mode: setup +6.0 ps SS, +320.9 ps FF; hold +10.1 ps SS, +4.0 ps FF | `full_pass`, 3daec5c |
-| core clock, top | as above | setup -133.0 ps, TNS -0.75 ns at the clock tree, hold +10.0 ps after 20,704 buffers; at global route -135.0 ps, hold -73.1 ps (no repair) | `full_pass`, 3daec5c |
+| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off on the eco layout, every mode: setup +6.0 ps SS, +320.9 ps FF; hold +10.1 ps SS, +4.0 ps FF | `full_pass`, 3daec5c (layout), f853b59 (run) |
+| core clock, top | as above | sign-off on the routed top: setup -147.7 ps SS (59 endpoints, -3.30 ns), hold -94.6 ps SS, -93.5 ps FF into the slices; no ECO yet | `full_pass`, b9df758 |
 | fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]` | `full_pass`, 90b67bd |
 | fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles; N = 512: 295,138 of 296,912 | bench `full_load` and `n512`, f38ac5a |
 | alignment loop | at most 28 cycles | 25 cycles, 28 when a slice misses its window | `bench_completion` |
@@ -71,15 +73,15 @@ estimates.
 | all placed cells | about 238,000 | 597,944 (8 x 66,833 and the top's 63,280 at the tree) | `full_pass`, 112f48b |
 | slice utilization | 53% | 53.47% | `full_pass`, 29c61da |
 | slice routing | clean, M1 to M6 | eco layout: 0 router and 0 DRC violations, signals on M2 to M5 | `full_pass`, 3daec5c |
-| top routing | clean, M1 to M7 | global route ends at an overflow of 679 (529 on M7); detailed route stopped on DRT-0255 (12 SRAM pins) | `full_pass`, 3daec5c |
+| top routing | clean, M1 to M7 | global route overflow 679 (529 on M7); detailed route of four rounds: 3,849 violations, 89% of the markers in the matrix SRAMs' readout channel; 92 LVS shorts | `full_pass`, b9df758 |
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `full_pass`, d916fa0 |
-| flops behind clock gates | at least 90% per level | slice 90.24%, top 92.62% at the clock tree | `full_pass`, 29c61da (slice), d916fa0 (top) |
-| SLVT share | at most 32% of cells | slice 2.68%, top 2.01% at the clock tree | `full_pass`, 29c61da (slice), d916fa0 (top) |
+| flops behind clock gates | at least 90% per level | slice 90.24%, top 92.62% (routed) | `full_pass`, 29c61da (slice), b9df758 (top) |
+| SLVT share | at most 32% of cells | slice 2.81% (eco layout), top 3.05% (routed) | `full_pass`, 3daec5c (slice), b9df758 (top) |
 | static IR drop | 2.0% top, 0.4% slice at full load | slice 0.273% VDD, 0.271% VSS (estimate); at 1.25 times full load, top pre-route and slice together 1.50% VDD, 1.48% VSS (estimate) | `full_pass`, 29c61da (slice), 2cbe133 (1.25 times) |
 | idle and partial-load power | at most 15% and 60% of full load | idle 26.1%, partial 53.5% of 83.5 mW (top at the tree, estimate) | `full_pass`, 2cbe133 |
 | no SRAM enable in idle | none asserted | none of 50 asserted, slice and top netlists | `full_pass`, 2cbe133 |
-| sign-off, slice | SIGNOFF PASS | eco layout: 25 checks pass; routing and clocks failed only on their stale pending rows, now removed; not run again | `full_pass`, 3daec5c |
-| sign-off, top | SIGNOFF PASS | not run on a final database | `full_pass`, 3daec5c |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass on the eco layout | `full_pass`, f853b59 |
+| sign-off, top | SIGNOFF PASS | whole run on the routed top: 17 checks pass; slack, clocks and routing open, electrical, lvs, macros, rtl, structure and crossings fail (the last two pass since on their new entries, `--only`) | `full_pass`, b9df758 |
 
 ## What is closed and what is open
 
@@ -96,35 +98,42 @@ Closed:
   coverage 99.26% of lines and 97.00% of branches at the slice, mutants
   90%
 - constraints for `func`, `scan_shift` and `scan_capture` at both levels
-- the slice from RTL to GDS with its ECO (`make slice-eco`), its views,
-  and every sign-off check on the eco layout (3daec5c): the run's only
-  failures were two pending rows with nothing left under them
-- own checks on the slice: utilization, SLVT share, gated flops, layers
-  and clock skew on the eco layout; scan flush of its 4 chains and flat
-  timing in every mode at SS and FF on the base layout
-- the top through placement, clock tree and global route, from committed
-  scripts, routing over the slices on M6; its SLVT share (2.01%), gated
-  flops (92.62%) and channels (9.984 to 9.990 um) pass on the first tree
+- `srs_slice`: RTL to GDS with its ECO (`make slice-eco`) and its views;
+  SIGNOFF PASS on the eco layout (run on f853b59); own checks on that
+  layout: utilization, SLVT share, gated flops, layers, clock skew, scan
+  flush of its 4 chains, flat timing in every mode at SS and FF
+- `srs_chest` from committed scripts through placement, tree, global
+  route, a detailed route of four rounds and GDS (b9df758); its SLVT
+  share (3.05%), gated flops (92.62%), channels (9.984 to 9.990 um) and
+  the scan flush of its 38 chains through the slices pass on the routed
   database
 
 Open (each with its figure in `signoff/pending` or `runs/`):
 
-- slice: a whole sign-off run on the eco layout after its two stale
-  pending rows were removed, and the scan flush and flat timing on that
-  layout
-- top clocks in the own check on the tree database: skew 327.7 ps at SS
-  (bar 101.7), insertion up to 1,150 ps, slice registers 51 to 285 ps
-  after the top registers facing them (bar 50)
-- top: setup -133 ps at the tree (the tap merge's first return stage
-  for slice 0 placed by the corridor, and `scan_out[31]` straight from a
-  slice), slice clock leads of 42 to 215 ps against 245 (first tree),
-  a global route at an overflow of 679 around the channels' east ends,
-  and a detailed route that stopped on 12 pins of the west matrix SRAM
-  (DRT-0255, cause not found); then GDS, the whole sign-off, scan flush
-  and flat timing of the hierarchy
+- top timing: setup -147.7 ps (the tap merge's first return stage for
+  slice 0 placed by the corridor; `scan_out[31]` straight from a slice)
+  and hold -94.6 ps into the slices, whose registers are clocked 64 to
+  329 ps after the top registers facing them; no ECO has run on the
+  routed top, and the global-route stage repairs nothing, so 87 pins
+  exceed the slew limit
+- top clocks: port-register skew 203.8 ps (limit 50.9), clock-pin slew
+  282.7 ps at TT on 239 pins; own check: skew 351.4 ps, insertion 1,109
+  ps at SS
+- top routing: 3,849 router violations after four rounds, mostly in the
+  20 um readout channel where the two matrix SRAMs' 1,046 pins face each
+  other (a floorplan change), and 92 LVS shorts from them
+- the top's layout was built with the slice's base abstract, the views
+  are now the eco layout's (LEF differs on M6)
+- the RTL comparison of the top's netlist: 184 registers in `u_align_ctrl`
+  and `u_cordic` not shown equal (183 unpaired or undecided, one
+  differing), not analysed yet; gatesim passes on the same netlist
+- flat timing of the hierarchy fails (func -186.9 ps setup, -200.2 ps
+  hold at SS) and reported 2,985 drivers without parasitics, not analysed
 - idle power at 26.1% of full load against 15% (a design change after
-  the freeze); IR drop at 1.25 times full load passes (1.50%) but only on
-  the top's pre-route grid
+  the freeze; not measured on the routed top); IR drop at 1.25 times
+  full load passes (1.50%) but only on the top's pre-route grid
+- the whole top sign-off was not repeated after the crossing and
+  unread-port entries were added (they pass in an `--only` run)
 - the design is about 2.5 times its planned size, which the
   specification records and leaves as built
 
@@ -142,9 +151,9 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make slice-place`, `make chest-place` | each level through placement |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-gds` | the slice's later stages |
 | `make slice-views`, `make slice-eco` | the slice's Liberty and LEF views, one session a corner; the ECO on its routed database, then its timing round (`make slice-eco-timing`) |
-| `make chest-cts CHEST_STAGE=do-`, `make chest-grt`, `make chest-route CHEST_STAGE=do-` | a top stage on the saved database of the one before |
+| `make chest-cts CHEST_STAGE=do-`, `make chest-grt`, `make chest-route`, `make chest-final CHEST_STAGE=do-` | a top stage on the saved database of the one before |
 | `make chest-grt-probe PROBE_STAGE=4_cts PROBE_ADJ=0.25` | one global route of a saved top stage, not written back, for its overflow |
-| `signoff run signoff/srs_slice.toml --record` | the slice's whole sign-off, its figures into `runs/signoff.csv` |
+| `signoff run signoff/srs_slice.toml --record`, `signoff run signoff/srs_chest.toml -D slice_variant=eco --record` | each level's whole sign-off, its figures into `runs/signoff.csv` |
 | `make check-phys-slice`, `make check-scan-flush`, `make check-flat-timing`, `make check-power-ratios`, `make check-ir-125` | the project's own checks (`checks/`) |
 
 Build output goes to `build/`.
