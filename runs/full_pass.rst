@@ -629,7 +629,11 @@ VDD and 168 VSS feed points as before.
 
 ``signoff run signoff/srs_chest.toml -D slice_variant=eco --record --out
 build/signoff_full/srs_chest -j 12`` (the whole sign-off, every mode at
-SS, TT and FF):
+SS, TT and FF; 83 minutes; its 25 figures in ``runs/signoff.csv``):
+**SIGNOFF FAIL srs_chest (not signed off): 19 passed; failed: rtl,
+structure, crossings, macros, drc, lvs, electrical; open: routing, slack,
+clocks**. Full-load power 213.6 mW at TT (each slice counted at its own
+25.39 mW; estimate, fakerams from their views).
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +643,7 @@ SS, TT and FF):
      - figure or cause
    * - lock, size, placement, design, equiv, grid, bench, parasitics,
        corners, coverage, power, gatesim, exceptions, constrained, sdc,
-       ir, mutants
+       ir, mutants, levels, goals
      - pass
      - gatesim 24 of 24 on the final netlist; IR drop at the bumps passes
        (estimate: fakeram power from its views)
@@ -670,7 +674,19 @@ SS, TT and FF):
      - fail
      - 184 of 9,169 registers not shown equal to the RTL (183 unmatched
        or undecided in ``u_align_ctrl`` and ``u_cordic``, one differing:
-       ``u_cordic.start_z[1]``); not analysed yet
+       ``u_cordic.start_z[1]``). In the synthesized netlist the RTL's
+       ``start_z`` (``{normal_x[25], 15'd0}``) is one flop, for the
+       loaded sign bit, named ``start_z[1]``, which the check paired with
+       the RTL's constant bit 1; ``gram_at`` keeps bits 15 to 19 only.
+       Synthesis's naming, as far as read; not proved
+   * - drc
+     - fail
+     - on 818 of 4,088 windows: 928 markers in 9 judged rules (M5.S.2
+       292, M4.S.1 256, V4.S.1-2-3 194, M4.AUX.3 113, V5.S.1-2-3 44 and
+       four smaller), all in the readout channel and at the row 2
+       channel's corridor end, where the router left violations;
+       452,691 markers in 19 rules that stock blocks break too are not
+       judged
    * - structure
      - fail
      - ``ahb_hresp`` constant and 10 AHB inputs unread, as the interface
@@ -707,8 +723,8 @@ Own checks on the routed top:
 - ``make check-flat-timing`` (top's final netlist and SPEF, the slice's
   eco netlist and SPEF in each copy, about 7 minutes and 7.7 GB a
   session): fails, func setup -186.9 ps SS, hold -200.2 ps SS and -190.1
-  ps FF, scan_capture setup -77.7 ps SS, scan_shift hold -21.5 ps SS and
-  -68.8 ps FF; each session also reported 2,985 loaded drivers without
+  ps FF, scan_capture setup -77.7 ps SS and hold -44.4 ps SS, -68.8 ps
+  FF, scan_shift hold -21.5 ps SS and -68.8 ps FF; each session also reported 2,985 loaded drivers without
   parasitics, which is not analysed yet
 - power ratios, SRAM enables in idle and IR drop at 1.25 times full load
   were not run on the routed top

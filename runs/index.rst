@@ -385,5 +385,5 @@ folder.
      - -3,302
      - -94.6 (SS)
      - 
-     - 92 LVS shorts
-     - 
+     - 928 markers (818 of 4,088 windows), 92 LVS shorts
+     - 213.6 mW full load (estimate)

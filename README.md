@@ -35,8 +35,9 @@ pass (`runs/full_pass.rst`) the slice's eco layout passed every sign-off
 check, and its scan flush and flat timing pass on it. The top was routed
 in four rounds that left 3,849 violations, mostly in the readout channel
 between its matrix SRAMs, and written to GDS; its whole sign-off run
-fails on timing (-147.7 ps setup, -94.6 ps hold), clocks, routing, LVS
-shorts, slew, the slice LEF's M6 and the RTL comparison, each in
+ends SIGNOFF FAIL with 19 checks passed: timing (-147.7 ps setup,
+-94.6 ps hold), clocks, routing, DRC and LVS shorts where the router left
+violations, slew, the slice LEF's M6 and the RTL comparison are each in
 `signoff/pending`.
 
 ## RTL freeze
@@ -81,7 +82,7 @@ estimates.
 | idle and partial-load power | at most 15% and 60% of full load | idle 26.1%, partial 53.5% of 83.5 mW (top at the tree, estimate) | `full_pass`, 2cbe133 |
 | no SRAM enable in idle | none asserted | none of 50 asserted, slice and top netlists | `full_pass`, 2cbe133 |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass on the eco layout | `full_pass`, f853b59 |
-| sign-off, top | SIGNOFF PASS | whole run on the routed top: 17 checks pass; slack, clocks and routing open, electrical, lvs, macros, rtl, structure and crossings fail (the last two pass since on their new entries, `--only`) | `full_pass`, b9df758 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the routed top: 19 checks pass; slack, clocks and routing open; drc (928 markers), lvs (92 shorts), electrical, macros, rtl, structure and crossings fail (the last two pass since on their new entries, `--only`) | `full_pass`, b9df758 |
 
 ## What is closed and what is open
 
@@ -121,12 +122,15 @@ Open (each with its figure in `signoff/pending` or `runs/`):
   ps at SS
 - top routing: 3,849 router violations after four rounds, mostly in the
   20 um readout channel where the two matrix SRAMs' 1,046 pins face each
-  other (a floorplan change), and 92 LVS shorts from them
+  other (a floorplan change), and the 928 DRC markers and 92 LVS shorts
+  from them
 - the top's layout was built with the slice's base abstract, the views
   are now the eco layout's (LEF differs on M6)
 - the RTL comparison of the top's netlist: 184 registers in `u_align_ctrl`
   and `u_cordic` not shown equal (183 unpaired or undecided, one
-  differing), not analysed yet; gatesim passes on the same netlist
+  differing); the one read so far is a flop that synthesis kept for
+  `start_z[15]` under the name `start_z[1]`, so synthesis that keeps flop
+  names comes next; gatesim passes on the same netlist
 - flat timing of the hierarchy fails (func -186.9 ps setup, -200.2 ps
   hold at SS) and reported 2,985 drivers without parasitics, not analysed
 - idle power at 26.1% of full load against 15% (a design change after
