@@ -645,8 +645,11 @@ clocks**. Full-load power 213.6 mW at TT (each slice counted at its own
        corners, coverage, power, gatesim, exceptions, constrained, sdc,
        ir, mutants, levels, goals
      - pass
-     - gatesim 24 of 24 on the final netlist; IR drop at the bumps passes
-       (estimate: fakeram power from its views)
+     - gatesim 24 of 24 on the final netlist; static IR drop at the
+       bumps at full load 1.076% VDD (7.53 mV) and 1.340% VSS (9.38 mV),
+       limit 2% (estimate: fakeram power from its views); setup at TT
+       +45.6 ps and at FF +102.3 ps in func and scan_capture, scan_shift
+       setup +6,251.5 ps SS
    * - slack
      - open
      - setup -147.7 ps SS in func and scan_capture (59 endpoints, -3.30

@@ -78,7 +78,7 @@ estimates.
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `full_pass`, d916fa0 |
 | flops behind clock gates | at least 90% per level | slice 90.24%, top 92.62% (routed) | `full_pass`, 29c61da (slice), b9df758 (top) |
 | SLVT share | at most 32% of cells | slice 2.81% (eco layout), top 3.05% (routed) | `full_pass`, 3daec5c (slice), b9df758 (top) |
-| static IR drop | 2.0% top, 0.4% slice at full load | slice 0.273% VDD, 0.271% VSS (estimate); at 1.25 times full load, top pre-route and slice together 1.50% VDD, 1.48% VSS (estimate) | `full_pass`, 29c61da (slice), 2cbe133 (1.25 times) |
+| static IR drop | 2.0% top, 0.4% slice at full load | sign-off: slice 0.266% (eco layout), routed top 1.076% VDD, 1.340% VSS (estimates); at 1.25 times full load, top pre-route and slice together 1.50% VDD, 1.48% VSS (estimate) | `full_pass`, 3daec5c (slice), b9df758 (top), 2cbe133 (1.25 times) |
 | idle and partial-load power | at most 15% and 60% of full load | idle 26.1%, partial 53.5% of 83.5 mW (top at the tree, estimate) | `full_pass`, 2cbe133 |
 | no SRAM enable in idle | none asserted | none of 50 asserted, slice and top netlists | `full_pass`, 2cbe133 |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass on the eco layout | `full_pass`, f853b59 |
