@@ -69,3 +69,8 @@ load_ff = 10
 figure = "fit_latency_margin_cycles"   # (512 / lanes) (N + 64) + 2,000 cycles, less the worst occasion's latency
 value = "512 / bench_fit_lanes * (bench_fit_comb_positions + 64) + 2000 - bench_fit_latency_cycles"
 min = 0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # bounding box of the L at RTL freeze, 552.96 x 720.90 um
+max = 398630

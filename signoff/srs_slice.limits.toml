@@ -22,3 +22,8 @@ name = ["clk_core"]
 modes = ["scan_shift"]
 period_ns = 10.0                   # 100 MHz shift
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 129.60 x 229.50 um at RTL freeze, 53% utilization
+max = 29744
