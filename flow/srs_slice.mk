@@ -42,11 +42,14 @@ slice-gds: slice-final
 slice-eco: $(SLICE_RESULTS)/6_final.odb
 	ECO_SOURCE_DIR=$(SLICE_RESULTS) $(SLICE_ORFS) --no-print-directory FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(SLICE_ORFS) --no-print-directory FLOW_VARIANT=eco do-6_report do-gds
+	$(SLICE_ORFS) --no-print-directory FLOW_VARIANT=eco do-6_report
+	cp $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_eco_route.odb
+	cp $(SLICE_ECO_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/6_eco_route.spef
 	$(MAKE) --no-print-directory slice-eco-timing
 
-# The ECO's timing round on its own routed and extracted result, then its report and GDS again.
-slice-eco-timing:
+# The ECO's timing round on the ECO's routed and extracted result, kept apart from 6_final so that the
+# round can run again, then its report and GDS.
+slice-eco-timing: $(SLICE_ECO_RESULTS)/6_eco_route.odb
 	$(SLICE_ORFS) --no-print-directory FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(SLICE_ORFS) --no-print-directory FLOW_VARIANT=eco do-6_report do-gds

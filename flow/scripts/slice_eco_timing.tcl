@@ -1,6 +1,6 @@
 # SLICE ECO, TIMING ROUND
-# Runs on the ECO's routed and extracted database (eco/6_final) after slice_eco.tcl has routed the
-# slice again, which moved setup at SS from +1.4 to -4.1 ps. Cells on the failing paths swap from LVT
+# Runs on the ECO's routed and extracted database (eco/6_eco_route, a copy of its first 6_final) after
+# slice_eco.tcl has routed the slice again, which moved setup at SS from +1.4 to -4.1 ps. Cells on the failing paths swap from LVT
 # to their SLVT twin, which has the same footprint and pins, so no wire changes and the extracted
 # parasitics stay valid. (repair_timing stopped here with RSZ-0074: it rebuilds a changed net from a
 # global route, which the detailed-routed database does not give it.)
@@ -8,7 +8,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set source_dir $::env(RESULTS_DIR)
-read_db $source_dir/6_final.odb
+read_db $source_dir/6_eco_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_dir/6_final.spef
+  read_spef -corner $corner $source_dir/6_eco_route.spef
 }
 proc eco_figures {} {
   return [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \

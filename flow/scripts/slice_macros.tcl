@@ -29,10 +29,15 @@ set east [expr {floor(($core_right - $wide_width) / 0.054 + 1e-6) * 0.054}]
 
 # SUB-BAND STACKS
 # Banks 0 and 2 (quad 0) go west and banks 1 and 3 (quad 1) east, so every position read splits evenly between the stacks.
+# The upper bank of each stack stands one M4 track (0.048 um) above the lower one. Abutted, the lowest
+# pin of the upper bank (rd_out[0]) lies 48 nm above the lower bank's M4 blockage, and no M4 wire can
+# reach it cleanly (the base route ended with its 2 violations there, and the ECO lifted the banks on
+# the routed database until the floorplan did).
+set stack_gap 0.048
 place_macro -macro_name [lindex $wide 0] -location [list $west $bottom] -orientation MY
-place_macro -macro_name [lindex $wide 2] -location [list $west [expr {$bottom + $wide_height}]] -orientation MY
+place_macro -macro_name [lindex $wide 2] -location [list $west [expr {$bottom + $wide_height + $stack_gap}]] -orientation MY
 place_macro -macro_name [lindex $wide 1] -location [list $east $bottom] -orientation R0
-place_macro -macro_name [lindex $wide 3] -location [list $east [expr {$bottom + $wide_height}]] -orientation R0
+place_macro -macro_name [lindex $wide 3] -location [list $east [expr {$bottom + $wide_height + $stack_gap}]] -orientation R0
 
 # PROJECTION AND TAP STORES
 # A 12 um channel keeps the lower sub-band macros' pins clear of the backs of the narrow macros.

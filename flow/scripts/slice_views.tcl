@@ -17,6 +17,74 @@ if { $::env(VIEW_SPEF) ne "" } {
   estimate_parasitics -placement
 }
 
+# CLOCK LATENCY TO THE PORT REGISTERS
+# The top's clock distribution leads each slice pin by the mean latency from that pin to the slice's
+# registers on its ports, at each corner, so the figures are written beside the timing view. The clock,
+# reset and scan ports reach every register and are left out.
+set_propagated_clock [all_clocks]
+proc port_register_walk { net direction depth } {
+  set found {}
+  if { $net eq "NULL" || $depth > 4 } {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { $direction eq "in" && ![$iterm isInputSignal] || $direction eq "out" && ![$iterm isOutputSignal] } {
+      continue
+    }
+    if { [$master isSequential] } {
+      lappend found [$inst getName]
+    } elseif { [regexp {^(BUF|HB|INV)} [$master getName]] } {
+      set next [$inst findITerm [expr {$direction eq "in" ? "Y" : "A"}]]
+      lappend found {*}[port_register_walk [$next getNet] $direction [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+set port_registers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [regexp {^(clk_core|rst_core_n|scan_|VDD|VSS)} [$bterm getName]] } {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  foreach name [port_register_walk [$bterm getNet] $direction 0] {
+    dict set port_registers $name 1
+  }
+}
+set all_clock_pins [get_pins -hierarchical -filter "is_register_clock == 1" *]
+set port_clock_pins {}
+foreach pin $all_clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm ne "NULL" && [dict exists $port_registers [[$iterm getInst] getName]] } {
+    lappend port_clock_pins $pin
+  }
+}
+proc latency_line { label pins } {
+  set times {}
+  foreach pin [lsort -unique $pins] {
+    set time [get_property $pin arrival_max_rise]
+    if { $time ne "" && $time ne "INF" && $time ne "-INF" } {
+      lappend times $time
+    }
+  }
+  if { [llength $times] == 0 } {
+    error "slice_views.tcl: no clock arrival at the $label"
+  }
+  set times [lsort -real $times]
+  set sum 0.0
+  foreach time $times {
+    set sum [expr {$sum + $time}]
+  }
+  return [format "%s %d min %.1f mean %.1f max %.1f" $label [llength $times] \
+    [lindex $times 0] [expr {$sum / [llength $times]}] [lindex $times end]]
+}
+set latency_file [open $::env(VIEW_DIR)/srs_slice_$corner.clock w]
+puts $latency_file [latency_line port_registers $port_clock_pins]
+puts $latency_file [latency_line all_registers $all_clock_pins]
+close $latency_file
+puts "slice_views: [exec cat $::env(VIEW_DIR)/srs_slice_$corner.clock]"
+
 # write_timing_model folds source latency into every arc, so it is cleared first.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name srs_slice_$corner $::env(VIEW_DIR)/srs_slice_$corner.lib
