@@ -3,11 +3,19 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # COARSE
-synth -run :fine
+# Where flops must keep their RTL names, state machines keep their RTL encoding. A recoded machine
+# names its flops after the register, but they no longer hold its bits: a CORDIC register that loaded
+# only two values kept one flop, named for bit 1, that held bit 15.
+set fsm_args {}
+if { [env_var_equals SYNTH_KEEP_REGISTER_NAMES 1] } {
+  lappend fsm_args -nofsm
+}
+
+synth -run :fine {*}$fsm_args
 if { $::env(SYNTH_HIERARCHICAL) } {
   keep_hierarchy
 }
-synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
+synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS) {*}$fsm_args
 
 # FINE
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)

@@ -8,7 +8,7 @@ CHEST_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 # SLICE VIEWS
 # The slice's own abstract and timing views are used once its flow has written them. Until then the
 # planned outline from top_slice_outline.tcl stands in.
-SLICE_VIEWS ?= $(PROJECT_ROOT)/build/flow_slice/views
+export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/flow_slice/views
 ifeq ($(wildcard $(SLICE_VIEWS)/srs_slice.lef),)
   SLICE_LEF      = $(PROJECT_ROOT)/build/flow_top/outline/srs_slice.lef
   SLICE_SLOW_LIB = $(PROJECT_ROOT)/build/flow_top/outline/srs_slice.lib
@@ -42,6 +42,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 1017.2
+# The RTL comparison pairs flops by name, and state machine recoding gave recoded flops the
+# names of bits that they did not hold.
+export SYNTH_KEEP_REGISTER_NAMES = 1
 
 # FLOORPLAN
 # The die is the bounding box of the L. The notch, the hub and every macro position are derived from

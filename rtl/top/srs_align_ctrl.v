@@ -77,9 +77,13 @@ module srs_align_ctrl #(
   reg        fit_active;
   reg [7:0]  fit_set;
   reg [19:0] engine_count;
-  reg [19:0] gram_at;
-  reg [19:0] coef_at;
-  reg [19:0] free_at;
+  reg [9:0]  fit_positions;
+
+  // Only the positions are held, because the three engine times are fixed offsets from the projection
+  wire [19:0] projection_cycles = ROW_CYCLES * {10'd0, fit_positions};
+  wire [19:0] gram_at = projection_cycles + 20'd7;
+  wire [19:0] coef_at = projection_cycles + 20'd3;
+  wire [19:0] free_at = projection_cycles + ROW_CYCLES * 20'd64 + 20'd63;
 
   // OCCASION WHOSE TAPS ARE LEAVING
   reg        merge_active;
@@ -217,8 +221,6 @@ module srs_align_ctrl #(
   end
 
   // FIT RECORD AND ENGINE PERIOD
-  wire [19:0] projection_cycles = ROW_CYCLES * {10'd0, ready_positions};
-
   always @(posedge clk) begin
     if (!rst_n) begin
       fit_active <= 1'b0;
@@ -236,9 +238,7 @@ module srs_align_ctrl #(
   always @(posedge clk) begin
     if (fit_now) begin
       fit_set <= ready_set;
-      gram_at <= projection_cycles + 20'd7;
-      coef_at <= projection_cycles + 20'd3;
-      free_at <= projection_cycles + ROW_CYCLES * 20'd64 + 20'd63;
+      fit_positions <= ready_positions;
     end
   end
 

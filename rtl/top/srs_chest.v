@@ -115,6 +115,7 @@ module srs_chest #(
   wire         merge_done;
   wire [7:0]   slice_ready;
   wire [7:0]   held_mask;
+  wire [7:0]   forward_mask;
   wire         core_idle;
 
   srs_reg_mirror u_reg_mirror (
@@ -174,6 +175,7 @@ module srs_chest #(
     .run                 (run),
     .slice_enable        (slice_enable),
     .config_values       (core_config),
+    .forward_mask        (forward_mask),
     .held_mask           (held_mask),
     .slice_ready         (slice_ready),
     .output_enable       (output_enable),
@@ -192,7 +194,6 @@ module srs_chest #(
 
   // SAMPLE INGRESS
   wire [7:0]   start_seen;
-  wire [7:0]   forward_mask;
   wire [7:0]   slice_fft_valid;
   wire [255:0] slice_fft_iq;
   wire [23:0]  slice_fft_antenna;
@@ -365,6 +366,8 @@ module srs_chest #(
   );
 
   // SLICES
+  wire [31:0] slice_scan_out;
+  reg  [31:0] scan_out_stage;
   genvar s;
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_slice
@@ -395,10 +398,18 @@ module srs_chest #(
         .sts_busy      (slice_sts_busy[s]),
         .scan_en       (scan_en),
         .scan_in       (scan_in[4*s +: 4]),
-        .scan_out      (scan_out[4*s +: 4])
+        .scan_out      (slice_scan_out[4*s +: 4])
       );
     end
   endgenerate
+
+  // SCAN OUTPUT STAGE
+  // Each chain through a slice leaves through a top register, so scan_out is timed from a register
+  // by the pin like every other output. The flow ties each stage register's scan input to its data
+  // input, so it shifts as one more bit of its chain. It carries chain data only and has no reset.
+  always @(posedge clk_core)
+    scan_out_stage <= slice_scan_out;
+  assign scan_out[31:0] = scan_out_stage;
 
   // The top's own chains are stitched by the flow
   assign scan_out[37:32] = 6'd0;

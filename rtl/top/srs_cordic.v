@@ -55,7 +55,7 @@ module srs_cordic (
   reg         start_second;
   reg  [25:0] start_x;
   reg  [25:0] start_y;
-  reg  [15:0] start_z;
+  reg         start_half_turn;
 
   function [25:0] shift_down;
     input [44:0] value;
@@ -84,11 +84,11 @@ module srs_cordic (
       if (normal_x[25]) begin
         start_x <= 26'd0 - normal_x;
         start_y <= 26'd0 - normal_y;
-        start_z <= 16'd32768;
+        start_half_turn <= 1'b1;
       end else begin
         start_x <= normal_x;
         start_y <= normal_y;
-        start_z <= 16'd0;
+        start_half_turn <= 1'b0;
       end
     end
   end
@@ -98,7 +98,8 @@ module srs_cordic (
   reg  [7:0]   stage_second;
   reg  [181:0] stage_x;                    // the last stage keeps only z
   reg  [181:0] stage_y;
-  reg  [127:0] stage_z;
+  reg  [7:0]   head_directions;            // stages 0 and 1 keep their directions, not z
+  reg  [89:0]  stage_z;                    // stages 2 to 7 without bit 0
 
   function [15:0] arctangent;
     input [3:0] i;
@@ -124,6 +125,35 @@ module srs_cordic (
     end
   endfunction
 
+  // The first two stages keep the pre-rotation and their four directions instead of z, and stage 2
+  // forms z from them. Before stage 2, z takes only 32 values, in which several bits are fixed or
+  // copies of one another, and synthesis would merge their flops away.
+  function [15:0] head_angle;
+    input [4:0] directions;                // half turn, then steps 0 to 3, set where z decreases
+    integer i;
+    begin
+      head_angle = {directions[4], 15'd0};
+      for (i = 0; i < 4; i = i + 1)
+        if (directions[3 - i])
+          head_angle = head_angle - arctangent(i[3:0]);
+        else
+          head_angle = head_angle + arctangent(i[3:0]);
+    end
+  endfunction
+
+  // Bit 0 of z is not kept, because every choice of directions gives it the parity of the angle sum
+  function bit0_after;
+    input [3:0] step;
+    reg   [15:0] angle_sum;
+    integer i;
+    begin
+      angle_sum = 16'd0;
+      for (i = 0; i <= step; i = i + 1)
+        angle_sum = angle_sum + arctangent(i[3:0]);
+      bit0_after = angle_sum[0];
+    end
+  endfunction
+
   genvar g;
   generate
     for (g = 0; g < 8; g = g + 1) begin : g_stage
@@ -134,25 +164,19 @@ module srs_cordic (
       wire               second_in;
       wire signed [25:0] x0;
       wire signed [25:0] y0;
-      wire        [15:0] z0;
+      wire               y1_negative;
 
       if (g == 0) begin : g_head
         assign valid_in = start_valid;
         assign second_in = start_second;
         assign x0 = start_x;
         assign y0 = start_y;
-        assign z0 = start_z;
       end else begin : g_chain
         assign valid_in = stage_valid[g - 1];
         assign second_in = stage_second[g - 1];
         assign x0 = stage_x[26*(g - 1) +: 26];
         assign y0 = stage_y[26*(g - 1) +: 26];
-        assign z0 = stage_z[16*(g - 1) +: 16];
       end
-
-      wire        [15:0] z1 = y0[25] ? z0 - arctangent(FIRST) : z0 + arctangent(FIRST);
-      wire               y1_negative;
-      wire        [15:0] z2 = y1_negative ? z1 - arctangent(SECOND) : z1 + arctangent(SECOND);
 
       always @(posedge clk) begin
         if (!rst_n)
@@ -162,12 +186,44 @@ module srs_cordic (
       end
 
       always @(posedge clk) begin
-        if (valid_in) begin
+        if (valid_in)
           stage_second[g] <= second_in;
-          stage_z[16*g +: 16] <= z2;
+      end
+
+      // Directions or angle
+      if (g == 0) begin : g_first_directions
+        always @(posedge clk) begin
+          if (valid_in)
+            head_directions[2:0] <= {start_half_turn, y0[25], y1_negative};
+        end
+      end else if (g == 1) begin : g_second_directions
+        always @(posedge clk) begin
+          if (valid_in)
+            head_directions[7:3] <= {head_directions[2:0], y0[25], y1_negative};
+        end
+      end else begin : g_angle
+        localparam Z_BIT0 = bit0_after(FIRST - 4'd1);
+
+        wire [15:0] z0;
+
+        if (g == 2) begin : g_from_directions
+          assign z0 = head_angle(head_directions[7:3]);
+        end else begin : g_from_stage
+          assign z0 = {stage_z[15*(g - 3) +: 15], Z_BIT0};
+        end
+
+        wire [15:0] z1 = y0[25] ? z0 - arctangent(FIRST) : z0 + arctangent(FIRST);
+        /* verilator lint_off UNUSEDSIGNAL */
+        wire [15:0] z2 = y1_negative ? z1 - arctangent(SECOND) : z1 + arctangent(SECOND);
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        always @(posedge clk) begin
+          if (valid_in)
+            stage_z[15*(g - 2) +: 15] <= z2[15:1];
         end
       end
 
+      // Vector rotation
       if (g < 7) begin : g_vector
         wire signed [25:0] x1 = y0[25] ? x0 - (y0 >>> FIRST) : x0 + (y0 >>> FIRST);
         wire signed [25:0] y1 = y0[25] ? y0 + (x0 >>> FIRST) : y0 - (x0 >>> FIRST);
@@ -191,6 +247,6 @@ module srs_cordic (
 
   assign out_valid = stage_valid[7];
   assign out_second = stage_second[7];
-  assign out_phase = stage_z[127:112];
+  assign out_phase = {stage_z[89:75], bit0_after(4'd15)};
 
 endmodule

@@ -10,6 +10,7 @@ module srs_slice_ctrl (
   input  wire [223:0] config_values,
 
   // Occasion records
+  input  wire [7:0]   forward_mask,
   input  wire [7:0]   held_mask,
   output wire [7:0]   slice_ready,
   output wire [7:0]   output_enable,
@@ -31,6 +32,7 @@ module srs_slice_ctrl (
 );
 
   localparam [3:0] RESET_CYCLES = 4'd8;
+  localparam [4:0] QUIET_CYCLES = 5'd16;      // longer than the busy flag's three stages
 
   localparam [2:0] OFF = 3'd0;
   localparam [2:0] RESET_HOLD = 3'd1;
@@ -144,7 +146,7 @@ module srs_slice_ctrl (
             RESET_HOLD: begin
               if (!wanted) begin
                 state <= STOPPING;
-                count <= RESET_CYCLES - 4'd1;
+                count <= RESET_CYCLES;
               end else if (counted) begin
                 state <= RELEASE;
                 count <= RESET_CYCLES - 4'd1;
@@ -153,7 +155,7 @@ module srs_slice_ctrl (
             RELEASE: begin
               if (!wanted) begin
                 state <= STOPPING;
-                count <= RESET_CYCLES - 4'd1;
+                count <= RESET_CYCLES;
               end else if (counted) begin
                 state <= REPLAY;
               end
@@ -161,7 +163,7 @@ module srs_slice_ctrl (
             REPLAY: begin
               if (!wanted) begin
                 state <= STOPPING;
-                count <= RESET_CYCLES - 4'd1;
+                count <= RESET_CYCLES;
               end else if (replay_last && replay_mask[s]) begin
                 state <= SETTLE;
                 count <= RESET_CYCLES - 4'd1;
@@ -170,7 +172,7 @@ module srs_slice_ctrl (
             SETTLE: begin
               if (!wanted) begin
                 state <= STOPPING;
-                count <= RESET_CYCLES - 4'd1;
+                count <= RESET_CYCLES;
               end else if (counted) begin
                 state <= READY;
               end
@@ -185,10 +187,12 @@ module srs_slice_ctrl (
             DRAINING: begin
               if (counted && !held_mask[s]) begin
                 state <= STOPPING;
-                count <= RESET_CYCLES - 4'd1;
+                count <= RESET_CYCLES;
               end
             end
             default: begin
+              // STOPPING counts from R, not R - 1, because the reset falls a cycle after the state
+              // enters it, so the slice sees R edges with its reset asserted before the gate closes
               if (counted)
                 state <= OFF;
             end
@@ -196,7 +200,24 @@ module srs_slice_ctrl (
         end
       end
 
-      // Gate and reset registers follow the state, then travel with the slice's pipes
+      // SLEEP WHILE READY AND IDLE
+      reg [4:0] quiet_count;
+
+      wire awake = (state != READY) | forward_mask[s] | held_mask[s] | busy[s];
+      wire sleeping = ~awake & (quiet_count == 5'd0);
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          quiet_count <= QUIET_CYCLES;
+        else if (awake)
+          quiet_count <= QUIET_CYCLES;
+        else if (quiet_count != 5'd0)
+          quiet_count <= quiet_count - 5'd1;
+      end
+
+      // Gate and reset registers follow the state, then travel with the slice's pipes. A start
+      // sample's forwarding mask opens the gate directly, because its three enable stages match the
+      // sample's three stages to the slice and leave no cycle to spare.
       always @(posedge clk) begin
         if (!rst_n) begin
           gate_open[s] <= 1'b1;
@@ -206,7 +227,7 @@ module srs_slice_ctrl (
           reset_1[s] <= 1'b0;
           reset_2[s] <= 1'b0;
         end else begin
-          gate_open[s] <= ~((state == OFF) & ~wanted) & ~((state == STOPPING) & counted);
+          gate_open[s] <= ~((state == OFF) & ~wanted) & ~((state == STOPPING) & counted) & ~sleeping;
           gate_1[s] <= gate_open[s];
           gate_2[s] <= gate_1[s];
           reset_release[s] <= (state == RELEASE) | (state == REPLAY) | (state == SETTLE) | (state == READY) | (state == DRAINING);
