@@ -148,3 +148,118 @@ covers it. Bench runs are named as in ``tb/runs.txt``.
      - The overlap is limited to 64 positions, the correlation
        accumulators are 42 bits and the top's sums 45 bits.
      - ``n512`` (two hops overlapping by 64, full scale)
+
+Review of the closure changes
+-----------------------------
+
+The idle clock stop, the scripted clock distribution and the new hub
+floorplan were reviewed against the requirements and their sections of
+the specification and the floorplan notes, by working concrete cases
+through them. Findings that a run or test has not yet answered say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-17
+     - A slice disabled in the cycle an occasion starts goes to reset while
+       the reception record holds it, if draining reads the sequencer's
+       registered copy of the records.
+     - high
+     - Already in the design: draining waits two cycles before it reads
+       the records, so an occasion taken in the cycle of the disable has
+       reached them.
+     - directed bench case of a disable at every edge around the start
+       (see the bench record)
+   * - DR-18
+     - The three enable stages can cost reset edges: a stopping slice saw
+       7 clock edges with its reset asserted, not R = 8.
+     - medium
+     - The stopping count starts at R, because the reset falls a cycle
+       after the state enters it.
+     - clock probe around the bench (``make sim-clock``), which counts
+       the slice's edges under reset; off to enabling and a core reset
+       during sleep are counted by the same probe
+   * - DR-19
+     - The sleep is exact only if no slice register changes without a
+       valid flag, and if ``sts_busy`` covers every pipeline that can
+       still change an output.
+     - medium
+     - None in the design yet.
+     - open: a run with every gate forced on against a normal run, tap
+       for tap, is not written
+   * - DR-20
+     - Configuration and matrix writes are allowed as soon as ``RUN`` is
+       0, while slices still drain an occasion.
+     - low
+     - None yet.
+     - open
+   * - DR-21
+     - Leaving scan mode without a core reset starts from scan data in
+       the quiet counters and enable stages.
+     - low
+     - A core reset is required after test, as for any scan design.
+     - open (integration notes)
+   * - DR-22
+     - The far slice's pin cannot lead the top registers by the slice's
+       latency if the registers are balanced to the 98% arrival alone.
+     - high
+     - The registers' target is raised to each slice's earliest pin plus
+       its lead.
+     - tree trials 6 to 8 (``runs/top_clock_trunk.rst``): pins within 7
+       to 28 ps before their targets at SS and 21 to 32 ps after at FF
+   * - DR-23
+     - Insertion could eat into the tap and sample port budgets.
+     - n/a
+     - None needed: port delays count from the mean register arrival
+       (``at_mean_arrival`` in the constraints), not from the clock pin.
+     - constraints; the insertion itself (about 680 ps at SS) still
+       fails our own check's 500 ps
+   * - DR-24
+     - Pads sized at SS drift at FF, because they scale with the corner
+       and the trunk's wire does not.
+     - medium
+     - Pad counts are chosen for SS and FF together.
+     - tree trials 7 and 8: 107 ps between two groups at FF with SS
+       pads, 38 ps spread at FF with pads for both corners
+   * - DR-25
+     - 5% derates on long non-common clock paths leave boundary paths
+       short of hold at FF.
+     - medium
+     - None yet.
+     - open: hold repair count of the clock stage
+   * - DR-26
+     - Groups later than the 98% arrival are left alone, and a port
+       register among them would break 50.9 ps.
+     - low
+     - They are listed by the balance script.
+     - open
+   * - DR-27
+     - The pin count may leave out a write mask (779 pins, 16.0 um of
+       channel).
+     - high if so
+     - None needed: ``fakeram7_256x256`` has 523 signal pins and no mask
+       (counted in its abstract).
+     - abstract
+   * - DR-28
+     - Nets leaving the readout channel north or south share 8 um bands
+       with the sample streams 4 to 7.
+     - medium
+     - None yet.
+     - open: global route probe by band
+   * - DR-29
+     - West of the west SRAM, 1,046 nets drop through M5 and M3 to the
+       read and write registers beside the hub's trunk taps.
+     - medium
+     - None yet.
+     - open: global route probe of that area
+   * - DR-30
+     - Straps and cells in the readout channel reduce the counted tracks.
+     - low
+     - None yet.
+     - open

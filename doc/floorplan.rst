@@ -122,10 +122,35 @@ where the row 1 channel and the notch margin meet the hub. The corridor
 separates a slice from the hub, so the 10 um channel limit does not apply
 to it.
 
-Both ``fakeram7_256x256`` (33.25 x 84 um) stand at the east end of the
-hub, 8 um from its north and south edges. The west one is MY and the
-east one R0, so their pins face each other across a 20 um channel, where
-the store's read mux and the root of the coefficient broadcast go.
+Both ``fakeram7_256x256`` (33.25 x 84 um) stand R0 at the east end of the
+hub, 8 um from its north and south edges, so both have their pins on their
+west edges. The fakeram blocks M1 to M4 only, and M5 to M7 pass over it.
+
+Each pin face gets a channel sized from its pin count. A face carries 523
+signal pins on M4 along 84 um. A net leaving a pin changes to a vertical
+layer before it can turn, and in the worst case every net of a face leaves
+its channel to the north or south on M3 or M5, which offer 27.8 and 20.8
+tracks a micron (48.6 together). That needs 523 / 48.6 = 10.8 um of
+channel at full use. The west SRAM's face looks into the hub's logic, which
+is open. The east SRAM's face looks at the west SRAM's back across a
+readout channel of 15.1 um, 72% in that worst case. Most of its nets leave
+west over the west SRAM on M6, which has 1,312 tracks over the macro's
+height less about 5% for the straps, so the channel holds little more than
+their climbs to M5 and M6.
+
+In the first full pass the two faces looked at each other across 20 um.
+Their 1,046 pins wanted 21.5 um of M3 and M5 at full use, and 89% of the
+router's violations after four rounds lay in that channel.
+
+The pins' place against the M3 and M5 tracks decides the router's pin
+access. With a track across a pin column the route stopped in its first
+round (DRT-0255), and with an M5 track 2 nm off a pin's open side three
+nets stayed unconnected (DRT-0206). The east SRAM therefore stands 30 nm
+west of the hub's edge grid, with the nearest M5 track 20 nm off its pins,
+and the west SRAM a whole number of 0.432 um steps (a multiple of the M3,
+M5 and site pitches) west of it, so both see the tracks alike.
+``flow/scripts/top_sram_access.tcl`` checks both rules before detailed
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -134,11 +159,11 @@ the store's read mux and the root of the coefficient broadcast go.
      - orientation
      - lower left (um)
    * - ``u_coef_broadcast/u_matrix_high/u_macro``
-     - MY
-     - 464.30, 249.65
+     - R0
+     - 469.136, 249.65
    * - ``u_coef_broadcast/u_matrix_low/u_macro``
      - R0
-     - 517.55, 249.65
+     - 517.52, 249.65
 
 The hub's logic is placed by connectivity. We tried an inclusive region
 over the hub for the CORDIC and the alignment control (12,272 cells), but
@@ -197,7 +222,11 @@ tracks apart, alternating between the two layers named, and fixed.
      - west edge
      - mouth of the row 2 channel
      - M4, M6
-   * - ``clk_*``, ``rst_*``, ``ahb_*``
+   * - ``clk_core``
+     - notch west edge (x = 281.35)
+     - y = 472.15, 4 um below the centre of the row 2 channel's mouth
+     - M6
+   * - ``clk_fabric``, ``rst_*``, ``ahb_*``
      - south edge
      - x = 276.35, foot of the channel between the arms
      - M5, M7
@@ -297,34 +326,57 @@ clock tree record) ended with an overflow of 48, 40 of it in the row 1
 channel over slice 5's pin group, and every other cross-section stayed
 clear.
 
-Clock tree
-----------
+Clock distribution
+------------------
 
-``clk_core`` enters at the foot of the channel between the arms, and the
-tree is built of ``BUFx12`` with M5 wire estimates and leaf clusters of at
-most 20 sinks and 50 um. Three kinds of sink are handled around the tree
-builder:
+``clk_core`` reaches about 9,000 top registers spread over the strips of
+the L and the eight slice pins, and every port register must arrive
+within 50.9 ps of the mean. We build it in three parts:
+``flow/scripts/top_clock_trunk.tcl`` before the tree builder,
+the builder itself, and ``flow/scripts/top_clock_balance.tcl`` after it.
 
-- The matrix SRAMs are taken off the clock before the tree and hung on
-  the nearest leaf that feeds clock gates, which runs about one gated
-  branch ahead of the hub's flops and gives their inputs hold margin.
-- Each slice gate is taken off as well. Left on, it brings the slice's
-  own latency with it, and the builder delayed every other branch by up
-  to 500 ps with delay chains that skewed neighbours by 285 ps.
-- After the tree each slice gate is hung on a tree buffer near it, its
-  gated wire to the slice gets repeaters, and it is hung again so that
-  the slice pin leads the mean arrival of the top's registers by 245 ps,
-  midway between the slice's least and greatest latency at SS (170 and
-  321 ps).
+Entry point. The clock enters on the notch's west edge at the mouth of
+the row 2 channel. From there the far slices at the west end of the north
+margin and of the row 1 channel, and the far end of the channel under the
+hub, are each about 506 um of strip away (240 um along the notch margin,
+then 266 um along the strip), and the hub's west SRAM about 360 um. From
+the old entry at the south foot of the channel between the arms the north
+margin's far end was 925 um away.
 
-The gates stay beside the registers that enable them in the corridor.
-Moved to their slices, the enable of the far slices missed by 311 ps.
-The gated wires to slices 0 and 1 are 430 to 570 um long, and those two
-slices do not reach their lead (see the clock tree record).
+Trunk. Placed ``BUFx16f`` SLVT drivers stand every 90 um along the centre
+lines of the strips: the row 2 channel, the notch margin up to the north
+margin and west along it, the notch margin down to the corridor, the row 1
+channel, the channel under the hub, the foot of the channel between the
+arms, the hub's middle, the column channel and the channel between the
+south slices. That gives 38 taps, and the farthest lies seven drivers from
+the root. The builder is told to leave the trunk alone (its roots are
+given by name). When it was given the trunk's nets as well, it re-buffered
+them and delayed the short branches with chains of ten or more delay
+buffers, which put 900 ps of insertion on the regions.
 
-Every cell that repair leaves inside the notch is moved to its nearer
-edge before each legalization, since repair buffers a long wire along
-its straight line across the notch.
+Regions. Every register and clock gate left on the root net hangs on a
+region root (``BUFx12f``) beside its nearest tap. A clock gate's registers
+are grouped by their nearest tap first: the gate moves to the centre of
+its largest group, and each other group of eight or more registers gets a
+copy of the gate on the same enable. The builder grows a local tree under
+each region root and each clock gate.
+
+Balance. The registers behind each clock gate, and each region's
+registers on no gate, form a group. Each group is padded with ``BUFx2``
+(16 to 20 ps each at SS) in front of its gate or tree root until it
+arrives within 20 ps of the arrival that 98% of the registers reach.
+Groups later than that are reported and left alone.
+
+Slice gates. The slice's registers on its ports arrive at their mean
+latency after the slice pin, which the slice's views give for each corner
+(``srs_slice_CORNER.clock``, written with the Liberty views). Each slice
+gate stands at its slice's clock pin and is fed from the trunk tap nearest
+the pin that arrives early enough, padded so that the pin leads the mean
+arrival of the top registers facing that slice by that latency.
+
+The matrix SRAMs hang on a tree leaf that feeds clock gates, about one
+gated branch ahead of the hub's registers, which gives their inputs hold
+margin.
 
 Power grid
 ----------

@@ -60,7 +60,38 @@ proc stitch_chain { block flops chain } {
 
 source [file join [file dirname [info script]] scan.tcl]
 
-set core_flops [scan_flops_of clk_core]
+# SCAN OUTPUT STAGE
+# The register behind each slice's scan_out shifts its own chain's data: its scan input joins its data
+# input, and it stays off the top's chains.
+set stage_flops {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "srs_slice" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![string match scan_out* [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if { [string match SDFH* [[$flop getMaster] getName]] && [[$load getMTerm] getName] eq "D" } {
+        [$flop findITerm SI] connect $net
+        lappend stage_flops $flop
+      }
+    }
+  }
+}
+if { [llength $stage_flops] != 32 } {
+  error "top_chains.tcl: [llength $stage_flops] scan output stage registers found, 32 expected"
+}
+
+set core_flops {}
+foreach flop [scan_flops_of clk_core] {
+  if { $flop ni $stage_flops } {
+    lappend core_flops $flop
+  }
+}
 set fabric_flops [scan_flops_of clk_fabric]
 set core_chains {32 33 34 35 36}
 set length [expr {([llength $core_flops] + 4) / 5}]

@@ -84,60 +84,11 @@ foreach entry $::top_sram_clocks {
     [expr {$best / double([$block getDefUnits])}]]
 }
 
-# SLICE GATES
-# A slice's registers run its own tree's latency behind its clock pin (max_clock_tree_path in its view,
-# 321 ps at SS, and 170 ps at the least). Each gate is placed at its slice's pin and hung on the tree
-# buffer near it whose arrival leads the registers' mean by that much, less the gate's own delay.
-# Gates left beside their enable registers needed gated wires of up to 570 um to the far slices, whose
-# repeaters made those slices lag, and hold repair then ran out of buffers.
+# REGIONS AND SLICE GATES
+# top_clock_balance.tcl pads the regions to one arrival and hangs the slice gates on the trunk.
 read_sdc $::env(CHEST_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set slice_lead 245.0
-set gate_delay 40.0
-set reach [expr {150 * [$block getDefUnits]}]
-set target [expr {[mean_clock_arrival clk_core slow] - $slice_lead - $gate_delay}]
-set tree_buffers {}
-foreach inst [$block getInsts] {
-  if { ![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]] } {
-    continue
-  }
-  set output [$inst findITerm Y]
-  set root [clock_branch_root [$output getNet]]
-  if { $root eq "NULL" || [$root getName] ne "clk_core" } {
-    continue
-  }
-  set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] arrival_max_rise]
-  lappend tree_buffers [list $inst [$output getNet] $arrival]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach entry $::top_slice_gates {
-  lassign $entry gate_name slice_name root_name
-  set gate [$block findInst $gate_name]
-  lassign [[[$block findInst $slice_name] findITerm clk_core] getAvgXY] found x y
-  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y + $row_height}]
-  set chosen {}
-  set best 0
-  foreach candidate $tree_buffers {
-    lassign $candidate buffer net arrival
-    lassign [$buffer getLocation] bx by
-    if { abs($bx - $x) + abs($by - $y) > $reach } {
-      continue
-    }
-    set error [expr {abs($arrival - $target)}]
-    if { $chosen eq "" || $error < $best } {
-      set chosen $candidate
-      set best $error
-    }
-  }
-  if { $chosen eq "" } {
-    error "top_cts.tcl: no tree buffer within reach of $slice_name"
-  }
-  lassign $chosen buffer net arrival
-  [$gate findITerm CLK] connect $net
-  puts [format "%s on %s, arrival %.1f ps against %.1f ps" $gate_name [$buffer getName] $arrival $target]
-}
+source [file join [file dirname [info script]] top_clock_balance.tcl]
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival at the registers, so the SDC is read again now that the

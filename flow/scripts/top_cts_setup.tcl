@@ -22,8 +22,8 @@ puts "SRAM clock pins detached: [llength $::top_sram_clocks]"
 # DETACH SLICE GATES
 # Each slice's gate drives one pin, behind which the slice's own tree follows. Left on the net, the tree
 # builder delays every other branch to match that latency with chains of delay buffers. The gates are
-# taken off here and hung after the tree on a branch that runs ahead of the registers by the slice's
-# own latency.
+# taken off here and hung after the tree on a trunk tap that leads the registers by the slice's own
+# latency (top_clock_balance.tcl).
 set ::top_slice_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] ne "srs_slice" } {
@@ -96,6 +96,9 @@ foreach entry $::top_slice_gates {
 # follow: at the tree's repair the step into slice 0's last gate-enable register read -455 ps unbuffered.
 estimate_parasitics -placement
 repair_design
+
+# CLOCK TRUNK AND REGIONS
+source [file join [file dirname [info script]] top_clock_trunk.tcl]
 
 # DETAIL_PLACEMENT_ARGS is not in the tree stage's environment, so its value from config.mk is repeated here.
 detailed_placement -max_displacement {60 20}

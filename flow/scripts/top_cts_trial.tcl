@@ -5,8 +5,7 @@ source $::env(PRE_CTS_TCL)
 # TREE
 repair_clock_inverters
 set_dont_use $::env(DONT_USE_CELLS)
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-  {*}$::env(CTS_TRIAL_ARGS)
+clock_tree_synthesis {*}$::env(CTS_ARGS) {*}$::env(CTS_TRIAL_ARGS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
@@ -35,3 +34,6 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "trial: setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min]"
 report_checks -path_delay min -group_path_count 2 -digits 1 -format full_clock_expanded
+
+# The trial's database, for inspection only; no stage reads it.
+orfs_write_db $::env(RESULTS_DIR)/4_cts_trial.odb

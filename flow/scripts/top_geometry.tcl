@@ -6,7 +6,7 @@ namespace eval chest {
   variable margin 10.0           ;# north margin and west arm to notch
   variable hub_height 100.0
   variable corridor 30.0         ;# west arm to hub
-  variable sram_gap 20.0         ;# readout channel between the matrix SRAMs
+  variable sram_gap 15.0         ;# readout channel in front of the east matrix SRAM's pins
 
   proc find_master { name } {
     foreach lib [[ord::get_db] getLibs] {
@@ -81,30 +81,29 @@ namespace eval chest {
     [list [lindex $south_x 1] [lindex $row_y 0]]]
 
   # MATRIX SRAMS
-  # Both sit at the east end of the hub with their pins facing each other across the readout channel.
-  # The fakeram's pins are 24 nm M4 squares on its west edge, so the west SRAM is mirrored. Where the
-  # pins stand against the M5 tracks (48 nm pitch) decided whether the detailed router could use them:
-  # - west SRAM at the hub's grid, an M5 and an M3 track across its pin column: the route stopped in its
-  #   first round with DRT-0255 (no path) on twelve of its pins;
-  # - east SRAM at the hub's edge, an M5 track 2 nm off its pins on the open side: three of its nets
-  #   came out of the second round unconnected (DRT-0206), which stopped the route;
-  # - west SRAM 10 nm east, the nearest M5 track 20 nm off its pins on the open side and 4 nm inside
-  #   the macro: its pins routed through both rounds.
-  # Each SRAM therefore stands where no M3 or M5 track crosses its pins and the nearest M5 track on the
-  # open side is 20 nm off: the west one 10 nm east, the east one 30 nm west of the grid positions.
+  # Both stand R0 at the east end of the hub, so every pin face (523 pins on the west edge, M4) faces
+  # west. The west SRAM's pins face the hub's logic. The east SRAM's pins face the west SRAM's back
+  # across the readout channel, and its nets leave over the west SRAM on M5 and M6, which the fakeram
+  # leaves free (it blocks M1 to M4 only). With the two pin faces towards each other in a 20 um channel,
+  # 1,046 pins wanted about 22 um of M3 and M5 tracks and the route left 89% of its violations there.
+  # The pins' place against the M3 and M5 tracks decides pin access: with an M5 or M3 track across the
+  # pin column the route stopped in its first round (DRT-0255), with an M5 track 2 nm off the open side
+  # three nets stayed unconnected (DRT-0206), and with the nearest M5 track 20 nm off they routed. The
+  # east SRAM therefore stands 30 nm west of the hub's edge grid, and the west one a whole number of
+  # 0.432 um steps (M3, M5 and site pitches) west of it, so both see the tracks alike.
   # top_sram_access.tcl checks both rules before detailed routing.
-  variable sram_west_shift 0.010
   variable sram_east_shift -0.030
+  variable sram_step 0.432
   proc sram_slots { width height } {
     variable hub
     variable sram_gap
-    variable sram_west_shift
     variable sram_east_shift
+    variable sram_step
     lassign $hub x0 y0 x1 y1
     set y [expr {$y0 + ($y1 - $y0 - $height) / 2}]
-    set east_x [expr {$x1 - $width}]
-    set west_x [expr {$east_x - $sram_gap - $width + $sram_west_shift}]
-    return [list [list $west_x $y MY] [list [expr {$east_x + $sram_east_shift}] $y R0]]
+    set east_x [expr {$x1 - $width + $sram_east_shift}]
+    set west_x [expr {$east_x - $sram_step * ceil(($width + $sram_gap) / $sram_step - 1e-6)}]
+    return [list [list $west_x $y R0] [list $east_x $y R0]]
   }
 
   if { $north_margin < $margin } {

@@ -36,8 +36,7 @@ dict for {index inst} $slices {
 }
 
 # MATRIX SRAMS
-# Both sit at the east end of the hub with their pins facing each other across the readout channel,
-# where the store's read mux and the root of the coefficient broadcast are placed (chest::sram_slots).
+# Both stand R0 at the east end of the hub with their pins facing west (chest::sram_slots).
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_of fakeram7_256x256]]
 if { [llength $srams] != 2 } {
   error "top_macros.tcl: expected two fakeram7_256x256, found [llength $srams]"

@@ -106,10 +106,15 @@ place_pin_group [chain_ports 2] west 0 $row2_mouth {M4 M6}
 set row1_mouth [expr {[lindex $row_y 1] - $chest::channel / 2}]
 place_pin_group [concat [port_names tap_*] [chain_ports 4]] west 0 $row1_mouth {M4 M6}
 
-# AHB, CLOCKS AND RESETS
+# CORE CLOCK
+# clk_core enters on the notch's west edge beside the row 2 streams, where the clock trunk starts: the
+# far slices and the hub's east end are all about 450 um from that point (top_clock_trunk.tcl).
+place_pin_group {clk_core} east $notch_x0 [expr {$row2_mouth - 4.0}] {M6}
+
+# AHB, FABRIC CLOCK AND RESETS
 # They enter at the foot of the channel between the two arms and climb it to the corridor and the hub.
 set arms_foot [expr {($chest::arm_east + [lindex $chest::south_x 0]) / 2}]
-place_pin_group [concat {clk_core clk_fabric rst_core_n rst_fabric_n} [port_names ahb_*]] south 0 $arms_foot {M5 M7}
+place_pin_group [concat {clk_fabric rst_core_n rst_fabric_n} [port_names ahb_*]] south 0 $arms_foot {M5 M7}
 
 # SCAN
 set south_foot [expr {([lindex $chest::south_x 0] + $chest::slice_width + [lindex $chest::south_x 1]) / 2}]

@@ -72,71 +72,157 @@ foreach inst $receive_cells {
   }
 }
 
-# Rows that start in the box, in order up from its lower edge, with the fixed cells already on them.
-set receive_rows {}
-foreach row [$block getRows] {
-  set origin [$row getOrigin]
-  set x [lindex $origin 0]
-  set y [lindex $origin 1]
-  set box [$row getBBox]
-  if { $y >= $receive_y0 && [$box xMin] <= $receive_x0 && [$box xMax] >= $receive_x1 } {
-    lappend receive_rows [list $y $row]
-  }
-}
-set receive_rows [lsort -integer -index 0 $receive_rows]
-set receive_blocked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] ne "FIRM" && ![$inst isFixed] } {
-    continue
-  }
-  set box [$inst getBBox]
-  if { [$box xMax] > $receive_x0 && [$box xMin] < $receive_x1 && [$box yMax] > $receive_y0 } {
-    lappend receive_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-set receive_todo [concat $receive_cells $receive_gates]
-set receive_row_index 0
-set receive_top $receive_y0
-while { [llength $receive_todo] > 0 } {
-  if { $receive_row_index >= [llength $receive_rows] } {
-    error "top_place.tcl: the tap receive box ran out of rows"
-  }
-  lassign [lindex $receive_rows $receive_row_index] y row
-  incr receive_row_index
-  set site_width [[$row getSite] getWidth]
-  set height [[$row getSite] getHeight]
-  set row_x0 [lindex [$row getOrigin] 0]
-  set x [expr {$row_x0 + $site_width * int(ceil(double($receive_x0 - $row_x0) / $site_width))}]
-  set used 0
-  set budget [expr {$receive_fill * ($receive_x1 - $receive_x0)}]
-  while { [llength $receive_todo] > 0 } {
-    set inst [lindex $receive_todo 0]
-    set width [[$inst getMaster] getWidth]
-    if { $used + $width > $budget || $x + $width > $receive_x1 } {
-      break
+# Packs the cells into rows that start in a box from y0 upwards, filling a share of each row, around
+# the firm and fixed cells already there, and holds them firm. Returns the top of the last row used.
+proc pack_in_box { cells x0 x1 y0 fill } {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    set box [$row getBBox]
+    if { $y >= $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x1 } {
+      lappend rows [list $y $row]
     }
-    set clash 0
-    foreach box $receive_blocked {
-      lassign $box bx0 by0 bx1 by1
-      if { $bx0 < $x + $width && $bx1 > $x && $by0 < $y + $height && $by1 > $y } {
-        set clash $bx1
-      }
-    }
-    if { $clash } {
-      set x [expr {$row_x0 + $site_width * int(ceil(double($clash - $row_x0) / $site_width))}]
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "FIRM" && ![$inst isFixed] } {
       continue
     }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    set receive_todo [lrange $receive_todo 1 end]
-    # one site's gap between cells
-    set x [expr {$x + $width + $site_width}]
-    incr used $width
+    set box [$inst getBBox]
+    if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 } {
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
-  set receive_top [expr {$y + $height}]
+
+  set todo $cells
+  set row_index 0
+  set top $y0
+  while { [llength $todo] > 0 } {
+    if { $row_index >= [llength $rows] } {
+      error "top_place.tcl: a packing box at ([ord::dbu_to_microns $x0], [ord::dbu_to_microns $y0]) ran out of rows"
+    }
+    lassign [lindex $rows $row_index] y row
+    incr row_index
+    set site_width [[$row getSite] getWidth]
+    set height [[$row getSite] getHeight]
+    set row_x0 [lindex [$row getOrigin] 0]
+    set x [expr {$row_x0 + $site_width * int(ceil(double($x0 - $row_x0) / $site_width))}]
+    set used 0
+    set budget [expr {$fill * ($x1 - $x0)}]
+    while { [llength $todo] > 0 } {
+      set inst [lindex $todo 0]
+      set width [[$inst getMaster] getWidth]
+      if { $used + $width > $budget || $x + $width > $x1 } {
+        break
+      }
+      set clash 0
+      foreach box $blocked {
+        lassign $box bx0 by0 bx1 by1
+        if { $bx0 < $x + $width && $bx1 > $x && $by0 < $y + $height && $by1 > $y } {
+          set clash $bx1
+        }
+      }
+      if { $clash } {
+        set x [expr {$row_x0 + $site_width * int(ceil(double($clash - $row_x0) / $site_width))}]
+        continue
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      set todo [lrange $todo 1 end]
+      # one site's gap between cells
+      set x [expr {$x + $width + $site_width}]
+      incr used $width
+    }
+    set top [expr {$y + $height}]
+  }
+  return $top
 }
+
+set receive_top [pack_in_box [concat $receive_cells $receive_gates] $receive_x0 $receive_x1 $receive_y0 $receive_fill]
 puts [format "tap receive cluster: %d registers and %d clock gates in x %.2f to %.2f, y %.2f to %.2f um" \
   [llength $receive_cells] [llength $receive_gates] [ord::dbu_to_microns $receive_x0] \
   [ord::dbu_to_microns $receive_x1] [ord::dbu_to_microns $receive_y0] [ord::dbu_to_microns $receive_top]]
+
+# TAP FIRST RETURN STAGE
+# Each slice's tap word, valid and avail land in the merge's first return stage, and its pull leaves
+# from a register of the merge. At placement these registers stood by the corridor, so slice 0's tap
+# word crossed about 450 um in the cycle (-147.7 ps at SS in sign-off) and the pull to slice 7 missed
+# hold. They are packed into the channel in front of each slice's tap pins and held firm through
+# global placement. Buffers between a pin and its register are followed.
+proc tap_stage_registers { iterm } {
+  set found {}
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return {}
+  }
+  if { [$iterm isOutputSignal] } {
+    foreach load [$net getITerms] {
+      if { $load eq $iterm || ![$load isInputSignal] } {
+        continue
+      }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if { [$master isSequential] } {
+        lappend found $inst
+      } elseif { [regexp {^(BUF|HB)} [$master getName]] } {
+        lappend found {*}[tap_stage_registers [$inst findITerm Y]]
+      }
+    }
+  } else {
+    foreach driver [$net getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if { [$master isSequential] } {
+        lappend found $inst
+      } elseif { [regexp {^(BUF|HB)} [$master getName]] } {
+        lappend found {*}[tap_stage_registers [$inst findITerm A]]
+      }
+    }
+  }
+  return $found
+}
+
+set tap_box_width 24.0
+set tap_fill 0.5
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "srs_slice" } {
+    continue
+  }
+  set registers {}
+  set pin_x0 {}
+  set pin_x1 {}
+  foreach iterm [$inst getITerms] {
+    if { ![string match tap_* [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    foreach register [tap_stage_registers $iterm] {
+      if { $register ni $registers } {
+        lappend registers $register
+      }
+    }
+    set box [$iterm getBBox]
+    if { $pin_x0 eq "" || [$box xMin] < $pin_x0 } {
+      set pin_x0 [$box xMin]
+    }
+    if { $pin_x1 eq "" || [$box xMax] > $pin_x1 } {
+      set pin_x1 [$box xMax]
+    }
+  }
+  if { [llength $registers] < 32 } {
+    error "top_place.tcl: [llength $registers] tap stage registers found at [$inst getName], at least the 32 of its word expected"
+  }
+  set centre [expr {($pin_x0 + $pin_x1) / 2}]
+  set x0 [expr {$centre - [ord::microns_to_dbu [expr {$tap_box_width / 2}]]}]
+  set x1 [expr {$x0 + [ord::microns_to_dbu $tap_box_width]}]
+  set y0 [expr {[[$inst getBBox] yMax] + [ord::microns_to_dbu 1.0]}]
+  set top [pack_in_box $registers $x0 $x1 $y0 $tap_fill]
+  puts [format "tap first stage of %s: %d registers in x %.2f to %.2f, y %.2f to %.2f um" [$inst getName] \
+    [llength $registers] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] \
+    [ord::dbu_to_microns $top]]
+}
