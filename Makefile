@@ -8,13 +8,16 @@ THREADS ?= 4
 all: help
 
 help:
-	@echo "targets: cases sim slice-place chest-place signoff-ci signoff"
+	@echo "targets: cases sim slice-place chest-place ci signoff handoff"
+	@echo "signoff: clears both levels' flow results, rebuilds them to GDS with the slice ECO, runs signoff and the own checks"
+	@echo "handoff: copies GDS, slice LEF and Liberty, netlists, SPEF, SDC and power reports into build/handoff"
 
 include model/model.mk
 include tb/bench.mk
 include flow/srs_slice.mk
 include flow/srs_chest.mk
 include $(sort $(wildcard checks/*.mk))
+include flow/release.mk
 
 # PLACED-DATABASE GATE
 .PHONY: slice-gate slice-place-ci early-srs_slice early-srs_chest ci

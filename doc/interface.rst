@@ -3,7 +3,7 @@ Interface
 
 This document gives what is seen at the ports and registers of
 ``srs_chest`` and at the ports of ``srs_slice``. The processing behind them
-is in ``doc/spec.rst``.
+is in the SRS channel estimator specification.
 
 Top ports
 ---------
@@ -213,32 +213,98 @@ All registers are 32 bits at word addresses. Fields not listed read zero.
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+``CTRL``, ``SLICE_EN``, the configuration registers, ``MAT_DATA`` and
+``MAT_ADDR`` are held on the fabric side. ``STATUS``, ``ERROR``, ``DROPS``
+and ``OCCASIONS`` are copies that the status channel brings from the core,
+so they show the core's values as of the last status transfer. The
+matrix pending bit (``STATUS`` [17], ``MAT_ADDR`` [31]) and ``CFG_LOCKED``
+are kept on the fabric side.
+
 .. list-table::
    :header-rows: 1
 
    * - case
      - outcome
+   * - a read of a fabric-side register in the transfer after a write to it
+       that was taken
+     - returns the new value
    * - a write to a locked register while ``RUN`` is 1
-     - ignored, ``CFG_LOCKED`` set, ``OKAY``
+     - ignored, ``CFG_LOCKED`` set, ``OKAY``. The lock follows the fabric's
+       ``RUN``, so a write in the transfer after the one that clears
+       ``RUN`` is taken.
+   * - a configuration write taken after ``RUN`` is cleared, while accepted
+       occasions still drain
+     - those occasions finish with the N, H and slice configuration that
+       they started with. The slices get the new values in the replay of
+       their next enable.
+   * - ``RUN`` set in the transfer after configuration writes
+     - the mirror sends every written configuration register to the core
+       before ``RUN`` rising, and ``RUN`` falling before any configuration
+       register, so the core never runs on old values
    * - ``SLICE_EN`` or ``RUN`` changed during an occasion
      - takes effect at the next occasion start; occasions already
        accepted finish in their own set
+   * - a slice's ``SLICE_EN`` bit (or ``RUN``) cleared and set again before
+       the slice has stopped
+     - a draining slice finishes draining, is reset and stopped, and then
+       runs its whole enable sequence with a new configuration replay. A
+       slice that is still enabling is reset and stopped without reaching
+       ready, and then enabled again.
    * - a matrix write during a Gram product
-     - written within 64 core cycles; the occasion in progress may use old
-       and new coefficients in a free order
+     - the store's reads come first and the word is written in the first
+       cycle without a read, within 64 core cycles of its arrival. The
+       occasion in progress may use old and new coefficients in a free
+       order.
    * - two ``MAT_ADDR`` writes in a row
      - the second waits (``hreadyout`` low) until the first has reached the
        core
+   * - a ``MAT_DATA`` write while the previous matrix word is pending
+     - changes only the staged word. The word in flight was copied when its
+       ``MAT_ADDR`` write was taken and is not affected.
+   * - a matrix word, an ``ERROR`` clear and a register update waiting for
+       the mirror channel together
+     - the matrix word goes first, then the clear, then the register
    * - a sample while the slice's pass runs, or for a busy bank pair
      - dropped, ``OVERRUN`` set, drop count raised
    * - a sample with an unexpected hop tag or position
      - dropped, ``TAG_ERROR`` set
+   * - overruns in several slices in one cycle
+     - the drop count rises by one for each slice and stops at 65,535
+   * - an occasion start while the reception record still holds an
+       occasion that has been fully received but has not moved on to the
+       ready record (it moves once it is ready and the ready record is
+       free)
+     - the occasion is ignored. No stream is forwarded to any slice, and no
+       flag or count is raised.
+   * - a start sample on the lowest slice's stream of the occasion in
+       reception, in the cycle in which a hop's correlation window closes
+     - the new occasion takes the reception record with every ready slice.
+       No ``WINDOW_MISS`` is raised for the abandoned hop, and its pending
+       ``CORRECT`` is dropped. ``ABANDON`` is set.
    * - a slice's correlation burst outside the window
      - the slice leaves the occasion, ``WINDOW_MISS`` set
    * - a Gram product while the previous occasion's taps are still leaving
-     - the new occasion's taps are discarded, ``TAP_OVERRUN`` set
+     - the new occasion's taps are discarded, ``TAP_OVERRUN`` set. The top
+       decides in the cycle in which its command register takes ``GRAM``,
+       12 cycles before the Gram product starts (T_g - 12). The previous
+       taps count as leaving up to and including the cycle in which their
+       last beat is accepted.
    * - an ``ERROR`` clear and a new error of the same bit in one cycle
      - the bit stays set
+   * - an error raised in the core while an ``ERROR`` clear is on its way
+       there
+     - an error raised before the clear reaches the core is cleared with
+       it. One raised in that cycle or later stays set.
+   * - a read of ``ERROR`` after a W1C write to it
+     - a read in the very next transfer still returns the bits that the
+       write clears, except ``CFG_LOCKED``, which clears at once. From the
+       transfer after that the bits read cleared. Errors raised in the
+       core after the clear show only from the third status transfer
+       received after the clear has completed, because the first two may
+       carry a status taken before the clear.
+   * - a W1C write to ``ERROR`` while an earlier clear is still crossing
+     - both take effect, in order. Clears written while one waits for the
+       channel are merged into one.
    * - an AHB access during a fabric reset, or in the two ``clk_fabric``
        cycles after ``rst_fabric_n`` rises
      - ignored, ``hreadyout`` high, ``OKAY``; the slave leaves reset on the
@@ -294,6 +360,50 @@ All slice ports are registered inside the slice and are on ``clk_core``.
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
      - scan
+
+Outcomes at the slice ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top sends one command a cycle on ``adj_`` to all slices, with a mask
+for each. Its own schedule keeps most of the cases below from arising,
+and the table gives what the slice does if they do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``GRAM``, ``CORRECT`` and ``FIT`` due in the same cycle at the top
+     - ``GRAM`` keeps its slot. ``CORRECT`` follows in the next cycle, so
+       that hop's alignment loop is one cycle longer. ``FIT`` waits for a
+       cycle in which neither is due.
+   * - a sample other than a start sample after hop h >= 1 has ended and
+       before its correction pass has finished (the pass waits for
+       ``CORRECT`` or runs)
+     - dropped, ``sts_overrun`` pulse
+   * - a start sample while a correction pass runs
+     - dropped as an overrun, and the slice does not start the new
+       occasion. Its later samples are dropped as overruns while the pass
+       runs and are then checked against the occasion that the slice still
+       holds (tag errors when it holds none).
+   * - samples of an occasion whose start sample was dropped for busy bank
+       pairs
+     - dropped as overruns until the next start sample
+   * - a start sample while an occasion is in reception and no pass runs
+     - the occasion in reception is abandoned, and the new one takes its
+       bank pair
+   * - ``CORRECT`` while the slice awaits no pass, or in the cycle in which
+       it takes a start sample
+     - ignored
+   * - ``FIT`` while the engine runs
+     - the engine starts again on the new occasion and the one in progress
+       is lost. The top sends ``FIT`` no closer than ``P_e``, so this does
+       not arise.
+   * - ``tap_pull`` while a row is being sent, or with no row waiting
+     - ignored
+   * - two or more slices reaching their configuration replay together
+     - slices that ask in the same cycle share one replay of the 14
+       registers. A slice that asks while a replay runs gets the next one.
 
 Slice configuration addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,447 @@
+Integration notes
+=================
+
+``srs_chest`` is a hard block for the uplink of a 64-antenna massive-MIMO
+baseband unit. It takes eight sample streams from the uplink FFT, estimates
+the channel of every antenna from its sounding reference signals and sends
+64 delay taps per antenna on a 128-bit AXI4-Stream to the beamforming-weight
+block. It runs on ``clk_core`` at 983.04 MHz, and a 32-bit AHB-Lite slave
+on ``clk_fabric`` at 400 MHz controls it. Inside are eight hardened copies
+of ``srs_slice`` and the top's own logic with two matrix SRAMs.
+
+These notes give what chip integration needs at the block's boundary. The
+behaviour at the ports and registers is specified in the Interface
+document, and the processing in the SRS channel estimator specification.
+
+**The top's layout is not signed off.** Its routed database still fails
+sign-off on timing, clocks, routing, DRC, LVS, slew, the slice abstract and
+the comparison with the RTL, and three of our own checks fail (see Known
+limits). The pending list holds no row for the slice.
+
+Outline and the FFT notch
+-------------------------
+
+The block is an L inside a 552.96 x 720.90 um bounding box. The uplink FFT
+sits in the notch at the northeast, about a quarter of the box, so the samples
+enter on the notch's two inner edges. Taps leave on the west edge.
+``clk_core`` enters on the notch's west edge at the mouth of the row 2
+channel, and AHB, ``clk_fabric`` and the resets enter on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (um)
+   * - bounding box
+     - 552.96 x 720.90
+   * - core
+     - 1.08 to 551.88, 1.08 to 719.82
+   * - notch
+     - x 281.35 to 552.96, y 341.65 to 720.90 (271.61 x 379.25)
+   * - area of the L
+     - 295,600 um2
+
+The notch belongs to the FFT on every layer. The block has a hard
+placement blockage and a routing obstruction on M1 to M9 over it, its rows
+stop at the notch's west edge, and its power grid and bumps leave the notch
+bare. The block routes signals up to M7 and uses M8 and M9 for power
+only.
+
+Pins
+~~~~
+
+Pins sit on the track grid, two tracks apart, alternating between the two
+layers given, and are fixed. Stream s of ``fft_*`` feeds slice s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - centre (um)
+     - layers
+   * - ``fft_*`` of streams 0, 1
+     - notch west edge (x = 281.35)
+     - y = 715.77
+     - M4, M6
+   * - ``fft_*`` of streams 2, 3
+     - notch west edge (x = 281.35)
+     - y = 476.15
+     - M4, M6
+   * - ``fft_*`` of streams 4, 5
+     - notch south edge (y = 341.65)
+     - x = 293.35
+     - M5, M7
+   * - ``fft_*`` of streams 6, 7
+     - notch south edge (y = 341.65)
+     - over the centres of slices 6 and 7
+     - M5, M7
+   * - ``tap_*``, scan chains 16 to 23
+     - west edge
+     - y = 236.66
+     - M4, M6
+   * - scan chains 0 to 7
+     - west edge
+     - centre of the north margin
+     - M4, M6
+   * - scan chains 8 to 15
+     - west edge
+     - mouth of the row 2 channel
+     - M4, M6
+   * - ``clk_core``
+     - notch west edge (x = 281.35)
+     - y = 472.15
+     - M6
+   * - ``clk_fabric``, ``rst_*``, ``ahb_*``
+     - south edge
+     - x = 276.35
+     - M5, M7
+   * - ``scan_en``, ``scan_mode``, scan chains 24 to 37
+     - south edge
+     - x = 415.94
+     - M5, M7
+
+Clocks
+------
+
+The two clocks are asynchronous to each other. The block carries every
+crossing between them inside, by request and acknowledge with the data held
+stable, and its constraints bound each crossing by a maximum delay of one
+period of the faster clock. The chip therefore needs no relation between
+the two clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - scan_capture
+     - scan_shift
+     - setup / hold uncertainty
+   * - ``clk_core``
+     - 1.0172 ns
+     - 1.0172 ns
+     - 10 ns
+     - 30 / 8 ps
+   * - ``clk_fabric``
+     - 2.5 ns
+     - 2.5 ns
+     - 10 ns
+     - 75 / 8 ps
+
+Sign-off times every mode at SS, TT and FF, with 5% early and late derates
+on cells and nets. The SRAMs have a typical view only and carry 10%.
+
+Port budgets
+------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads
+10 fF. The budget is what the outside of the block may use of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay max / min
+     - output delay max / min
+   * - ``fft_*``
+     - ``clk_core``
+     - 360 / 0 ps
+     - 
+   * - ``tap_tready``
+     - ``clk_core``
+     - 510 / 0 ps
+     - 
+   * - ``tap_tvalid``, ``tap_tdata``, ``tap_tlast``, ``tap_tuser``
+     - ``clk_core``
+     - 
+     - 510 / 0 ps
+   * - ``ahb_*``
+     - ``clk_fabric``
+     - 1,100 / 0 ps
+     - 1,100 / 0 ps
+   * - ``scan_en``, ``scan_mode``
+     - both clocks
+     - 30% of each period / 0
+     - 
+   * - ``scan_in[36:0]``, ``scan_out[36:0]``
+     - ``clk_core``
+     - 30% of the period / 0
+     - 30% of the period / 0
+   * - ``scan_in[37]``, ``scan_out[37]``
+     - ``clk_fabric``
+     - 30% of the period / 0
+     - 30% of the period / 0
+   * - ``rst_core_n``, ``rst_fabric_n``
+     - none
+     - maximum delay of 1,017.2 ps to the registers (10 ns in
+       scan_shift), clock latency not counted, no hold check
+     - 
+
+``rst_fabric_n`` also holds ``ahb_hreadyout`` high through the slave's
+output logic with no register between, and that path has one fabric period.
+
+The budgets count from the mean clock arrival at the block's registers,
+not from its clock pin. The constraints name the register nearest the mean
+as the reference of every port delay. The FFT's launch clock and the
+weight block's capture clock must therefore be built against the block's
+internal arrival and not against its pin. On the first routed top
+``clk_core`` reached its latest register 1,109.4 ps after the pin at SS,
+with 351.4 ps of skew. The scripted distribution that replaces that tree
+puts the top's registers at about 690 to 740 ps after the pin at SS in
+its first clock stage (placement parasitics, not yet routed). The spread
+of the top's port registers is still open (see Known limits).
+
+Streams and host
+----------------
+
+We summarize the rules that the neighbours must keep. The Interface
+document gives the full port and register behaviour.
+
+- Each FFT stream carries at most one sample a cycle, with no
+  backpressure, and all eight streams carry the same tags in the same
+  cycle.
+- Between the last sample of hop h and the first sample of the next hop,
+  of the same or the next occasion, the streams stay idle for at least
+  ``G(h) = 8 (HOP_END[h] - HOP_START[h] + 1) + 96`` cycles.
+- When occasions arrive faster than one an engine period, some are lost.
+  Samples for a busy bank pair are dropped and counted as overruns, and an
+  occasion that starts while a received occasion still waits for the
+  engine is ignored with no flag (Interface, "Outcomes where requests
+  meet").
+- ``tap_tready`` may be held low for any time. The taps then wait in the
+  slices. If they have not all left when the next occasion's Gram product
+  is due, that occasion's taps are discarded and ``TAP_OVERRUN`` is set.
+- The AHB slave takes 32-bit word transfers of any burst type as single
+  transfers, takes SEQ as NONSEQ and BUSY as IDLE, ignores ``hprot``, and
+  answers every transfer ``OKAY``. It inserts wait states only on a
+  ``MAT_ADDR`` write while the previous matrix word is still crossing.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers in the top. All other flops reset synchronously. A reset
+ends for the logic on the second rising edge of its clock after the port
+rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - alone it clears
+   * - ``rst_core_n``
+     - 32 ``clk_core`` cycles
+     - every occasion, the core's mirror of the registers, status, errors,
+       counts and every slice. The mirror then restores the registers from
+       the fabric side within one sweep, and enabled slices start again.
+   * - ``rst_fabric_n``
+     - 8 ``clk_fabric`` cycles
+     - the register file, so ``RUN`` falls and the slices drain and stop as
+       when the host clears ``RUN``. Errors and counts in the core are kept.
+
+Each reset may be asserted alone, and the specification gives the outcome
+of each, so the two need no fixed order. During a fabric reset the slave
+drives ``ahb_hreadyout`` high and ``OKAY`` and ignores every transfer.
+During a core reset ``tap_tvalid`` is low and samples are ignored. The
+first access after either reset ends is served.
+
+In the scan modes the synchronizers are bypassed by ``scan_mode``, so the
+tester drives both resets straight to the registers and must hold them
+static through capture.
+
+Test modes and scan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - 1.0172 ns and 2.5 ns
+   * - scan_shift
+     - 1
+     - 1
+     - 10 ns on both
+   * - scan_capture
+     - 0
+     - 1
+     - 1.0172 ns and 2.5 ns, capture at speed
+
+``scan_mode`` forces every clock gate on, the slice gates included. Every
+flop except those of the reset synchronizers is a scan flop. The block has
+38 chains on ``scan_in[37:0]`` and ``scan_out[37:0]``:
+
+- chains 0 to 31 run through the slices, chain c through slice c / 4,
+  four chains a slice of about 1,240 flops each
+- chains 32 to 36 are the top's own chains on ``clk_core``
+- chain 37 is the top's chain on ``clk_fabric``
+
+Each chain stays in one clock domain and holds at most 2,000 flops. The
+scan flop has only an inverted output, so data inverts from one flop to
+the next along a chain.
+
+Bumps and power grid
+--------------------
+
+The block has one supply pair, VDD and VSS. It expects bumps on a 50 um
+pitch over the whole L, VDD and VSS in a checkerboard, with 16 um pads and
+none over the notch. Each rail's bumps are then 70.7 um apart and each
+feeds about 5,000 um2. The plan has 56 VDD bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - where
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+     - rows in the strips and the hub
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - strips and hub, stopped at the slices
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - strips and hub, stopped at the slices
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - the whole L, landing on the slices' M6 straps
+   * - M8
+     - horizontal
+     - 2.0
+     - 10.0
+     - the whole L
+   * - M9
+     - vertical
+     - 2.0
+     - 10.0
+     - the whole L, under the bumps
+
+Sign-off feeds the grid at 336 points on VDD and 168 on VSS, three along
+each M9 strap under a pad. The M9 phase puts two VDD straps under each VDD
+pad and one VSS strap under each VSS pad.
+
+The static IR drop limit is 3% per rail at 1.25 times full-load power,
+which is 2.4% at the full load that sign-off analyses. We give 2.0% to the
+top (bumps down to the slices' pins and the top's own rails) and 0.4% to
+each slice. The grid was sized for a planned 250 mW, about 6.4 mA a VDD
+bump, and that plan is an estimate. Power and drop figures of the block
+rest on the SRAMs' abstract views and are estimates.
+
+What the abstracts leave out
+----------------------------
+
+- The SRAMs are the kit's fakeram macros. They have an abstract LEF and a
+  typical-only Liberty view, and no layout, so the merged GDS holds them as
+  empty cells. Paths through them, their power and the drop they cause are
+  estimates.
+- The slice's LEF blocks its own routing layers. On M6 it blocks only the
+  slice's own shapes, so the top may route over a slice on M6 between
+  them and on M7. The routed top was built with the abstract of the slice's base
+  layout. The views handed off are those of the slice's ECO layout, whose
+  M6 shapes are a subset, and the two LEFs differ on M6 (see Known
+  limits).
+- The slice's Liberty views, one for each of the slow, typical and fast
+  corners, are timing models of its ports, written from its routed ECO
+  layout with extracted parasitics, one corner a session, and from its
+  constraints without a driving cell on ``clk_core``. Paths inside the
+  slice are not in them. Only flat timing of the whole hierarchy sees both
+  levels together, and it still fails (see Known limits).
+- The block itself has no abstract. It is handed off as its GDS, netlist,
+  parasitics and constraints.
+
+Hand-off
+--------
+
+``make handoff`` gathers the views into ``build/handoff`` after
+``make signoff`` has rebuilt both levels and run sign-off and our own
+checks. It stops and names every input that is missing. It has not been
+run on the current layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``gds``
+     - the block's GDS with the slices merged
+   * - ``lef``, ``lib``
+     - the slice's abstract and its slow, typical and fast Liberty views
+   * - ``netlist``
+     - the final netlists of the block and of the slice
+   * - ``spef``
+     - parasitics of both levels, one file a corner, from sign-off's own
+       extraction
+   * - ``sdc``
+     - func, scan_shift and scan_capture at both levels, written from the
+       final databases at SS as plain SDC with the reference registers
+       named
+   * - ``power``
+     - power reports of the three workloads for the top and each slice,
+       the ratio table, and the drop analyses at 1.25 times full load
+   * - ``signoff``
+     - each level's sign-off report and the release summary with its
+       verdicts
+
+Known limits
+------------
+
+Each open item of the block stands in the sign-off pending list with its
+figure. The list as it stands, on the routed top unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - slack
+     - setup -147.7 ps at SS in func and scan_capture (59 endpoints,
+       -3.30 ns in all), ``scan_out[31]`` -36.5 ps straight from slice 7,
+       hold -94.6 ps at SS, -95.0 ps at TT and -93.5 ps at FF into the
+       slices. No ECO has run on the routed database.
+   * - clocks
+     - port registers' skew 203.8 ps at SS against 50.9 ps, clock-pin slew
+       282.7 ps at TT against 60 ps on 239 of 9,082 pins
+   * - routing
+     - 3,849 router violations after four rounds, 89% of the markers in
+       the 20 um readout channel between the matrix SRAMs
+   * - drc
+     - 928 markers in 9 judged rules where the router left violations
+   * - lvs
+     - 92 shorts where the router left them, the rest passes
+   * - electrical
+     - slew over 320 ps on 87 pins at SS, 697 ps worst
+   * - macros
+     - the slice LEF in the layout (base layout) differs on M6 from the
+       handed-off one (ECO layout)
+   * - rtl
+     - 184 of 9,169 registers not shown equal to the RTL, read so far as
+       synthesis's register naming but not proved
+   * - own clock check
+     - ``clk_core`` skew 351.4 ps at SS, insertion 1,109.4 ps at SS, each
+       slice's registers 63.7 to 329.1 ps after the top registers facing
+       them
+   * - own flat timing
+     - func setup -186.9 ps at SS, hold -200.2 ps at SS, and 2,985 loaded
+       drivers without parasitics, not yet analysed
+   * - own idle power
+     - idle at 26.1% of full load against 15%, on the slice's routed and
+       the top's tree netlists (estimate), partial load passes

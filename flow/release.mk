@@ -1,0 +1,184 @@
+# RELEASE
+RELEASE_DIR          := build/release
+RELEASE_STATUS       := $(RELEASE_DIR)/status
+RELEASE_SIGNOFF      := build/signoff_release
+RELEASE_SLICE_LAYOUT := eco
+RELEASE_SLICE_RESULTS = $(SLICE_WORK)/results/asap7/srs_slice/$(RELEASE_SLICE_LAYOUT)
+
+# --record writes the figures to runs/signoff.csv. Without it the record check holds the rebuilt
+# design to the committed figures.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff release-clean release-build release-checks release-summary handoff
+
+# Checks run with -k, and their failures are ignored here so that every check runs. The summary then
+# fails unless every level has SIGNOFF PASS and every own check passed.
+signoff:
+	rm -rf $(RELEASE_DIR)
+	$(MAKE) --no-print-directory release-clean
+	$(MAKE) --no-print-directory release-build
+	-$(MAKE) --no-print-directory -j1 -k release-checks
+	$(MAKE) --no-print-directory release-summary
+
+release-clean:
+	$(MAKE) --no-print-directory slice-clean chest-clean
+	rm -rf $(SLICE_VIEW_DIR) $(dir $(CHEST_OUTLINE))
+
+# BUILD
+release-build:
+	$(MAKE) --no-print-directory slice-synth
+	$(MAKE) --no-print-directory slice-floorplan
+	$(MAKE) --no-print-directory slice-place
+	$(MAKE) --no-print-directory slice-cts
+	$(MAKE) --no-print-directory slice-grt
+	$(MAKE) --no-print-directory slice-route
+	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory slice-eco
+	$(MAKE) --no-print-directory slice-views SLICE_VIEW_VARIANT=$(RELEASE_SLICE_LAYOUT) SLICE_VIEW_STAGE=6_final
+	$(MAKE) --no-print-directory chest-place
+	$(MAKE) --no-print-directory chest-cts CHEST_STAGE=do-
+	$(MAKE) --no-print-directory chest-grt
+	$(MAKE) --no-print-directory chest-route
+	$(MAKE) --no-print-directory chest-final CHEST_STAGE=do-
+	$(MAKE) --no-print-directory chest-bumps
+
+# SIGN-OFF AND OWN CHECKS
+RELEASE_SLICE_CHECKS := phys-slice scan-flush-slice flat-timing-slice reset-x-slice reset-x-slice-netlist
+RELEASE_CHEST_CHECKS := phys-chest scan-flush-chest flat-timing reset-x-chest reset-x-chest-netlist loop \
+  power-ratios sram-idle ir-125
+
+RELEASE_RUN_phys-slice            = check-phys-slice
+RELEASE_RUN_scan-flush-slice      = check-scan-flush LEVEL=slice
+RELEASE_RUN_flat-timing-slice     = check-flat-timing FLAT_SLICE_ONLY=1
+RELEASE_RUN_reset-x-slice         = check-reset-x RESET_X_LEVEL=slice
+RELEASE_RUN_reset-x-slice-netlist = check-reset-x RESET_X_LEVEL=slice RESET_X_NETLIST=$(RELEASE_SLICE_RESULTS)/6_final.v
+RELEASE_RUN_phys-chest            = check-phys-chest
+RELEASE_RUN_scan-flush-chest      = check-scan-flush LEVEL=chest
+RELEASE_RUN_flat-timing           = check-flat-timing
+RELEASE_RUN_reset-x-chest         = check-reset-x RESET_X_LEVEL=chest
+RELEASE_RUN_reset-x-chest-netlist = check-reset-x RESET_X_LEVEL=chest \
+  RESET_X_NETLIST="$(CHEST_RESULTS)/6_final.v $(RELEASE_SLICE_RESULTS)/6_final.v"
+RELEASE_RUN_loop                  = check-loop BENCH_CHECK_THREADS=$(THREADS)
+RELEASE_RUN_power-ratios          = check-power-ratios POWER_THREADS=$(THREADS)
+RELEASE_RUN_sram-idle             = check-sram-idle POWER_THREADS=$(THREADS)
+RELEASE_RUN_ir-125                = check-ir-125 POWER_THREADS=$(THREADS)
+
+# The top's levels check reads the slice's run, so the slice is signed off first.
+release-checks: release-signoff-srs_slice $(addprefix release-check-,$(RELEASE_SLICE_CHECKS)) \
+  release-signoff-srs_chest $(addprefix release-check-,$(RELEASE_CHEST_CHECKS))
+
+$(RELEASE_STATUS):
+	mkdir -p $@
+
+release-signoff-srs_slice: | $(RELEASE_STATUS)
+	set -o pipefail; signoff run signoff/srs_slice.toml -D layout=$(RELEASE_SLICE_LAYOUT) \
+	  --out $(RELEASE_SIGNOFF)/srs_slice -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(RELEASE_DIR)/srs_slice.signoff.log
+
+release-signoff-srs_chest: | $(RELEASE_STATUS)
+	set -o pipefail; signoff run signoff/srs_chest.toml -D slice_variant=$(RELEASE_SLICE_LAYOUT) \
+	  --out $(RELEASE_SIGNOFF)/srs_chest -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(RELEASE_DIR)/srs_chest.signoff.log
+
+release-check-%: | $(RELEASE_STATUS)
+	$(if $(RELEASE_RUN_$*),,$(error no own check named $*))
+	$(MAKE) --no-print-directory $(RELEASE_RUN_$*)
+	touch $(RELEASE_STATUS)/$*.pass
+
+# A level passes only on a verdict of SIGNOFF PASS. OPEN exits 0 but is not a sign-off, and a level
+# without a verdict line fails.
+release-summary: | $(RELEASE_STATUS)
+	@failed=0; \
+	: > $(RELEASE_DIR)/summary.txt; \
+	for level in srs_slice srs_chest; do \
+	  if [ $$level = srs_slice ]; then checks="$(RELEASE_SLICE_CHECKS)"; else checks="$(RELEASE_CHEST_CHECKS)"; fi; \
+	  verdict=$$(grep '^SIGNOFF ' $(RELEASE_DIR)/$$level.signoff.log 2>/dev/null | tail -n 1); \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	  own=""; \
+	  for check in $$checks; do \
+	    if [ -e $(RELEASE_STATUS)/$$check.pass ]; then own="$$own $$check pass,"; else own="$$own $$check FAIL,"; failed=1; fi; \
+	  done; \
+	  echo "$$level: $${verdict:-no sign-off verdict}; own checks:$${own%,}" | tee -a $(RELEASE_DIR)/summary.txt; \
+	done; \
+	exit $$failed
+
+# HAND-OFF
+HANDOFF_DIR     := build/handoff
+HANDOFF_LOG_DIR := build/handoff_logs
+HANDOFF_MODES   := func scan_shift scan_capture
+
+HANDOFF_POWER = $(POWER_DIR)/ratios.txt \
+  $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/reports/top_$(workload).power \
+    $(foreach slice,$(POWER_SLICES),$(POWER_DIR)/reports/slice$(slice)_$(workload).power))
+HANDOFF_IR = $(POWER_DIR)/ir/top.log $(POWER_DIR)/ir/slice.log
+
+# Slow-corner Liberty of a level's flow configuration, the slice's view included at the top
+HANDOFF_LIBS = $(shell $(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(1) WORK_HOME=$(CURDIR)/$(HANDOFF_LOG_DIR) \
+  print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+
+# The committed SDC needs the sign-off's helper script and a timing session. This writes each mode
+# as plain SDC from the final database at SS, with the port delays against the register that the
+# constraints pick as the mean arrival.
+define handoff_sdc
+	for mode in $(HANDOFF_MODES); do \
+	  rm -f $(HANDOFF_DIR)/sdc/$(1)_$$mode.sdc; \
+	  echo 'foreach library {$(call HANDOFF_LIBS,$(4))} { read_liberty $$library }; read_db $(2); read_spef $(3); set ::clock_tree_built 1; read_sdc constraints/$(1).sdc; write_sdc -no_timestamp $(HANDOFF_DIR)/sdc/$(1)_'$$mode'.sdc' \
+	    | SIGNOFF_MODE=$$mode openroad -exit -no_init -threads $(THREADS) > $(HANDOFF_LOG_DIR)/sdc_$(1)_$$mode.log 2>&1; \
+	  test -s $(HANDOFF_DIR)/sdc/$(1)_$$mode.sdc || { tail -20 $(HANDOFF_LOG_DIR)/sdc_$(1)_$$mode.log; \
+	    echo "handoff: no SDC written for $(1) in $$mode"; exit 1; }; \
+	done
+endef
+
+# Every input is checked before anything is copied, and each missing one is named with the target
+# that writes it. The SPEF comes from sign-off's own extraction, one file a corner, since the
+# flow writes a single one.
+handoff:
+	@missing=0; \
+	need() { test -s "$$1" || { echo "handoff: missing $$1 (written by $$2)"; missing=1; }; }; \
+	need $(CHEST_RESULTS)/6_final.gds "make chest-final"; \
+	need $(CHEST_RESULTS)/6_final.odb "make chest-final"; \
+	need $(CHEST_RESULTS)/6_final.v "make chest-final"; \
+	need $(CHEST_RESULTS)/6_final.spef "make chest-final"; \
+	need $(RELEASE_SLICE_RESULTS)/6_final.odb "make slice-eco"; \
+	need $(RELEASE_SLICE_RESULTS)/6_final.v "make slice-eco"; \
+	need $(RELEASE_SLICE_RESULTS)/6_final.spef "make slice-eco"; \
+	for view in srs_slice.lef srs_slice_slow.lib srs_slice_typical.lib srs_slice_fast.lib; do \
+	  need $(SLICE_VIEW_DIR)/$$view "make slice-views SLICE_VIEW_VARIANT=$(RELEASE_SLICE_LAYOUT)"; \
+	done; \
+	grep -qx "$(RELEASE_SLICE_LAYOUT) 6_final" $(SLICE_VIEW_DIR)/source.txt 2>/dev/null \
+	  || { echo "handoff: the slice views in $(SLICE_VIEW_DIR) are not from the $(RELEASE_SLICE_LAYOUT) layout's 6_final"; missing=1; }; \
+	for level in srs_slice srs_chest; do \
+	  need $(RELEASE_SIGNOFF)/$$level/report.json "make signoff"; \
+	  count=$$(ls $(RELEASE_SIGNOFF)/$$level/parasitics/*.spef 2>/dev/null | wc -l); \
+	  [ $$count -ge 3 ] || { echo "handoff: $(RELEASE_SIGNOFF)/$$level/parasitics holds $$count SPEF files, not one for each of SS, TT and FF (written by make signoff)"; missing=1; }; \
+	done; \
+	need $(RELEASE_DIR)/summary.txt "make signoff"; \
+	for file in $(HANDOFF_POWER); do \
+	  need $$file "make check-power-ratios"; \
+	done; \
+	for file in $(HANDOFF_IR); do \
+	  need $$file "make check-ir-125"; \
+	done; \
+	exit $$missing
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
+	mkdir -p $(HANDOFF_LOG_DIR) $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc power signoff)
+
+	cp $(CHEST_RESULTS)/6_final.gds $(HANDOFF_DIR)/gds/srs_chest.gds
+	cp $(SLICE_VIEW_DIR)/srs_slice.lef $(HANDOFF_DIR)/lef/
+	cp $(addprefix $(SLICE_VIEW_DIR)/srs_slice_,slow.lib typical.lib fast.lib) $(HANDOFF_DIR)/lib/
+	cp $(CHEST_RESULTS)/6_final.v $(HANDOFF_DIR)/netlist/srs_chest.v
+	cp $(RELEASE_SLICE_RESULTS)/6_final.v $(HANDOFF_DIR)/netlist/srs_slice.v
+
+	for level in srs_slice srs_chest; do \
+	  for spef in $(RELEASE_SIGNOFF)/$$level/parasitics/*.spef; do \
+	    cp $$spef $(HANDOFF_DIR)/spef/$${level}_$$(basename $$spef); \
+	  done; \
+	done
+
+	$(call handoff_sdc,srs_slice,$(RELEASE_SLICE_RESULTS)/6_final.odb,$(RELEASE_SLICE_RESULTS)/6_final.spef,$(SLICE_CONFIG))
+	$(call handoff_sdc,srs_chest,$(CHEST_RESULTS)/6_final.odb,$(CHEST_RESULTS)/6_final.spef,$(CHEST_CONFIG))
+
+	cp $(HANDOFF_POWER) $(HANDOFF_DIR)/power/
+	cp $(POWER_DIR)/ir/top.log $(HANDOFF_DIR)/power/ir_125_top.log
+	cp $(POWER_DIR)/ir/slice.log $(HANDOFF_DIR)/power/ir_125_slice.log
+	cp $(RELEASE_SIGNOFF)/srs_slice/report.json $(HANDOFF_DIR)/signoff/srs_slice.json
+	cp $(RELEASE_SIGNOFF)/srs_chest/report.json $(HANDOFF_DIR)/signoff/srs_chest.json
+	cp $(RELEASE_DIR)/summary.txt $(HANDOFF_DIR)/signoff/
