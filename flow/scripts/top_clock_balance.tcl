@@ -34,11 +34,16 @@ namespace eval balance {
         break
       }
       lappend visited $name
-      if { [string match clk_region_*_regs $name] } {
+      if { [string match clk_region_*_regs $name] || $name eq "clk_fabric_regs" } {
         set regs_net $net
       }
       set driver [driver_of $net]
       if { $driver eq "NULL" } {
+        # The fabric clock's registers on no gate hang on the builder's register net below the port.
+        if { $name eq "clk_fabric" && $regs_net ne "" } {
+          set regs_driver [[driver_of $regs_net] getInst]
+          set group [list [$regs_net getName] [$regs_driver findITerm A]]
+        }
         break
       }
       set inst [$driver getInst]
@@ -103,7 +108,7 @@ namespace eval balance {
     return [expr {$sum / [llength $values]}]
   }
 
-  proc group_means {} {
+  proc group_means { {clock clk_core} } {
     variable group_cache
     set group_cache {}
     estimate_parasitics -placement
@@ -112,7 +117,7 @@ namespace eval balance {
     set early_times {}
     set pads {}
     # Macros are left out: a slice's clock pin is set by its lead and the SRAMs hang on gate leaves.
-    foreach pin [all_registers -clock clk_core -clock_pins] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
       set iterm [sta::sta_to_db_pin $pin]
       if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
         continue
@@ -181,7 +186,7 @@ set balance_slice_lead [dict get $balance_lead slow]
 set balance_fast_lead [dict get $balance_lead fast]
 
 # TARGET
-# clk_core only: the fabric clock's tree is the builder's alone. The registers behind each clock gate,
+# clk_core first, the fabric clock at the end. The registers behind each clock gate,
 # and each region's registers on no gate, form the groups. The target is the mean arrival that 98% of
 # the registers reach before any pad. Groups later than that are named and left as they are, so that
 # one stray gate does not delay every other group.
@@ -394,3 +399,41 @@ foreach entry $balance_slices {
     $slice_name $tap_name $distance $steps $arrival $target $facing $balance_slice_lead \
     $fast_arrival $fast_target $fast_facing $balance_fast_lead]
 }
+
+# FABRIC CLOCK
+# Its clock gates root trees of their own, so their groups are padded to one arrival as well. With the
+# builder's tree alone the fabric registers spread over 353 ps at SS.
+set fabric_means [balance::group_means clk_fabric]
+set fabric_target 0.0
+set fabric_fast_target 0.0
+dict for {group entry} $fabric_means {
+  set fabric_target [expr {max($fabric_target, [lindex $entry 0])}]
+  set fabric_fast_target [expr {max($fabric_fast_target, [lindex $entry 3])}]
+}
+set fabric_pads 0
+for { set round 1 } { $round <= 4 } { incr round } {
+  set means [balance::group_means clk_fabric]
+  set padded 0
+  dict for {group entry} $means {
+    lassign $entry time count iterm early
+    set pads [balance::pad_count $time $early $fabric_target $fabric_fast_target \
+      $balance_pad_delay $balance_fast_pad_delay]
+    if { $pads > 0 } {
+      balance::add_pads $iterm $pads
+      incr padded $pads
+    }
+  }
+  incr fabric_pads $padded
+  if { $padded == 0 } {
+    break
+  }
+}
+set fabric_low {}
+set fabric_high {}
+dict for {group entry} [balance::group_means clk_fabric] {
+  set time [lindex $entry 0]
+  if { $fabric_low eq "" || $time < $fabric_low } { set fabric_low $time }
+  if { $fabric_high eq "" || $time > $fabric_high } { set fabric_high $time }
+}
+puts [format "clock balance: clk_fabric %d groups, target %.1f ps at SS, %.1f ps at FF, means %.1f to %.1f ps at SS, %d pads" \
+  [dict size $fabric_means] $fabric_target $fabric_fast_target $fabric_low $fabric_high $fabric_pads]
