@@ -49,6 +49,12 @@ module srs_chest_tb;
   localparam int MATRIX_WAIT_LIMIT = 40;
   localparam int RESET_REACH_CYCLES = 3;     // cycles a reset may take to reach the port logic
 
+  // SLICE CLOCK TIMING
+  localparam int QUIET_CYCLES = 16;
+  localparam int WAKE_EDGES = 4;                      // start sample taken at edge E0, first slice edge at E0 + 4
+  localparam int STOP_EDGES = QUIET_CYCLES + 3;       // last slice edge at K + 19
+  localparam int OFF_STOP_LIMIT = 64;                 // allowance for the off state's reset and stop, which have no stated count
+
   // PORTS
   logic          clk_core = 1'b0;
   logic          clk_fabric = 1'b0;
@@ -187,6 +193,7 @@ module srs_chest_tb;
 
   // TRAFFIC STATE
   longint        core_cycle = 0;
+  real           core_edge_ns = 0.0;
   longint        fabric_cycle = 0;
   logic [7:0]    stream_mask = 8'hFF;
   longint        first_sample_cycle = -1;
@@ -210,6 +217,22 @@ module srs_chest_tb;
   longint        stall_from = -1;
   longint        stall_to = -1;
   int            stall_left = 0;
+
+  // SLICE CLOCK EXPECTATIONS
+  // The bench can't see the slice clocks. For each edge it keeps the slices that must and must not be
+  // clocked, and the clock probe around the bench holds the slices' clock pins to them.
+  localparam int CLOCK_FREE = 0;
+  localparam int CLOCK_RUN = 1;
+  localparam int CLOCK_STOP = 2;
+  longint        change_edge [$];
+  logic [7:0]    change_set [$];
+  int            change_mode [$];
+  logic [7:0]    clock_must_run = '0;
+  logic [7:0]    clock_must_stop = '0;
+  logic [7:0]    wake_set = '0;                       // sleeping slices that the next start sample wakes
+  longint        last_stop_edge = -1;
+  logic [7:0]    queue_sleep_set [0:QUEUE_DEPTH-1];   // slices that sleep once the occasion's last tap has left
+  logic [7:0]    queue_off_set [0:QUEUE_DEPTH-1];     // draining slices that stop once it has left
 
   // RESET OBSERVATION
   bit            core_judged = 1'b0;
@@ -264,6 +287,7 @@ module srs_chest_tb;
   endtask
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_core) core_edge_ns <= $realtime;
   always @(posedge clk_fabric) fabric_cycle <= fabric_cycle + 1;
 
   // Every bench process drives a quarter period after the edge and samples a quarter before the next.
@@ -660,6 +684,10 @@ module srs_chest_tb;
     end
     for (int i = 0; i < count; i++) begin
       drive_sample(k, h, i);
+      if (h == 0 && i == 0 && wake_set != 0) begin
+        expect_wake(core_cycle + 1, wake_set);
+        wake_set = '0;
+      end
       if (h == hops - 1 && i == 8 * hop_length(h) - 1 && queue_index >= 0) begin
         queue_last_sample[queue_index] = core_cycle;
       end
@@ -703,6 +731,8 @@ module srs_chest_tb;
     queue_last_sample[q] = -1;
     queue_latency[q] = -1;
     queue_done[q] = 1'b0;
+    queue_sleep_set[q] = '0;
+    queue_off_set[q] = '0;
     queued++;
     return q;
   endfunction
@@ -726,6 +756,56 @@ module srs_chest_tb;
       tap_flush();
     end
   endtask
+
+  // SLICE CLOCKS
+
+  // Changes are kept in edge order, so that a wake can fall inside the quiet time of an earlier stop
+  task automatic clock_change(input longint at_edge, input logic [7:0] set, input int mode);
+    int i = change_edge.size();
+    if (at_edge <= core_cycle) fail($sformatf("slice clock expectation for edge %0d comes too late", at_edge));
+    while (i > 0 && change_edge[i - 1] > at_edge) i--;
+    change_edge.insert(i, at_edge);
+    change_set.insert(i, set);
+    change_mode.insert(i, mode);
+  endtask
+
+  // Sleeping slices of the set see their first edge four edges after the start sample's
+  task automatic expect_wake(input longint start_edge, input logic [7:0] set);
+    clock_change(start_edge + WAKE_EDGES, set, CLOCK_RUN);
+  endtask
+
+  // Slices of the set held last at edge last_edge, with nothing after it to keep them awake
+  task automatic expect_stop(input longint last_edge, input logic [7:0] set);
+    clock_change(last_edge, set, CLOCK_RUN);
+    clock_change(last_edge + STOP_EDGES + 1, set, CLOCK_STOP);
+    last_stop_edge = last_edge;
+  endtask
+
+  task automatic expect_asleep(input longint at_edge, input logic [7:0] set);
+    clock_change(at_edge, set, CLOCK_STOP);
+  endtask
+
+  task automatic expect_free(input longint at_edge, input logic [7:0] set);
+    clock_change(at_edge, set, CLOCK_FREE);
+  endtask
+
+  initial begin
+    wait (settings_ready);
+    forever begin
+      core_step();
+      while (change_edge.size() > 0 && change_edge[0] <= core_cycle) begin
+        for (int s = 0; s < 8; s++) begin
+          if (change_set[0][s]) begin
+            clock_must_run[s] = (change_mode[0] == CLOCK_RUN);
+            clock_must_stop[s] = (change_mode[0] == CLOCK_STOP);
+          end
+        end
+        void'(change_edge.pop_front());
+        void'(change_set.pop_front());
+        void'(change_mode.pop_front());
+      end
+    end
+  end
 
   // TAP PORT MONITOR
 
@@ -779,6 +859,15 @@ module srs_chest_tb;
     last_tap_ns = $realtime;
     if (beat_index == 128 * size) begin
       queue_done[head] = 1'b1;
+
+      // The beat leaves at the next edge, and the records hold their slices last at the edge after it
+      if (queue_sleep_set[head] != 0) begin
+        expect_stop(core_cycle + 2, queue_sleep_set[head]);
+      end
+      if (queue_off_set[head] != 0) begin
+        expect_free(core_cycle + 2, queue_off_set[head]);
+        expect_asleep(core_cycle + 2 + OFF_STOP_LIMIT, queue_off_set[head]);
+      end
       if (queue_last_sample[head] >= 0) begin
         queue_latency[head] = core_cycle - queue_last_sample[head];
       end
@@ -831,9 +920,15 @@ module srs_chest_tb;
 
   // RESETS
 
+  // The probe holds the slice clocks to a core reset's open gates itself
   task automatic core_reset_pulse(input int length);
     rst_core_n = 1'b0;
     tap_flush();
+    change_edge.delete();
+    change_set.delete();
+    change_mode.delete();
+    clock_must_run = '0;
+    clock_must_stop = '0;
     core_wait(length);
     rst_core_n = 1'b1;
   endtask
@@ -958,6 +1053,9 @@ module srs_chest_tb;
   task automatic test_idle();
     logic [31:0] data;
     longint idle_end;
+    longint last;
+    longint start_edge;
+    int q;
     real idle_start_ns;
     load_case("full_load");
     watchdog_extend(3 * engine_period + 20000);
@@ -1008,8 +1106,10 @@ module srs_chest_tb;
       ahb_poll(ADDR_STATUS, 32'h3_FFFF, 32'h1 << CORE_IDLE_BIT, 200, "slices stopped after RUN set and cleared");
     end
 
-    // Configuration, running, and a locked write
+    // Configuration, running, and a locked write. The slices are ready by the last poll and asleep once
+    // their quiet time has passed, and no register access reaches them.
     setup(8'hFF, 1'b0);
+    expect_asleep(core_cycle + STOP_EDGES + 1, 8'hFF);
     ahb_write(ADDR_NUM_POS, 32'd100);
     ahb_expect(ADDR_NUM_POS, 32'h3FF, 32'(positions), "NUM_POS after a write while RUN is set");
     ahb_poll(ADDR_ERROR, 32'hFFFF_FFFF, 32'h1 << CFG_LOCKED_BIT, 400, "CFG_LOCKED after a locked write");
@@ -1034,6 +1134,39 @@ module srs_chest_tb;
     $display("FIGURE idle_start_ns %0.0f", idle_start_ns);
     $display("FIGURE idle_end_ns %0.0f", $realtime);
     check_registers(32'h0, 32'h0, 0, 8'hFF);
+
+    // OCCASIONS FROM SLEEP
+    // The slices stay asleep while the matrix is loaded. An occasion then starts in the next cycle, with
+    // its later hops at the minimum gap, and must be exact.
+    watchdog_extend(3 * engine_period + 40000);
+    load_matrix();
+    last = core_cycle + occasion_span();
+    q = expect_occasion(0, 8'hFF, model_set(0));
+    queue_sleep_set[q] = 8'hFF;
+    wake_set = 8'hFF;
+    fork
+      send_occasion(0, last, -1, q);
+    join_none
+    wait_taps(engine_period + occasion_span() + 4000, "occasion after a long idle");
+
+    // The next start sample is taken two edges before the slices' last edge, so the gate closes for
+    // exactly one edge and opens again for the sample
+    start_edge = last_stop_edge + STOP_EDGES - 2;
+    last = start_edge - 2 + occasion_span();
+    q = expect_occasion(1, 8'hFF, model_set(1));
+    queue_sleep_set[q] = 8'hFF;
+    wake_set = 8'hFF;
+    fork
+      send_occasion(1, last, -1, q);
+    join_none
+    wait_taps(engine_period + occasion_span() + 4000, "occasion as the slices fall asleep");
+
+    // Asleep again, and read as while running
+    check_registers(32'h0, 32'h0, 2, 8'hFF);
+    repeat (20) begin
+      ahb_read(ADDR_STATUS, data);
+      if (data[17:0] != {2'b01, 8'h00, 8'hFF}) fail($sformatf("STATUS asleep after occasions expected 000100ff got %08h", data));
+    end
   endtask
 
   // Occasions k at one engine period apart, exact against the model, from a set of slices.
@@ -1049,13 +1182,16 @@ module srs_chest_tb;
     join_none
   endtask
 
-  task automatic run_occasions(input logic [7:0] enable, input int count, input bit busy_check, output int first_queue);
+  // Slices of sleep_set sleep once the last occasion has left.
+  task automatic run_occasions(input logic [7:0] enable, input int count, input bit busy_check, input logic [7:0] sleep_set,
+                               output int first_queue);
     longint start;
     start = core_cycle + occasion_span() + 200;
     first_queue = queued;
     for (int k = 0; k < count; k++) begin
       queue_occasion(k, model_set(k) & enable, start + k * engine_period);
     end
+    queue_sleep_set[queued - 1] = sleep_set;
     if (busy_check) begin
       core_wait_until(start + 8000);
       check_busy(enable, "during the first projection");
@@ -1069,7 +1205,11 @@ module srs_chest_tb;
     stream_mask = case_mask;
     setup(case_mask, 1'b1);
     watchdog_extend((occasions + 2) * engine_period + 20000);
-    run_occasions(case_mask, occasions, 1'b1, first);
+
+    // Enabled slices sleep until the first start sample, and the disabled ones have been off since reset
+    expect_asleep(core_cycle + STOP_EDGES + 1, 8'hFF);
+    wake_set = case_mask;
+    run_occasions(case_mask, occasions, 1'b1, case_mask, first);
     $display("FIGURE partial_start_ns %0.0f", first_sample_ns);
     $display("FIGURE partial_end_ns %0.0f", last_tap_ns);
     check_registers(32'h0, 32'h0, occasions, case_mask);
@@ -1080,7 +1220,7 @@ module srs_chest_tb;
     load_case("n512");
     setup(8'hFF, 1'b1);
     watchdog_extend((occasions + 2) * engine_period + 20000);
-    run_occasions(8'hFF, occasions, 1'b1, first);
+    run_occasions(8'hFF, occasions, 1'b1, 8'h00, first);
     report_latency(first, first + occasions - 1, "n512_latency_cycles", 1'b0);
     $display("FIGURE n512_latency_bound_cycles %0d", (512 / lanes) * (positions + 64) + 2000);
     check_registers(32'h0, 32'h0, occasions, 8'hFF);
@@ -1093,7 +1233,7 @@ module srs_chest_tb;
     setup(8'hFF, 1'b1);
     random_stalls = 1'b1;
     watchdog_extend((occasions + 3) * engine_period + 20000);
-    run_occasions(8'hFF, occasions, 1'b1, first);
+    run_occasions(8'hFF, occasions, 1'b1, 8'h00, first);
     check_registers(32'h0, 32'h0, occasions, 8'hFF);
 
     // Errors cleared before any are raised, so the later ones must still reach ERROR
@@ -1376,6 +1516,8 @@ module srs_chest_tb;
     longint start;
     longint second_start;
     longint gram_cycle;
+    longint start_edge;
+    real register_ns;
     int q;
     logic [255:0] altered;
     load_case("partial");
@@ -1475,6 +1617,51 @@ module srs_chest_tb;
     join_none
     wait_taps(2 * engine_period, "occasion after both resets");
     check_registers(32'h0, 32'h0, 1, case_mask);
+
+    // Slice 0 loses its SLICE_EN bit at the fabric edge that falls with the edge taking a start sample,
+    // while all four slices sleep. The core sees the bit only after the crossing, so slice 0 joins this
+    // occasion, finishes it in draining and then stops, and the next occasion, received during this
+    // one's projection, goes to slices 1 to 3 alone. Its correlation sums lack slice 0, which the
+    // model's taps include, so only its packets are judged.
+    watchdog_extend(3 * engine_period + 20000);
+    expect_asleep(core_cycle + STOP_EDGES + 1, 8'hFF);
+    core_wait(STOP_EDGES + 1);
+
+    // The write's data phase ends at the third fabric edge from here, and the start sample is taken at
+    // the first core edge from that time on
+    fabric_step();
+    register_ns = $realtime - fabric_quarter + 3 * fabric_period;
+    start_edge = core_cycle + longint'($ceil((register_ns - core_edge_ns) / (core_high + core_low) - 0.001));
+    start = start_edge - 2 + occasion_span();
+    q = expect_occasion(0, case_mask, model_set(0));
+    queue_off_set[q] = 8'h01;
+    void'(expect_occasion(-1, case_mask & 8'hFE, case_mask & 8'hFE));
+    queue_sleep_set[q + 1] = case_mask & 8'hFE;
+    wake_set = case_mask;
+    fork
+      begin
+        send_occasion(0, start, -1, q);
+        send_occasion(1, start + engine_period, -1, q + 1);
+      end
+    join_none
+    ahb_write(ADDR_SLICE_EN, 32'(case_mask & 8'hFE));
+    ahb_poll(ADDR_STATUS, 32'hFF, 32'(case_mask & 8'hFE), 400, "slice 0 draining with the occasion it joined");
+    wait_taps(3 * engine_period, "occasions around the disable of slice 0");
+    check_registers(32'h0, 32'h0, 3, case_mask & 8'hFE);
+
+    // Enabled again, it comes back through enabling and sleeps once ready
+    expect_free(core_cycle + 1, 8'h01);
+    ahb_write(ADDR_SLICE_EN, 32'(case_mask));
+    ahb_poll(ADDR_STATUS, 32'hFF, 32'(case_mask), 2000, "slice 0 ready again");
+    expect_asleep(core_cycle + STOP_EDGES + 1, 8'h01);
+    core_wait(4 * STOP_EDGES);
+
+    // RUN cleared while every slice sleeps: each one drains at once, wakes for its reset and stops
+    expect_free(core_cycle + 1, case_mask);
+    ahb_write(ADDR_CTRL, 32'h0);
+    ahb_poll(ADDR_STATUS, 32'h3_FFFF, 32'h1 << CORE_IDLE_BIT, 2000, "slices off after RUN cleared in their sleep");
+    expect_asleep(core_cycle + OFF_STOP_LIMIT, 8'hFF);
+    core_wait(2 * OFF_STOP_LIMIT);
   endtask
 
   // MAIN
