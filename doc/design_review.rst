@@ -174,17 +174,22 @@ through them. Findings that a run or test has not yet answered say so.
      - Already in the design: draining waits two cycles before it reads
        the records, so an occasion taken in the cycle of the disable has
        reached them.
-     - directed bench case of a disable at every edge around the start
-       (see the bench record)
+     - ``enables_resets`` clears ``SLICE_EN`` at the fabric edge of the
+       start sample: slice 0 joins, its taps are exact, then it drains and
+       stops (tested). The core-side cycle can't be aimed from the ports,
+       because the crossing's delay moves with the mirror sweep, so not
+       every edge around the start is covered
    * - DR-18
      - The three enable stages can cost reset edges: a stopping slice saw
        7 clock edges with its reset asserted, not R = 8.
      - medium
      - The stopping count starts at R, because the reset falls a cycle
        after the state enters it.
-     - clock probe around the bench (``make sim-clock``), which counts
-       the slice's edges under reset; off to enabling and a core reset
-       during sleep are counted by the same probe
+     - ``make sim-clock``: every run inside a probe that counts each
+       slice's edges under reset before its clock stops and checks that
+       every gate is open from 10 cycles into a core reset (12 of 12 pass;
+       the RTL before the fix fails on 7 edges). The sign-off bench does
+       not run the probe, and a mutant on that count survived there
    * - DR-19
      - The sleep is exact only if no slice register changes without a
        valid flag, and if ``sts_busy`` covers every pipeline that can

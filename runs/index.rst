@@ -387,3 +387,48 @@ folder.
      - 
      - 928 markers (818 of 4,088 windows), 92 LVS shorts
      - 213.6 mW full load (estimate)
+   * - slice rebuilt with the banks lifted in the floorplan, base route, 8 threads (``closure``)
+     - d5e7b11
+     - routed, GDS
+     - +8.5
+     - 0
+     - 
+     - 
+     - 0 router violations
+     - 
+   * - slice ECO on that base, its route and timing round (``closure``)
+     - d5e7b11
+     - routed, GDS
+     - +8.9
+     - 0
+     - +6.6
+     - 
+     - 0 router violations
+     - 53.41%
+   * - top placed with the new hub, clock pin and tap first stage, probe before rip-up (``closure``)
+     - eb19ea7
+     - placement
+     - 
+     - 
+     - 
+     - 859
+     - 
+     - 250,352 um2 design area, 63%
+   * - top tree trials 1 to 8 (``top_clock_trunk``)
+     - eb19ea7
+     - clock tree, not repaired
+     - -248.3 (trial 8)
+     - 
+     - -107.8 (trial 8)
+     - 
+     - 
+     - 3,909 pads (trial 8)
+   * - top clock stage with the trunk and balance, then global route (``closure``)
+     - eb19ea7
+     - global route
+     - -225.0
+     - -7,965
+     - -116.3
+     - 2,333 (1,612 on M7)
+     - 
+     - 16,789 hold buffers, 4,443 pads

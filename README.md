@@ -26,19 +26,17 @@ south arm of two as abstracts, the 10 um channels, the corridor and the
 hub with the top's logic and matrix SRAMs, and the notch left to the FFT.
 The route stopped after four rounds with 3,849 violations.*
 
-**Status: `srs_slice` signed off (SIGNOFF PASS on its eco layout);
-`srs_chest` routed and through the whole sign-off, not signed off. RTL
-frozen at f38ac5a, with two top-level timing changes after it
-(`runs/rtl_freeze.rst`).** The RTL, reference model and testbench are
-complete at full size, and all 12 bench runs pass on the RTL. In the full
-pass (`runs/full_pass.rst`) the slice's eco layout passed every sign-off
-check, and its scan flush and flat timing pass on it. The top was routed
-in four rounds that left 3,849 violations, mostly in the readout channel
-between its matrix SRAMs, and written to GDS; its whole sign-off run
-ends SIGNOFF FAIL with 19 checks passed: timing (-147.7 ps setup,
--94.6 ps hold), clocks, routing, DRC and LVS shorts where the router left
-violations, slew, the slice LEF's M6 and the RTL comparison are each in
-`signoff/pending`.
+**Status: `srs_slice` rebuilt from the committed scripts with its
+sub-band banks lifted in the floorplan, through its ECO and the whole
+sign-off again (see below). `srs_chest` redesigned after the first full
+pass and not routed since: the RTL changes for idle power, scan output and
+the RTL comparison, the matrix SRAMs' floorplan and a scripted clock
+distribution are in, judged through placement, the clock stage and global
+route (`runs/closure.rst`, `runs/top_clock_trunk.rst`). The top's sign-off
+figures below are still those of the first full pass's routed top
+(layout of b9df758), whose design has since changed.** The RTL, reference
+model and testbench are complete at full size, and all 12 bench runs pass
+on the RTL of 77c3d66. The misses are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -51,9 +49,13 @@ these outlines:
 | `srs_chest` | L in 552.96 x 720.90 um, notch x 281.35 to 552.96, y 341.65 to 720.90 um (295,600 um2) | 1.08 to 551.88, 1.08 to 719.82 um, less the notch |
 
 An RTL change now needs a reason from a report, a review or a failing
-test. The first one waiting is the idle power (26.1% of full load against
-15%), which asks for an enabled slice with no occasion to stop at its top
-gate.
+test. Four have landed since the freeze, each in 77c3d66 with its reason:
+a ready slice with no occasion sleeps at its top gate (idle power 26.1%
+of full load against 15%), a stopping slice gets R = 8 edges under reset
+(7 before, found by the clock probe), the 32 slice chains leave through
+a stage register (`scan_out[31]` -36.5 ps), and constant or duplicate
+registers of the alignment control and CORDIC are wires (the RTL
+comparison).
 
 ## Targets and measured results
 
@@ -151,6 +153,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 |---|---|
 | `bash .ci/run` | the test command: sign-off's lock, design, bench and mutants groups at both levels, the model's tests, the slice flow to placement with its checks, and early sign-off of both levels |
 | `make sim` | all bench runs on the RTL |
+| `make sim-clock` | every bench run again inside a probe that holds each slice's clock pin to the bench's expectations (sleep, wake, reset edges) |
 | `make cases` | regenerates the test cases and fails if they differ |
 | `make slice-place`, `make chest-place` | each level through placement |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-gds` | the slice's later stages |
@@ -158,6 +161,9 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make chest-cts CHEST_STAGE=do-`, `make chest-grt`, `make chest-route`, `make chest-final CHEST_STAGE=do-` | a top stage on the saved database of the one before |
 | `make chest-grt-probe PROBE_STAGE=4_cts PROBE_ADJ=0.25` | one global route of a saved top stage, not written back, for its overflow |
 | `signoff run signoff/srs_slice.toml --record`, `signoff run signoff/srs_chest.toml -D slice_variant=eco --record` | each level's whole sign-off, its figures into `runs/signoff.csv` |
+| `make chest-cts-trial CTS_TRIAL_NAME=name` | the top's clock stage up to its repair, on the placed database, with the trunk and balance figures and a skew and hold report; not written back |
 | `make check-phys-slice`, `make check-scan-flush`, `make check-flat-timing`, `make check-power-ratios`, `make check-ir-125` | the project's own checks (`checks/`) |
+| `make signoff` | clears both levels' flow results, rebuilds both to GDS with the slice ECO, runs `signoff run` at each level and every own check, and prints one line a level; hours |
+| `make handoff` | copies the hand-off views from the signed-off databases into `build/handoff/`, and fails naming each missing input |
 
 Build output goes to `build/`.
