@@ -50,7 +50,41 @@ lead (``srs_slice_CORNER.clock``):
      - 182.6 ps (173.8 to 206.6)
      - 185.2 ps (216.3)
 
-The slice's sign-off on this layout is in the section below.
+``signoff run signoff/srs_slice.toml --record --out
+build/signoff_full/srs_slice -j 6`` at 61ba887 (layout from the
+scripts of d5e7b11; the bench group read the testbench as it stood
+before 4429cd9), 77 minutes, ended ``SIGNOFF PASS srs_slice: 28 passed``, with
+frozen, antenna, rebuilt, levels, faults and record not applicable. The
+new outline goal (``die_area_um2``, 29,743.2 against 29,744) is among the
+28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup WNS, func and scan_capture
+     - +8.9 ps
+     - +256.3 ps
+     - +306.1 ps
+   * - hold WNS, every mode
+     - +24.3 ps
+     - +17.2 ps
+     - +6.6 ps
+   * - setup WNS, scan_shift
+     - +5,548.7 ps
+     - +5,646.0 ps
+     - +5,695.8 ps
+
+Router 0 and DRC 0 judged violations, LVS 7 of 7 (metal traced; the kit
+has no LVS deck), IR drop 0.239% (estimate), power 25.39 mW at full load
+(estimate), port-register skew 31.7 ps, clock-pin slew 54.5 ps,
+utilization 53.41%, coverage 99.26% of lines and 97.00% of branches,
+mutants 90% (all and control). Our own check on the same layout
+(``make check-phys-slice``) passes: SLVT 2.13%, gated flops 90.24%, skew
+69.6 ps and insertion 351.0 ps at SS.
 
 Top RTL
 -------
@@ -135,10 +169,11 @@ the slices is the next step.
 Top clock stage
 ---------------
 
-``make chest-cts CHEST_STAGE=do- THREADS=5`` with the trunk and balance
-scripts (``runs/top_clock_trunk.rst``). The balance put the registers'
-target at 680.9 ps at SS and 420.7 ps at FF, set by slice 6's earliest pin
-plus its lead, with 4,443 pads:
+``make chest-cts CHEST_STAGE=do- THREADS=6`` at d701c19 with the trunk
+and balance scripts (``runs/top_clock_trunk.rst``), then
+``make chest-grt THREADS=6``. The balance put the registers' target at
+679.4 ps at SS and 419.5 ps at FF, set by slice 6's earliest pin plus its
+lead, with 4,415 pads on clk_core and 257 on clk_fabric:
 
 .. list-table::
    :header-rows: 1
@@ -146,21 +181,91 @@ plus its lead, with 4,443 pads:
    * - figure
      - SS
      - FF
-   * - mean register arrival
-     - 667.0 ps
-     - 409.8 ps
-   * - group means after balance
-     - 693.2 to 739.9 ps
-     - 364.7 to 397.6 ps
-   * - slice pins
-     - 385.8 to 413.9 ps
-     - 207.7 to 242.7 ps
+   * - clk_core mean register arrival
+     - 664.9 ps
+     - 408.6 ps
+   * - clk_core group means after balance
+     - 691.0 to 738.2 ps
+     - 358.7 to 397.5 ps
+   * - clk_fabric group means after balance
+     - 547.4 to 574.5 ps
+     - 
+   * - global route, setup WNS / TNS, hold WNS
+     - -223.1 ps / -7,176 ps, -87.5 ps
+     - 
 
-Repair after the tree inserted 16,789 hold buffers (18,514 in the first
-pass) for 7,785 endpoints with hold violations. The hook's report after
-repair gave setup -144.5 ps and hold -79.4 ps, the stage's final report
-after legalization setup -346.1 ps, and a timing session on the saved
-database hold -103.0 ps on 605 endpoints (194 scan inputs, 411 data
-inputs), all on placement parasitics. The worst setup paths end in the
-correlation sum's pair stage (``u_corr_sum/pair_low``, -198 ps). Our own
-clock check on this database is in the section below.
+Repair after the tree inserted 16,755 hold buffers (18,514 in the first
+pass) for 7,923 endpoints with hold violations, and left setup at
+-143.2 ps and hold at -60.8 ps in the hook's report. The worst setup
+paths end in the correlation sum's pair stage (``u_corr_sum/pair_low``,
+-198 ps in a timing session on the first run's database), inside the
+hub, and were not analysed further. The global route ended at an
+overflow of 2,170 (M7 1,573, M6 306), as in the first run of the stage
+at eb19ea7 (2,333).
+
+The first run of the stage, at eb19ea7 without the fabric clock's
+balance, gave the same clk_core figures within 3 ps; our own clock check
+on its global route database (``make check-phys-chest``, placement
+estimates since no SPEF exists) read:
+
+- every slice's registers within 50 ps of the top registers facing it,
+  -16.2 to +11.5 ps at SS and -12.4 to +46.1 ps at FF (64 to 329 ps in
+  the first pass)
+- clk_core skew 137.5 ps at SS and 145.6 ps at FF (bar 101.7), insertion
+  867.2 ps at SS (bar 500), and each slice's latest flop 776 to 849 ps
+  after the root at SS (bar 500)
+- clk_fabric skew 353.0 ps at SS (bar 250), which the fabric balance of
+  d701c19 addresses
+
+The same check on the d701c19 database is in the section below.
+
+Our own clock check on the d701c19 database (``make check-phys-chest``,
+on ``5_1_grt`` with placement estimates; the parasitics item fails for
+want of a SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - FF
+     - bar
+   * - clk_core skew
+     - 121.3 ps
+     - 144.6 ps
+     - 101.7 ps
+   * - clk_core insertion, latest register
+     - 848.3 ps
+     - 557.1 ps
+     - 500 ps
+   * - clk_fabric skew
+     - 181.1 ps (pass)
+     - 207.2 ps (pass)
+     - 250 ps
+   * - slice registers against the top registers facing them
+     - -13.1 to +21.6 ps (pass)
+     - -12.4 to +46.4 ps (pass)
+     - 50 ps
+   * - slice's latest flop after the root
+     - 776.7 to 847.2 ps
+     - 471.0 to 605.2 ps
+     - 500 ps
+
+The slices now stand where the lead puts them, the fabric clock passes,
+and the clk_core skew and every insertion figure still fail. The trunk's
+speed sets both: its far taps arrive at about 270 ps at SS, the slice's
+port registers need 294 ps after its pin, and the pads then raise every
+group to that. The same check on the database's utilization, SLVT share
+(3.19%), gated flops (92.31%), layers and channels passes.
+
+What this pass leaves open at the top, in order:
+
+- a faster trunk (upper metal, fewer loads a stage), which cuts the
+  insertion, the pads and the skew that the pads' corner scaling leaves
+- a bus plan for the north-south traffic beside the notch margin, where
+  M7 over slices 1, 3 and 5 overflows
+- the correlation sum's pair stage and first stage by the slices, as the
+  tap merge's now is
+- hold (16,755 buffers) after the skew falls, then the detailed route,
+  the ECO on the routed top and the whole sign-off
+- the idle, partial and full-load power on netlists with the sleep

@@ -432,3 +432,21 @@ folder.
      - 2,333 (1,612 on M7)
      - 
      - 16,789 hold buffers, 4,443 pads
+   * - the same with the fabric clock balanced (``closure``)
+     - d701c19
+     - global route
+     - -223.1
+     - -7,176
+     - -87.5
+     - 2,170 (1,573 on M7)
+     - 
+     - 16,755 hold buffers, 4,672 pads
+   * - slice sign-off on the rebuilt eco layout (``closure``)
+     - 61ba887
+     - sign-off
+     - +8.9
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 53.41%
