@@ -66,80 +66,73 @@ estimates.
 
 | target | specification | measured | record, commit |
 |---|---|---|---|
-| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off on the eco layout, every mode: setup +6.0 ps SS, +320.9 ps FF; hold +10.1 ps SS, +4.0 ps FF | `full_pass`, 3daec5c (layout), f853b59 (run) |
-| core clock, top | as above | sign-off on the routed top: setup -147.7 ps SS (59 endpoints, -3.30 ns), hold -94.6 ps SS, -93.5 ps FF into the slices; no ECO yet | `full_pass`, b9df758 |
+| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off on the rebuilt eco layout, func and scan_capture: setup +8.9 ps SS, +256.3 ps TT, +306.1 ps FF; hold in every mode +24.3 ps SS, +17.2 ps TT, +6.6 ps FF | `closure`, d5e7b11 (layout), 61ba887 (run) |
+| core clock, top | as above | first pass's routed top (old design): setup -147.7 ps SS, hold -94.6 ps SS; redesigned top at global route (estimate): setup -223.1 ps, hold -87.5 ps | `full_pass`, b9df758; `closure`, d701c19 |
+| top clock distribution | port registers within 50.9 ps of the mean; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | scripted trunk at global route (estimate): slices -13.1 to +21.6 ps SS, -12.4 to +46.4 ps FF; clk_core skew 121.3 ps SS, 144.6 ps FF; insertion 848.3 ps SS; fabric skew 181.1 ps | `closure`, `top_clock_trunk`, d701c19 |
 | fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]` | `full_pass`, 90b67bd |
 | fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles; N = 512: 295,138 of 296,912 | bench `full_load` and `n512`, f38ac5a |
 | alignment loop | at most 28 cycles | 25 cycles, 28 when a slice misses its window | `bench_completion` |
 | slice cells | about 28,000 (estimate) | 56,838 logic cells at sign-off; 66,833 placed | `full_pass`, 29c61da |
-| top cells of its own | about 14,000 (estimate) | 63,280 at the clock tree, of which 18,514 hold buffers; 38,015 at first synthesis | `full_pass`, 112f48b; `doc/floorplan.rst` |
+| top cells of its own | about 14,000 (estimate) | 37,240 at synthesis of the changed RTL; at the clock stage 16,755 hold buffers and 4,672 clock pads on top (18,514 hold buffers in the first pass) | `closure`, d701c19 |
 | all placed cells | about 238,000 | 597,944 (8 x 66,833 and the top's 63,280 at the tree) | `full_pass`, 112f48b |
-| slice utilization | 53% | 53.47% | `full_pass`, 29c61da |
-| slice routing | clean, M1 to M6 | eco layout: 0 router and 0 DRC violations, signals on M2 to M5 | `full_pass`, 3daec5c |
-| top routing | clean, M1 to M7 | global route overflow 679 (529 on M7); detailed route of four rounds: 3,849 violations, 89% of the markers in the matrix SRAMs' readout channel; 92 LVS shorts | `full_pass`, b9df758 |
+| slice utilization | 53% | 53.41% | `closure`, d5e7b11 |
+| slice routing | clean, M1 to M6 | base route 0 violations (2 in the first pass), eco layout 0 router and 0 DRC violations, signals on M2 to M5 | `closure`, d5e7b11 |
+| top routing | clean, M1 to M7 | redesigned top: probe before rip-up 859 at placement, global route 2,170 (1,573 on M7 beside the notch margin); not detailed-routed. First pass: 679, then 3,849 router violations, 92 LVS shorts | `closure`, d701c19; `full_pass`, b9df758 |
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `full_pass`, d916fa0 |
-| flops behind clock gates | at least 90% per level | slice 90.24%, top 92.62% (routed) | `full_pass`, 29c61da (slice), b9df758 (top) |
-| SLVT share | at most 32% of cells | slice 2.81% (eco layout), top 3.05% (routed) | `full_pass`, 3daec5c (slice), b9df758 (top) |
-| static IR drop | 2.0% top, 0.4% slice at full load | sign-off: slice 0.266% (eco layout), routed top 1.076% VDD, 1.340% VSS (estimates); at 1.25 times full load, top pre-route and slice together 1.50% VDD, 1.48% VSS (estimate) | `full_pass`, 3daec5c (slice), b9df758 (top), 2cbe133 (1.25 times) |
-| idle and partial-load power | at most 15% and 60% of full load | idle 26.1%, partial 53.5% of 83.5 mW (top at the tree, estimate) | `full_pass`, 2cbe133 |
+| flops behind clock gates | at least 90% per level | slice 90.24%, top 92.31% (global route) | `closure`, d5e7b11 (slice), d701c19 (top) |
+| SLVT share | at most 32% of cells | slice 2.13% (eco layout), top 3.19% (global route) | `closure`, d5e7b11 (slice), d701c19 (top) |
+| static IR drop | 2.0% top, 0.4% slice at full load | sign-off: slice 0.239% (rebuilt eco layout, `closure`), routed top 1.076% VDD, 1.340% VSS (estimates); at 1.25 times full load, top pre-route and slice together 1.50% VDD, 1.48% VSS (estimate) | `full_pass`, 3daec5c (slice), b9df758 (top), 2cbe133 (1.25 times) |
+| idle and partial-load power | at most 15% and 60% of full load | before the sleep: idle 26.1%, partial 53.5% of 83.5 mW (estimate); with the sleep, no slice edge in the idle run's idle window, power not measured | `full_pass`, 2cbe133; `closure`, 77c3d66 |
 | no SRAM enable in idle | none asserted | none of 50 asserted, slice and top netlists | `full_pass`, 2cbe133 |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass on the eco layout | `full_pass`, f853b59 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the routed top: 19 checks pass; slack, clocks and routing open; drc (928 markers), lvs (92 shorts), electrical, macros, rtl, structure and crossings fail (the last two pass since on their new entries, `--only`) | `full_pass`, b9df758 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass on the rebuilt eco layout, outline goal included | `closure`, 61ba887 |
+| sign-off, top | SIGNOFF PASS | not run on the redesigned top; first pass's routed top SIGNOFF FAIL, 19 checks pass; slack, clocks and routing open; drc (928 markers), lvs (92 shorts), electrical, macros, rtl, structure and crossings fail (the last two pass since on their new entries, `--only`) | `full_pass`, b9df758 |
 
 ## What is closed and what is open
 
 Closed:
 
 - specification (`doc/spec.rst`), interface and register map
-  (`doc/interface.rst`), design review with DR-1 to DR-16
+  (`doc/interface.rst`), design review with DR-1 to DR-30
   (`doc/design_review.rst`), floorplans (`doc/floorplan.rst`,
-  `doc/floorplan_slice.rst`)
+  `doc/floorplan_slice.rst`), integration notes (`doc/integration.rst`)
 - bit-accurate reference model and generated cases (`model/`,
   `tests/cases/`)
-- RTL of both levels, with one fit lane (`rtl/`), frozen
-- self-checking testbench of 12 runs, all passing on the RTL (`tb/`);
+- RTL of both levels, with one fit lane (`rtl/`), and its four changes
+  after the freeze
+- self-checking testbench of 12 runs, all passing on the RTL of 77c3d66
+  (`tb/`), and the clock probe around it (`make sim-clock`, 12 of 12);
   coverage 99.26% of lines and 97.00% of branches at the slice, mutants
-  90%
+  90%; at the top, design, bench, coverage and mutants pass in sign-off's
+  own groups
 - constraints for `func`, `scan_shift` and `scan_capture` at both levels
-- `srs_slice`: RTL to GDS with its ECO (`make slice-eco`) and its views;
-  SIGNOFF PASS on the eco layout (run on f853b59); own checks on that
-  layout: utilization, SLVT share, gated flops, layers, clock skew, scan
-  flush of its 4 chains, flat timing in every mode at SS and FF
-- `srs_chest` from committed scripts through placement, tree, global
-  route, a detailed route of four rounds and GDS (b9df758); its SLVT
-  share (3.05%), gated flops (92.62%), channels (9.984 to 9.990 um) and
-  the scan flush of its 38 chains through the slices pass on the routed
-  database
+- `srs_slice`: rebuilt from committed scripts with the banks lifted in its
+  floorplan, through its ECO, SIGNOFF PASS with 28 checks (run at
+  61ba887); own checks on that layout pass (utilization, SLVT share,
+  gated flops, layers, clock skew and insertion)
+- `srs_chest`: the RTL comparison of the synthesized top shows no
+  register differing (run on its own, not yet on a routed top)
 
 Open (each with its figure in `signoff/pending` or `runs/`):
 
-- top timing: setup -147.7 ps (the tap merge's first return stage for
-  slice 0 placed by the corridor; `scan_out[31]` straight from a slice)
-  and hold -94.6 ps into the slices, whose registers are clocked 64 to
-  329 ps after the top registers facing them; no ECO has run on the
-  routed top, and the global-route stage repairs nothing, so 87 pins
-  exceed the slew limit
-- top clocks: port-register skew 203.8 ps (limit 50.9), clock-pin slew
-  282.7 ps at TT on 239 pins; own check: skew 351.4 ps, insertion 1,109
-  ps at SS
-- top routing: 3,849 router violations after four rounds, mostly in the
-  20 um readout channel where the two matrix SRAMs' 1,046 pins face each
-  other (a floorplan change), and the 928 DRC markers and 92 LVS shorts
-  from them
-- the top's layout was built with the slice's base abstract, the views
-  are now the eco layout's (LEF differs on M6)
-- the RTL comparison of the top's netlist: 184 registers in `u_align_ctrl`
-  and `u_cordic` not shown equal (183 unpaired or undecided, one
-  differing); the one read so far is a flop that synthesis kept for
-  `start_z[15]` under the name `start_z[1]`, so synthesis that keeps flop
-  names comes next; gatesim passes on the same netlist
-- flat timing of the hierarchy fails (func -186.9 ps setup, -200.2 ps
-  hold at SS) and reported 2,985 drivers without parasitics, not analysed
-- idle power at 26.1% of full load against 15% (a design change after
-  the freeze; not measured on the routed top); IR drop at 1.25 times
-  full load passes (1.50%) but only on the top's pre-route grid
-- the whole top sign-off was not repeated after the crossing and
-  unread-port entries were added (they pass in an `--only` run)
+- `srs_chest` is not routed since its redesign. Its clock stage and
+  global route run on committed scripts (d701c19), with the slices where
+  their lead puts them; the clk_core skew (121.3 ps) and insertion
+  (848.3 ps) fail our own check, because the trunk's far taps arrive
+  at about 270 ps and the slices need a 294 ps lead
+- top global route overflow 2,170, mostly M7 over the slices beside the
+  notch margin: a bus plan for M6 and M7 over the slices is next
+- top timing at global route: setup -223.1 ps (the correlation sum's pair
+  stage), hold -87.5 ps after 16,755 hold buffers
+- the top's whole sign-off, its detailed route, DRC, LVS and ECO, not run
+  since the first pass (figures in the table are that layout's)
+- idle, partial and full-load power with the sleep, not measured on
+  netlists; flat timing and the scan flush of the top, not run on the
+  new top
+- a weakness found by reasoning and not yet tested: the alignment loop
+  can take 29 cycles when a correction meets a Gram command and a slice
+  also misses its window (limit 28), and an occasion that starts while a
+  received occasion waits for the ready record is dropped without a
+  flag (`srs_align_ctrl.v`)
 - the design is about 2.5 times its planned size, which the
   specification records and leaves as built
 
