@@ -4,8 +4,9 @@
 namespace eval balance {
   variable block [ord::get_db_block]
   variable pad_master BUFx2_ASAP7_75t_L
-  variable tolerance 8.0
   variable pad_count 0
+  variable slow_pad_delay 20.0
+  variable fast_pad_delay 9.5
 
   proc driver_of { net } {
     foreach iterm [$net getITerms] {
@@ -163,6 +164,57 @@ namespace eval balance {
       $iterm connect $output
     }
   }
+
+  # The group and arrival (entry field index: 0 at SS, 3 at FF) that a share of the registers reach.
+  proc share_arrival { means index share } {
+    set total 0
+    dict for {group entry} $means {
+      incr total [lindex $entry 1]
+    }
+    set counted 0
+    foreach item [lsort -real -index 1 [lmap {group entry} $means {list $group [lindex $entry $index] [lindex $entry 1]}]] {
+      lassign $item group time count
+      incr counted $count
+      if { $counted >= $share * $total } {
+        return [list $group $time]
+      }
+    }
+    error "top_clock_balance.tcl: no arrival reaches $share of the registers"
+  }
+
+  # Lowest and highest group mean (entry field index: 0 at SS, 3 at FF).
+  proc spread { means index } {
+    set times [lsort -real [lmap {group entry} $means {lindex $entry $index}]]
+    return [list [lindex $times 0] [lindex $times end]]
+  }
+
+  # Rounds of pads on every group of the clock towards its targets at SS and FF, at about 20 ps a pad
+  # at SS (16 to 20 ps in the first trials) and 9.5 ps at FF, so the arrivals approach the targets from
+  # below. Returns the pads added.
+  proc pad_groups { clock slow_target fast_target } {
+    variable slow_pad_delay
+    variable fast_pad_delay
+    set total 0
+    for { set round 1 } { $round <= 4 } { incr round } {
+      set padded 0
+      set groups_padded 0
+      dict for {group entry} [group_means $clock] {
+        lassign $entry time count iterm early
+        set pads [pad_count $time $early $slow_target $fast_target $slow_pad_delay $fast_pad_delay]
+        if { $pads > 0 } {
+          add_pads $iterm $pads
+          incr padded $pads
+          incr groups_padded
+        }
+      }
+      puts [format "clock balance round %d: %s %d pads on %d groups" $round $clock $padded $groups_padded]
+      incr total $padded
+      if { $padded == 0 } {
+        break
+      }
+    }
+    return $total
+  }
 }
 
 # SLICE LEAD
@@ -192,32 +244,9 @@ set balance_fast_lead [dict get $balance_lead fast]
 # one stray gate does not delay every other group.
 set balance_share 0.98
 set balance_means [balance::group_means]
-set balance_total 0
-dict for {group entry} $balance_means {
-  incr balance_total [lindex $entry 1]
-}
-set balance_ranked [lsort -real -index 1 [lmap {group entry} $balance_means {list $group [lindex $entry 0] [lindex $entry 1]}]]
-set balance_counted 0
-foreach item $balance_ranked {
-  lassign $item group time count
-  incr balance_counted $count
-  if { $balance_counted >= $balance_share * $balance_total } {
-    set balance_target $time
-    set balance_target_group $group
-    break
-  }
-}
-set balance_fast_ranked [lsort -real -index 1 [lmap {group entry} $balance_means {list $group [lindex $entry 3] [lindex $entry 1]}]]
-set balance_counted 0
-foreach item $balance_fast_ranked {
-  lassign $item group time count
-  incr balance_counted $count
-  if { $balance_counted >= $balance_share * $balance_total } {
-    set balance_fast_target $time
-    break
-  }
-}
-foreach item [lrange $balance_ranked end-9 end] {
+lassign [balance::share_arrival $balance_means 0 $balance_share] balance_target_group balance_target
+set balance_fast_target [lindex [balance::share_arrival $balance_means 3 $balance_share] 1]
+foreach item [lrange [lsort -real -index 1 [lmap {group entry} $balance_means {list $group [lindex $entry 0] [lindex $entry 1]}]] end-9 end] {
   lassign $item group time count
   puts [format "clock balance: late group %-44s %5d registers, mean %.1f ps" $group $count $time]
 }
@@ -300,43 +329,10 @@ puts [format "clock balance: target %.1f ps at SS (%s), %.1f ps at FF" $balance_
   $balance_fast_target]
 
 # GROUPS TO ONE ARRIVAL
-# Each round pads every group that runs early by more than the tolerance with as many pads as its lag
-# fills at about 20 ps a pad (16 to 20 ps at SS in the first trials), so the arrivals approach the
-# target from below.
-set balance_pad_delay 20.0
-set balance_fast_pad_delay 9.5
-for { set round 1 } { $round <= 4 } { incr round } {
-  set means [balance::group_means]
-  set padded 0
-  set groups_padded 0
-  dict for {group entry} $means {
-    lassign $entry time count iterm early
-    set pads [balance::pad_count $time $early $balance_target $balance_fast_target \
-      $balance_pad_delay $balance_fast_pad_delay]
-    if { $pads > 0 } {
-      balance::add_pads $iterm $pads
-      incr padded $pads
-      incr groups_padded
-    }
-  }
-  puts [format "clock balance round %d: %d pads on %d groups" $round $padded $groups_padded]
-  if { $padded == 0 } {
-    break
-  }
-}
+balance::pad_groups clk_core $balance_target $balance_fast_target
 set balance_means [balance::group_means]
-set balance_low {}
-set balance_high {}
-set balance_fast_low {}
-set balance_fast_high {}
-dict for {group entry} $balance_means {
-  set time [lindex $entry 0]
-  set early [lindex $entry 3]
-  if { $balance_low eq "" || $time < $balance_low } { set balance_low $time }
-  if { $balance_high eq "" || $time > $balance_high } { set balance_high $time }
-  if { $balance_fast_low eq "" || $early < $balance_fast_low } { set balance_fast_low $early }
-  if { $balance_fast_high eq "" || $early > $balance_fast_high } { set balance_fast_high $early }
-}
+lassign [balance::spread $balance_means 0] balance_low balance_high
+lassign [balance::spread $balance_means 3] balance_fast_low balance_fast_high
 puts [format "clock balance: %d groups, means %.1f to %.1f ps at SS, %.1f to %.1f ps at FF, %d pads" \
   [dict size $balance_means] $balance_low $balance_high $balance_fast_low $balance_fast_high $balance::pad_count]
 
@@ -389,7 +385,8 @@ foreach entry $balance_slices {
     estimate_parasitics -placement
     set arrival [balance::pin_arrival $pin]
     set fast_arrival [balance::pin_arrival $pin min]
-    set pads [balance::pad_count $arrival $fast_arrival $target $fast_target $balance_pad_delay $balance_fast_pad_delay]
+    set pads [balance::pad_count $arrival $fast_arrival $target $fast_target $balance::slow_pad_delay \
+      $balance::fast_pad_delay]
     if { $pads <= 0 } {
       break
     }
@@ -404,36 +401,9 @@ foreach entry $balance_slices {
 # Its clock gates root trees of their own, so their groups are padded to one arrival as well. With the
 # builder's tree alone the fabric registers spread over 353 ps at SS.
 set fabric_means [balance::group_means clk_fabric]
-set fabric_target 0.0
-set fabric_fast_target 0.0
-dict for {group entry} $fabric_means {
-  set fabric_target [expr {max($fabric_target, [lindex $entry 0])}]
-  set fabric_fast_target [expr {max($fabric_fast_target, [lindex $entry 3])}]
-}
-set fabric_pads 0
-for { set round 1 } { $round <= 4 } { incr round } {
-  set means [balance::group_means clk_fabric]
-  set padded 0
-  dict for {group entry} $means {
-    lassign $entry time count iterm early
-    set pads [balance::pad_count $time $early $fabric_target $fabric_fast_target \
-      $balance_pad_delay $balance_fast_pad_delay]
-    if { $pads > 0 } {
-      balance::add_pads $iterm $pads
-      incr padded $pads
-    }
-  }
-  incr fabric_pads $padded
-  if { $padded == 0 } {
-    break
-  }
-}
-set fabric_low {}
-set fabric_high {}
-dict for {group entry} [balance::group_means clk_fabric] {
-  set time [lindex $entry 0]
-  if { $fabric_low eq "" || $time < $fabric_low } { set fabric_low $time }
-  if { $fabric_high eq "" || $time > $fabric_high } { set fabric_high $time }
-}
+set fabric_target [lindex [balance::spread $fabric_means 0] 1]
+set fabric_fast_target [lindex [balance::spread $fabric_means 3] 1]
+set fabric_pads [balance::pad_groups clk_fabric $fabric_target $fabric_fast_target]
+lassign [balance::spread [balance::group_means clk_fabric] 0] fabric_low fabric_high
 puts [format "clock balance: clk_fabric %d groups, target %.1f ps at SS, %.1f ps at FF, means %.1f to %.1f ps at SS, %d pads" \
   [dict size $fabric_means] $fabric_target $fabric_fast_target $fabric_low $fabric_high $fabric_pads]
