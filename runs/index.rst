@@ -414,6 +414,15 @@ folder.
      - 859
      - 
      - 250,352 um2 design area, 63%
+   * - top placed on the slice's early views, probe before rip-up (``closure``)
+     - eb19ea7
+     - placement
+     - 
+     - 
+     - 
+     - 48,346 (41,568 on M2), not explained
+     - 
+     - 
    * - top tree trials 1 to 8 (``top_clock_trunk``)
      - eb19ea7
      - clock tree, not repaired

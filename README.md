@@ -13,18 +13,20 @@ a 400 MHz fabric clock.
 
 ![Routed slice](doc/images/srs_slice.png)
 
-*The routed slice (base 6_final of the first full pass, flow of 3d03e80):
-the four sub-band SRAMs on the long edges, the projection and tap stores at
-the south, the logic and its M2 to M5 wiring in the central column, and the
-ports on the north edge.*
+*The routed slice (base 6_final of the closure pass, layout of d5e7b11,
+drawn by `make slice-image`): the four sub-band SRAMs on the long edges,
+the upper ones one M4 track above the lower, the projection and tap
+stores at the south, the logic and its wiring in the central column, and
+the ports on the north edge.*
 
-![Routed top](doc/images/srs_chest.png)
+![Top after global route](doc/images/srs_chest.png)
 
-*The routed top (6_final of the full pass's third session, layout of
-b9df758, drawn by `make chest-image`): the west arm of six slices and the
-south arm of two as abstracts, the 10 um channels, the corridor and the
-hub with the top's logic and matrix SRAMs, and the notch left to the FFT.
-The route stopped after four rounds with 3,849 violations.*
+*The top after its clock stage and global route (5_1_grt of d701c19,
+drawn by `make chest-image CHEST_IMAGE_STAGE=5_1_grt`, not detail-routed):
+the west arm of six slices and the south arm of two as abstracts, the
+10 um channels with the tap merge's first stages in front of each slice,
+the corridor and the hub with the top's logic, both matrix SRAMs R0 at its
+east end, and the notch left to the FFT.*
 
 **Status: `srs_slice` rebuilt from the committed scripts with its
 sub-band banks lifted in the floorplan, through its ECO and the whole
