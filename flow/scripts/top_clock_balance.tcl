@@ -188,6 +188,68 @@ namespace eval balance {
     return [list [lindex $times 0] [lindex $times end]]
   }
 
+  # The region root above a group's pad pin, or "" where the group hangs on no region root.
+  proc region_of { iterm } {
+    set inst [$iterm getInst]
+    if { [string match clk_region_* [$inst getName]] } {
+      return $inst
+    }
+    set net [$iterm getNet]
+    while { $net ne "NULL" } {
+      set driver [driver_of $net]
+      if { $driver eq "NULL" } {
+        return ""
+      }
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if { [string match clk_region_* $name] } {
+        return $inst
+      }
+      if { [string match clk_trunk_* $name] } {
+        return ""
+      }
+      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      if { $input eq "NULL" } {
+        return ""
+      }
+      set net [$input getNet]
+    }
+    return ""
+  }
+
+  # Pads that every group of a region needs go once in front of the region root, where they are
+  # common to all of the region's registers: the timing check's reconvergence credit then removes their
+  # derate on paths inside the region, which padding each gate apart charged to every such path.
+  # Returns the pads added.
+  proc pad_regions { clock slow_target fast_target } {
+    variable slow_pad_delay
+    variable fast_pad_delay
+    set needs {}
+    set roots {}
+    dict for {group entry} [group_means $clock] {
+      lassign $entry time count iterm early
+      set region [region_of $iterm]
+      if { $region eq "" } {
+        continue
+      }
+      set name [$region getName]
+      set pads [pad_count $time $early $slow_target $fast_target $slow_pad_delay $fast_pad_delay]
+      if { ![dict exists $needs $name] || $pads < [dict get $needs $name] } {
+        dict set needs $name $pads
+      }
+      dict set roots $name $region
+    }
+    set total 0
+    dict for {name pads} $needs {
+      if { $pads > 0 } {
+        add_pads [[dict get $roots $name] findITerm A] $pads
+        incr total $pads
+      }
+      puts [format "clock balance: region %s %d common pads" $name $pads]
+    }
+    return $total
+  }
+
   # Rounds of pads on every group of the clock towards its targets at SS and FF, at about 20 ps a pad
   # at SS (16 to 20 ps in the first trials) and 9.5 ps at FF, so the arrivals approach the targets from
   # below. Returns the pads added.
@@ -255,8 +317,9 @@ puts [format "clock balance: %d groups, target %.1f ps at SS (%s), %.1f ps at FF
 
 # SLICE GATES ON THE TRUNK
 # Each gate stands at its slice's clock pin and is fed from the trunk tap nearest the pin, which lies
-# in the same strip, through repeaters every 90 um. The first trial fed the far slices from taps early
-# enough for the lead but 134 to 284 um away, with one wire, and their pins came out 290 ps late. All
+# in the same strip; the express feed below brings its clock from the root. The first trial fed the
+# far slices from taps early enough for the lead but 134 to 284 um away, with one wire, and their pins
+# came out 290 ps late. All
 # gates are hung before the groups are padded, so that their load on the trunk is in the groups'
 # arrivals.
 set balance_row_height [[[lindex [$balance::block getRows] 0] getSite] getHeight]
@@ -266,7 +329,7 @@ foreach inst [$balance::block getInsts] {
     lappend balance_taps $inst
   }
 }
-set balance_repeater_pitch [chest::dbu 90.0]
+set balance_express_pitch [chest::dbu 120.0]
 set balance_repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set balance_slices {}
 foreach entry $::top_slice_gates {
@@ -286,21 +349,48 @@ foreach entry $::top_slice_gates {
       set chosen_distance $distance
     }
   }
-  lassign [$chosen getLocation] tx ty
-  set net [[$chosen findITerm Y] getNet]
-  set steps [expr {int($chosen_distance / $balance_repeater_pitch)}]
-  for { set k 1 } { $k <= $steps } { incr k } {
-    set fraction [expr {double($k) / ($steps + 1)}]
-    set name "clk_feed_[string map {\\ {} [ {} ] {} . _} $slice_name]_$k"
-    set repeater [odb::dbInst_create $balance::block $balance_repeater_master $name]
-    $repeater setLocation [expr {int($tx + ($x - $tx) * $fraction)}] [expr {int($ty + ($gate_y - $ty) * $fraction)}]
+  # EXPRESS FEED
+  # The gate is fed from the trunk's root by a chain of its own along the trunk's path to the chosen
+  # tap, with a repeater at the trunk driver where the next hop would take the stage beyond
+  # express_pitch. Fed from the tap itself, the far slices' pins came through eight trunk stages and
+  # four branch heads, at 386 ps at SS unpadded, and set every register's target at 679 ps.
+  set path [list $chosen]
+  while { 1 } {
+    set driver [balance::driver_of [[[lindex $path 0] findITerm A] getNet]]
+    if { $driver eq "NULL" || ![string match clk_trunk_* [[$driver getInst] getName]] } {
+      break
+    }
+    set path [linsert $path 0 [$driver getInst]]
+  }
+  set net [[[lindex $path 0] findITerm Y] getNet]
+  lassign [[lindex $path 0] getLocation] last_x last_y
+  set points {}
+  foreach inst [lrange $path 1 end] {
+    lappend points [$inst getLocation]
+  }
+  lappend points [list [expr {int($x)}] $gate_y]
+  set name_stem "clk_feed_[string map {\\ {} [ {} ] {} . _} $slice_name]"
+  set steps 0
+  foreach point [lrange $points 0 end-1] next [lrange $points 1 end] {
+    lassign $point px py
+    lassign $next nx ny
+    set reach [expr {abs($nx - $last_x) + abs($ny - $last_y)}]
+    if { $reach <= $balance_express_pitch } {
+      continue
+    }
+    incr steps
+    set repeater [odb::dbInst_create $balance::block $balance_repeater_master "${name_stem}_$steps"]
+    $repeater setLocation $px [expr {$py + 2 * $balance_row_height}]
     $repeater setPlacementStatus PLACED
-    set output [odb::dbNet_create $balance::block $name]
+    set output [odb::dbNet_create $balance::block "${name_stem}_$steps"]
     $output setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $output
     set net $output
+    set last_x $px
+    set last_y $py
   }
+  set chosen_distance [expr {abs($x - $last_x) + abs($gate_y - $last_y)}]
   [$gate findITerm CLK] connect $net
   lappend balance_slices [list $slice_name $gate [$chosen getName] [chest::um $chosen_distance] $steps]
 }
@@ -329,6 +419,9 @@ puts [format "clock balance: target %.1f ps at SS (%s), %.1f ps at FF" $balance_
   $balance_fast_target]
 
 # GROUPS TO ONE ARRIVAL
+# The share of the pads that all of a region's groups need first, then each group's own remainder.
+set balance_region_pads [balance::pad_regions clk_core $balance_target $balance_fast_target]
+puts [format "clock balance: %d pads in front of region roots" $balance_region_pads]
 balance::pad_groups clk_core $balance_target $balance_fast_target
 set balance_means [balance::group_means]
 lassign [balance::spread $balance_means 0] balance_low balance_high

@@ -79,8 +79,19 @@ foreach entry $::top_sram_clocks {
   if { $nearest eq "" } {
     error "top_cts.tcl: no leaf of the $root_name tree for $name"
   }
-  $pin connect [lindex $nearest 1]
-  puts [format "%s/clk on %s, %.1f um away" $name [[lindex $nearest 0] getName] \
+  # A driver at the pin: hung straight on a leaf 87 and 135 um away, the pin's wire alone took 147 ps at
+  # FF, and the SRAM's inputs missed hold by 141 ps in the tree trial.
+  set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set driver_name "clk_sram_[string map {/ _} [file dirname [file dirname $name]]]_[file tail [file dirname $name]]"
+  set driver [odb::dbInst_create $block $driver_master $driver_name]
+  $driver setLocation [expr {int($x) - [$driver_master getWidth]}] [expr {int($y)}]
+  $driver setPlacementStatus PLACED
+  set driver_net [odb::dbNet_create $block $driver_name]
+  $driver_net setSigType CLOCK
+  [$driver findITerm A] connect [lindex $nearest 1]
+  [$driver findITerm Y] connect $driver_net
+  $pin connect $driver_net
+  puts [format "%s/clk on %s through %s, %.1f um away" $name [[lindex $nearest 0] getName] $driver_name \
     [expr {$best / double([$block getDefUnits])}]]
 }
 

@@ -101,10 +101,9 @@ export POST_FILLCELL_TCL     = $(CHEST_SCRIPTS)/global_connect.tcl
 # The matrix SRAMs' slots, pin-side halos and tracks, checked (and set on a database from an older
 # floorplan) before the detailed route.
 export PRE_DETAIL_ROUTE_TCL  = $(CHEST_SCRIPTS)/top_sram_access.tcl
-# Rounds 0 to 3 only, so that the first full pass has a routed top with time left for its GDS and
-# sign-off: at 12 threads they left 20,129, 6,590, 5,692 and 3,849 violations in 51 minutes, the last
-# round 5 minutes of it. What they leave is counted by sign-off; more rounds are the next step.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The detailed route runs to zero violations or to the router's own last round (the stock limit of
+# 64), not to a fixed round. The first full pass stopped after round 3 (20,129, 6,590, 5,692 and
+# 3,849 violations in 51 minutes at 12 threads), with 89% of what was left in the old readout channel.
 
 # FINISHING
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
