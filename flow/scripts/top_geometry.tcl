@@ -91,16 +91,24 @@ namespace eval chest {
   # three nets stayed unconnected (DRT-0206), and with the nearest M5 track 20 nm off they routed. The
   # east SRAM therefore stands 30 nm west of the hub's edge grid, and the west one a whole number of
   # 0.432 um steps (M3, M5 and site pitches) west of it, so both see the tracks alike.
-  # top_sram_access.tcl checks both rules before detailed routing.
+  # Along y the pins (24 nm tall, 144 nm apart, the first centred 60 nm above the origin) lie on M4
+  # tracks (12 nm + k 48 nm from the die's origin) only if the macro's origin is a whole number of M4
+  # pitches from the die's, as in the slice. Centred in the hub at 249.650 um, every pin stood 2 nm off
+  # its track, and M4's on-grid and rectangle rules then left the pin access to vias stacked at the
+  # pin column: the detailed route ended its 23rd round with 2,730 violations, 99% of them on
+  # sram_rdata nets at the two pin columns (M5 end-of-line keep-out 1,277).
+  # top_sram_access.tcl checks the three rules before detailed routing.
   variable sram_east_shift -0.030
   variable sram_step 0.432
+  variable sram_row_step 0.048
   proc sram_slots { width height } {
     variable hub
     variable sram_gap
     variable sram_east_shift
     variable sram_step
+    variable sram_row_step
     lassign $hub x0 y0 x1 y1
-    set y [expr {$y0 + ($y1 - $y0 - $height) / 2}]
+    set y [expr {$sram_row_step * floor(($y0 + ($y1 - $y0 - $height) / 2) / $sram_row_step + 1e-6)}]
     set east_x [expr {$x1 - $width + $sram_east_shift}]
     set west_x [expr {$east_x - $sram_step * ceil(($width + $sram_gap) / $sram_step - 1e-6)}]
     return [list [list $west_x $y R0] [list $east_x $y R0]]

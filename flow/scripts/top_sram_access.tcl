@@ -1,12 +1,14 @@
 # PRE_DETAIL_ROUTE_TCL of the top: the matrix SRAMs' pin access before detailed routing.
 #
 # 1. Each SRAM stands where chest::sram_slots puts it (top_geometry.tcl). A database whose floorplan
-#    predates the SRAMs' offsets (10 nm east for the west one, 30 nm west for the east one) gets them
-#    here: the macro moves, its supply vias stay on the M5 straps that cross its M4 bars, and its pins
-#    move by those few nanometres within their guides' GCells.
+#    predates the SRAMs' offsets (10 nm east for the west one, 30 nm west for the east one, 2 nm down
+#    onto the M4 grid for both) gets them here: the macro moves, its supply vias stay on the M5 straps
+#    that cross its 96 nm M4 bars, and its pins move by those few nanometres within their guides'
+#    GCells.
 # 2. The core grid's M5 straps leave the pin-side halos (top_sram_strip.tcl).
-# 3. No M3 or M5 track crosses an SRAM pin, and the nearest M5 track on the pin's open side is at
-#    least 20 nm off it (the reasons are in top_geometry.tcl); the stage stops otherwise.
+# 3. No M3 or M5 track crosses an SRAM pin, the nearest M5 track on the pin's open side is at least
+#    20 nm off it, and every pin is centred on an M4 track (the reasons are in top_geometry.tcl); the
+#    stage stops otherwise.
 source [file join [file dirname [info script]] top_geometry.tcl]
 
 namespace eval sram_access {
@@ -33,6 +35,26 @@ namespace eval sram_access {
     return $near
   }
 
+  # Distance in database units from the centre of a pin's y span to the nearest M4 track.
+  proc m4_offset { block box } {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    if { $grid eq "NULL" || [$grid getNumGridPatternsY] == 0 } {
+      error "top_sram_access.tcl: no horizontal tracks on M4"
+    }
+    set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set best ""
+    for { set i 0 } { $i < [$grid getNumGridPatternsY] } { incr i } {
+      lassign [$grid getGridPatternY $i] origin count step
+      set k [expr {round(($centre - $origin) / double($step))}]
+      set k [expr {min(max($k, 0), $count - 1)}]
+      set offset [expr {abs($centre - ($origin + $k * $step))}]
+      if { $best eq "" || $offset < $best } {
+        set best $offset
+      }
+    }
+    return $best
+  }
+
   variable open_side_clearance 20
 
   proc run { block } {
@@ -57,13 +79,13 @@ namespace eval sram_access {
       set new_x [chest::dbu $x]
       set new_y [chest::dbu $y]
       if { $new_x != $old_x || $new_y != $old_y } {
-        if { abs($new_x - $old_x) > 100 || $new_y != $old_y } {
+        if { abs($new_x - $old_x) > 100 || abs($new_y - $old_y) > 100 } {
           error "top_sram_access.tcl: [$sram getName] at ($old_x $old_y), its slot at ($new_x $new_y)"
         }
         $sram setPlacementStatus PLACED
         $sram setLocation $new_x $new_y
         $sram setPlacementStatus FIRM
-        puts "top_sram_access: [$sram getName] moved [expr {$new_x - $old_x}] nm east to its slot"
+        puts "top_sram_access: [$sram getName] moved [expr {$new_x - $old_x}] nm east and [expr {$new_y - $old_y}] nm north to its slot"
       } else {
         puts "top_sram_access: [$sram getName] in its slot"
       }
@@ -101,13 +123,20 @@ namespace eval sram_access {
             puts "top_sram_access: M5 track x = $x nm under $open_side_clearance nm off the open side of [$sram getName]/[[$iterm getMTerm] getName] ([$box xMin] to [$box xMax])"
           }
         }
+        set offset [m4_offset $block $box]
+        if { $offset > 0 } {
+          incr crossed
+          if { $crossed <= 10 } {
+            puts "top_sram_access: [$sram getName]/[[$iterm getMTerm] getName] ([$box yMin] to [$box yMax]) centred $offset nm off the nearest M4 track"
+          }
+        }
       }
       puts "top_sram_access: [$sram getName]: $pins signal pins checked"
     }
     if { $crossed > 0 } {
-      error "top_sram_access.tcl: $crossed M3 or M5 tracks across SRAM pins or too near their open side"
+      error "top_sram_access.tcl: $crossed SRAM pin faults: M3 or M5 tracks across pins or too near their open side, or pins off the M4 tracks"
     }
-    puts "top_sram_access: no M3 or M5 track across an SRAM pin, none within $open_side_clearance nm of its open side"
+    puts "top_sram_access: no M3 or M5 track across an SRAM pin, none within $open_side_clearance nm of its open side, every pin on an M4 track"
   }
 }
 
