@@ -27,3 +27,7 @@ puts "top_pdn_post: removed the $removed grid blockages over [llength $outlines]
 
 # The core grid's M5 straps leave the pin-side halo of each top-level SRAM (see top_sram_strip.tcl).
 source [file join [file dirname [info script]] top_sram_strip.tcl]
+
+# The core grid's M5 straps and M6 stripes leave a strip in front of each slice's pin edge (see
+# top_slice_strip.tcl).
+source [file join [file dirname [info script]] top_slice_strip.tcl]

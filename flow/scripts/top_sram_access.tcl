@@ -5,7 +5,8 @@
 #    onto the M4 grid for both) gets them here: the macro moves, its supply vias stay on the M5 straps
 #    that cross its 96 nm M4 bars, and its pins move by those few nanometres within their guides'
 #    GCells.
-# 2. The core grid's M5 straps leave the pin-side halos (top_sram_strip.tcl).
+# 2. The core grid's M5 straps leave the SRAMs' pin-side halos (top_sram_strip.tcl), and its M5 straps
+#    and M6 stripes a strip in front of each slice's pin edge (top_slice_strip.tcl).
 # 3. No M3 or M5 track crosses an SRAM pin, the nearest M5 track on the pin's open side is at least
 #    20 nm off it, and every pin is centred on an M4 track (the reasons are in top_geometry.tcl); the
 #    stage stops otherwise.
@@ -92,6 +93,7 @@ namespace eval sram_access {
     }
 
     source [file join [file dirname [info script]] top_sram_strip.tcl]
+    source [file join [file dirname [info script]] top_slice_strip.tcl]
 
     set crossed 0
     foreach sram $srams {
