@@ -39,7 +39,7 @@ release-build:
 	$(MAKE) --no-print-directory chest-cts CHEST_STAGE=do-
 	$(MAKE) --no-print-directory chest-grt
 	$(MAKE) --no-print-directory chest-route
-	$(MAKE) --no-print-directory chest-final CHEST_STAGE=do-
+	$(MAKE) --no-print-directory chest-eco
 	$(MAKE) --no-print-directory chest-bumps
 
 # SIGN-OFF AND OWN CHECKS

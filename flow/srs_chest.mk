@@ -11,7 +11,7 @@ CHEST_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CHEST_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CHEST_CONFIG) WORK_HOME=$(CHEST_WORK) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(CHEST_DONT_USE)"
 
-.PHONY: chest-synth chest-floorplan chest-place chest-cts chest-grt chest-route chest-final chest-gds
+.PHONY: chest-synth chest-floorplan chest-place chest-cts chest-grt chest-route chest-final chest-gds chest-eco
 .PHONY: chest-grt-probe chest-cts-trial chest-figures chest-bumps chest-signoff chest-repair-trial chest-grid-drop chest-timing chest-clean chest-image
 
 $(CHEST_OUTLINE): flow/scripts/top_slice_outline.tcl
@@ -45,6 +45,13 @@ chest-final: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) $(if $(CHEST_STAGE),do-finish do-gds,finish)
 
 chest-gds: chest-final
+
+# The ECO stage on the routed top (top_eco_timing.tcl): it reads 5_route, writes 6_1_fill in the place
+# of the fill step, and the final report and GDS follow on its result. It stands in for chest-final.
+chest-eco: $(CHEST_OUTLINE)
+	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_timing
+	$(CHEST_ORFS) --no-print-directory do-6_final.sdc do-6_report do-gds
 
 # Slack, tree and cell figures of one stage's database, one corner a session.
 CHEST_FIGURES_STAGE ?= 6_final

@@ -1,0 +1,117 @@
+# TOP ECO, TIMING ROUND
+# Runs on the routed top (5_route, which the ECO never writes, so the stage runs again from the same
+# input) and writes 6_1_fill for the final report and GDS in its place. The detailed route is not
+# touched: cells on the failing setup paths swap from LVT to their SLVT twin, which has the same
+# footprint and pins, so every wire stays and the extraction below stays valid for the result.
+#
+# A swap speeds the cell's own arcs, so it can also take hold margin from the paths through it. A
+# cell is left alone where any of its pins has less than hold_guard of hold slack, and the round
+# stops if the design's hold WNS falls below the one it started with.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+
+# The routed database's parasitics, extracted as the final report does.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(RESULTS_DIR)/6_0_eco.spef
+write_spef $eco_spef
+file delete $::env(DESIGN_NAME).totCap
+read_spef $eco_spef
+
+proc eco_figures {} {
+  return [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+puts "top eco timing before: [eco_figures]"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The worst hold slack of an instance's pins, in STA units; a pin with no hold check counts as met.
+proc hold_slack { inst } {
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    set slack [get_property $pin slack_min]
+    if { $slack eq "" || $slack eq "INF" } {
+      continue
+    }
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set margin [sta::time_ui_sta 5]
+set hold_guard_ps 15
+set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+set swapped 0
+set guarded 0
+for { set round 1 } { $round <= 30 } { incr round } {
+  if { [sta::worst_slack_cmd max] >= $margin } {
+    break
+  }
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max [sta::time_sta_ui $margin]] {
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      # The database's names escape the brackets that STA's do not, so the instance is converted.
+      set db_inst [sta::sta_to_db_inst $inst]
+      if { $db_inst ne "NULL" } {
+        dict set candidates [$db_inst getName] [list $db_inst $inst]
+      }
+    }
+  }
+  set round_swaps {}
+  foreach entry [dict values $candidates] {
+    lassign $entry inst sta_inst
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(.*)_ASAP7_75t_L$} $master -> base] } {
+      continue
+    }
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if { $twin eq "NULL" } {
+      continue
+    }
+    set hold [hold_slack $sta_inst]
+    if { $hold ne "" && [sta::time_sta_ui $hold] < $hold_guard_ps } {
+      incr guarded
+      continue
+    }
+    $inst swapMaster $twin
+    lappend round_swaps [list $inst [$inst getMaster] [$db findMaster $master]]
+  }
+  # The timer's parasitics of the nets on a swapped cell do not survive the swap in this session: after
+  # a first round of 540 swaps it read setup at -2,732.8 ps, and the same database read afresh with
+  # the same SPEF gave -87.3 ps. The wires are unchanged, so the SPEF is read again each round.
+  read_spef $eco_spef
+  if { [sta::worst_slack_cmd min] < $hold_floor } {
+    foreach swap $round_swaps {
+      lassign $swap inst new old
+      $inst swapMaster $old
+    }
+    read_spef $eco_spef
+    puts "top eco timing round $round: [llength $round_swaps] swaps took hold below [format %.1f [sta::time_sta_ui $hold_floor]] ps and were undone"
+    break
+  }
+  incr swapped [llength $round_swaps]
+  puts "top eco timing round $round: [llength $round_swaps] cells to SLVT, [eco_figures]"
+  if { [llength $round_swaps] == 0 } {
+    break
+  }
+}
+puts "top eco timing: $swapped cells swapped to SLVT, $guarded candidates left for hold"
+puts "top eco timing after: [eco_figures]"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
