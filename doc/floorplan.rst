@@ -149,8 +149,20 @@ nets stayed unconnected (DRT-0206). The east SRAM therefore stands 30 nm
 west of the hub's edge grid, with the nearest M5 track 20 nm off its pins,
 and the west SRAM a whole number of 0.432 um steps (a multiple of the M3,
 M5 and site pitches) west of it, so both see the tracks alike.
-``flow/scripts/top_sram_access.tcl`` checks both rules before detailed
-routing.
+
+Along y the same holds for M4. The pins are 24 nm tall, 144 nm (three M4
+pitches) apart, the first centred 60 nm above the macro's origin, and the
+M4 tracks lie 12 nm plus a whole number of 48 nm pitches from the die's
+origin, so the pins are centred on tracks only if the origin's y is a
+whole number of M4 pitches. Centred in the hub at 249.650 um, every pin
+stood 2 nm off its track; M4 takes wires on its grid only and in
+rectangles only, so the router reached the pins with vias stacked at the
+pin column, and the detailed route on the clock-stage database ended its
+23rd round with 2,730 violations, 99% of them on the read-data nets at
+the two pin columns (M5 end-of-line keep-out 1,277). Both SRAMs now stand
+at 249.648 um, as the slice's macros stand on the M4 pitch.
+``flow/scripts/top_sram_access.tcl`` checks the three rules before
+detailed routing and moves an older database's SRAMs onto their slots.
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +172,10 @@ routing.
      - lower left (um)
    * - ``u_coef_broadcast/u_matrix_high/u_macro``
      - R0
-     - 469.136, 249.65
+     - 469.136, 249.648
    * - ``u_coef_broadcast/u_matrix_low/u_macro``
      - R0
-     - 517.52, 249.65
+     - 517.52, 249.648
 
 The hub's logic is placed by connectivity. We tried an inclusive region
 over the hub for the CORDIC and the alignment control (12,272 cells), but
@@ -362,21 +374,39 @@ copy of the gate on the same enable. The builder grows a local tree under
 each region root and each clock gate.
 
 Balance. The registers behind each clock gate, and each region's
-registers on no gate, form a group. Each group is padded with ``BUFx2``
-(16 to 20 ps each at SS) in front of its gate or tree root until it
-arrives within 20 ps of the arrival that 98% of the registers reach.
-Groups later than that are reported and left alone.
+registers on no gate, form a group. The target is the later of the
+arrival that 98% of the registers reach and each slice's earliest pin
+arrival plus its lead (below), at SS and FF together. Pads (``BUFx2``,
+about 20 ps each at SS and 9.5 ps at FF) go first in front of each region
+root, as many as every group of that region needs; there they are common
+to all of the region's registers, and the timing check's reconvergence
+credit removes their derate on paths inside the region. Each group then
+gets its own remainder in front of its gate or tree root. Padding every
+gate on its own, as the first trials did, charged the 5% derate of a
+dozen pads to every path between two gates of one region: 6,069 hold
+misses before repair in the tree trial, 2,025 with the common pads.
+Groups later than the target are reported and left alone.
 
 Slice gates. The slice's registers on its ports arrive at their mean
 latency after the slice pin, which the slice's views give for each corner
 (``srs_slice_CORNER.clock``, written with the Liberty views). Each slice
-gate stands at its slice's clock pin and is fed from the trunk tap nearest
-the pin that arrives early enough, padded so that the pin leads the mean
-arrival of the top registers facing that slice by that latency.
+gate stands at its slice's clock pin, beside the trunk tap nearest the
+pin, but takes its clock from the trunk's root through a feed of its own:
+``BUFx16f`` repeaters at the trunk drivers along the path to that tap,
+one wherever the next hop would take the stage beyond 120 um. Fed from
+the tap, the far slices' clock came through eight trunk stages and four
+branch heads, 386 ps at SS before any pad, and with a 294 ps lead that
+set every register's target at 679 ps. With the feed the unpadded slice
+pins arrive at 106 to 318 ps and the target is 612 ps at SS, 384 ps at FF
+(tree trial on the same placed database). Each gate is then padded so
+that its pin leads the mean arrival of the top registers facing that
+slice by the slice's latency.
 
-The matrix SRAMs hang on a tree leaf that feeds clock gates, about one
-gated branch ahead of the hub's registers, which gives their inputs hold
-margin.
+The matrix SRAMs' clock pins each get a ``BUFx12f`` at the pin, fed from
+the nearest leaf of a tree that feeds clock gates, about one gated branch
+ahead of the hub's registers, which gives their inputs hold margin. Hung
+on the leaf directly, 87 and 135 um away, the pin's wire alone took
+147 ps at FF and the SRAMs' inputs missed hold by 141 ps.
 
 Power grid
 ----------
@@ -431,6 +461,19 @@ one strap of each net under every 16 um pad. The vias between M6 and M7
 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, because
 the generator's default arrays break the deck's cut spacing there. The
 fakerams' M4 bars are reached from the M5 straps.
+
+Two strips are kept free of the grid where pins meet it. In the 2 um row
+halo on each matrix SRAM's pin side the M5 straps are cut
+(``flow/scripts/top_sram_strip.tcl``). In front of each slice's pin edge
+(its north edge, where every signal pin is a 24 nm M5 bar) the M5 straps,
+the M6 stripes and their vias are cut over the slice's width for 1.5 um
+(``flow/scripts/top_slice_strip.tcl``). The strip lies inside the row
+halo, so no rail loses a strap. The M6 stripes fall every 5.4 um from the
+core's origin: above the first row of slices the nearest stands 2.0 um
+off the pin edge and above the third 3.6 um, but above the second a VSS
+stripe began 99 nm off it, with the M5 straps starting on it, and the
+detailed route left all of its last 6 violations there. Both strips are
+cut after the grid is built and checked again before detailed routing.
 
 IR split
 --------

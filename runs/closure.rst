@@ -269,3 +269,65 @@ What this pass leaves open at the top, in order:
 - hold (16,755 buffers) after the skew falls, then the detailed route,
   the ECO on the routed top and the whole sign-off
 - the idle, partial and full-load power on netlists with the sleep
+
+Top, second clock stage and detailed route
+------------------------------------------
+
+The tree trials 9 to 11 (``runs/top_clock_trunk.rst``) gave the region
+pads, the SRAM clock drivers and the express feed to the slice gates, all
+in 5721609. On the same placed database as above:
+
+``make chest-cts CHEST_STAGE=do- THREADS=8`` (15 minutes): target
+611.8 ps at SS and 384.3 ps at FF (slice 7's earliest pin plus its lead),
+293 pads at region roots and 635 on clk_core in all, 257 on clk_fabric;
+group means 625.5 to 668.9 ps at SS and 330.3 to 360.3 ps at FF; every
+slice pin 4 to 21 ps before its target at SS and 19 to 31 ps after it at
+FF. Repair after the tree inserted 9,345 hold buffers (16,755 at
+d701c19) and left setup at -150.4 ps (TNS -319.3 ps) with hold met in the
+hook's report. A first run without the express feed gave 9,862 hold
+buffers and setup -142.3 ps.
+
+``make chest-grt THREADS=14`` (5 minutes): overflow 411 (M7 401, M6 8,
+M4 2; 2,170 at d701c19), setup -114.7 ps (TNS -2,374.2 ps), hold
+-19.6 ps, all on global-route parasitics. Of the 382 GCells that the
+congestion report marks, 377 lie on the rows of the slice's own M6 straps
+(1.449 to 2.121 um above each slice's origin and every 5.4 um from
+there), where the global router counts no M7 capacity over the slices; at
+one marker (x 217.17, y 313 um) the database holds no M7 shape but the
+top's M7 straps at 208.0, 208.97, 218.8 and 219.77 um, and the router
+reports a 0% M7 resource reduction. We read these as an artefact of the
+global router's capacity model over the slices' supply pins, not proven
+in the tool's source, and about 5 markers as real overflow. DR-2 asks for
+no overflow before the detailed route; it is not met, and the detailed
+route was started on this reading.
+
+Detailed route, three runs of ``make chest-route THREADS=14`` on this
+global route, each running to zero or the router's 64th round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - violations after rounds 0, 1, 2, 3
+     - end
+     - what was left, and its cause
+   * - 1, matrix SRAMs at y 249.650 um
+     - 20,539, 6,718, 5,815, 3,870
+     - 2,730 after round 23, when the session ended (2 h 50 min)
+     - round 20's report: 3,128 markers, 3,100 of them on ``sram_rdata``
+       nets at the two SRAM pin columns (x 468 to 472 and 516 to 520 um):
+       M5 end-of-line keep-out 1,277, V5 cut spacing 206, M4 rectangle
+       only 132. Every SRAM pin stood 2 nm off its M4 track
+       (``doc/floorplan.rst``, "Hub and matrix SRAMs"); f8066ae puts the
+       SRAMs on the M4 pitch, and the pre-route step moves them 2 nm down
+       on this database
+   * - 2, SRAMs on the M4 grid
+     - 17,143, 2,955, 2,186, 232
+     - 6 after round 64 (52 minutes)
+     - all 6 at the pin edge of the second row's slices (y 471.0 to
+       471.35 um): M5 spacing and shorts to VSS beside pin columns and two
+       M6 shorts between neighbouring pin nets, where a VSS M6 stripe of
+       the core grid began 99 nm off the edge and the M5 straps started
+       on it (2.0 um above the first row, 3.6 um above the third, with
+       nothing left there); a88d353 clears a 1.5 um strip in front of
+       each slice's pin edge

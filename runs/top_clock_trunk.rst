@@ -89,3 +89,64 @@ What this leaves open:
 
 None of the trials was routed. The clock stage itself (``make chest-cts``)
 and the global route on this distribution are in the next section.
+
+Trials 9 to 11
+--------------
+
+The clock stage and global route of trial 8's distribution (``closure``)
+left 16,755 hold buffers and hold at -60.8 ps after repair. A class count
+of the hold misses on that tree database showed most of them on top
+register-to-register paths (correlation sum 1,893 and ingress 1,479
+endpoints at FF, the SRAM write data 510), where both ends hang on the
+same region root but on different gates, each gate with its own dozen
+pads: the 5% derate of those pads falls on every such path, and the
+reconvergence credit stops at the region root. Trials 9 to 11 ran as
+``make chest-cts-trial THREADS=5`` on one placed database (the same as
+the clock stage's), with the lead from the slice's eco layout (293.6 ps
+SS, 182.6 ps FF). The changes landed in 5721609.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - what it gave
+     - what it showed
+   * - 9
+     - pads that every group of a region needs go once in front of the
+       region root (``balance::pad_regions``)
+     - clk_core pads 4,415 to 764 (410 at region roots), fabric 257;
+       hold misses before repair 6,069 to 2,025, worst -141.8 ps
+     - the worst hold was the matrix SRAMs' inputs, whose clock pins
+       hung on a leaf 87 and 135 um away; that wire took 147 ps at FF
+   * - 10
+     - a ``BUFx12f`` at each SRAM clock pin
+     - hold misses 2,010, worst -110.5 ps (an input into an ingress edge
+       register), setup -212.2 ps
+     - the far slice pins (385.8 ps SS unpadded for slice 6) set the
+       registers' target at 679.4 ps SS, 419.5 ps FF
+   * - 11
+     - express feed: each slice gate fed from the trunk root by its own
+       ``BUFx16f`` chain along the trunk path, a repeater wherever the next
+       hop passes 120 um
+     - unpadded slice pins 106.0 to 318.2 ps SS (were 103.1 to 385.8);
+       target 611.8 ps SS, 384.3 ps FF; group means 625.5 to 668.9 ps
+       SS, 330.3 to 360.3 ps FF; 293 region pads, 635 clk_core pads;
+       hold misses 1,866, worst -103.9 ps (fabric), setup -209.7 ps
+     - slice pins 4 to 21 ps before their targets at SS and 19 to 31 ps
+       after them at FF, so the slices' port registers stand within 31 ps
+       of the top registers facing them at both corners
+
+Trial 11, slice pins against their targets::
+
+   g_slice[0] on clk_trunk_column_up_3 (79.2 um, 4 repeaters), pin at 331.7 ps SS against 338.7 (facing 632.3, lead 293.6), 197.4 ps FF against 173.9 (facing 356.5, lead 182.6)
+   g_slice[3] on clk_trunk_row2_head (29.0 um, 0 repeaters), pin at 359.7 ps SS against 368.7 (facing 662.3, lead 293.6), 179.5 ps FF against 157.4 (facing 340.0, lead 182.6)
+   g_slice[7] on clk_trunk_under_hub_2 (79.6 um, 5 repeaters), pin at 316.7 ps SS against 337.9 (facing 631.5, lead 293.6), 200.9 ps FF against 173.4 (facing 356.0, lead 182.6)
+
+The clock stage with all three changes (``make chest-cts THREADS=8``, 15
+minutes) inserted 9,345 hold buffers (16,755 before) and ended with setup
+-150.4 ps and hold met after repair; the global route on it is in
+``closure``. Still open: the registers' insertion of about 650 ps at SS
+(our own check's bar is 500 ps) comes from the 294 ps slice lead on top
+of the far slice pins; the fabric clock's leaf wire of 83 ps is left to
+repair.
