@@ -331,3 +331,14 @@ global route, each running to zero or the router's 64th round:
        on it (2.0 um above the first row, 3.6 um above the third, with
        nothing left there); a88d353 clears a 1.5 um strip in front of
        each slice's pin edge
+   * - 3, with the slice pin strips (a88d353)
+     - 17,015, 2,835, 2,192, 93
+     - 0 after round 15 (42.5 minutes)
+     - 
+
+Between runs 2 and 3 we tried to reroute only the 7 signal nets of run
+2's markers on its routed database (their wires destroyed, the router run
+again): it stopped in its first round with DRT-1231 on a flop's data pin
+(``u_ahb_regs/mirror_values[164]``), as the slice's ECO did on untouched
+scan inputs, so the fix went into the grid and the route ran again from
+the global route.

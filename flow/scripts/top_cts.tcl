@@ -118,6 +118,7 @@ if { [info exists ::top_trial] } {
 # Hold repair needs more buffers than the default share of the cells: the inputs of the slices alone
 # want about 100 ps each at the fast corner.
 repair_timing_helper -max_buffer_percent 40
+source [file join [file dirname [info script]] top_clock_pins.tcl]
 source [file join [file dirname [info script]] top_notch_clear.tcl]
 detailed_placement
 check_placement -verbose

@@ -154,6 +154,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-gds` | the slice's later stages |
 | `make slice-views`, `make slice-eco` | the slice's Liberty and LEF views, one session a corner; the ECO on its routed database, then its timing round (`make slice-eco-timing`) |
 | `make chest-cts CHEST_STAGE=do-`, `make chest-grt`, `make chest-route`, `make chest-final CHEST_STAGE=do-` | a top stage on the saved database of the one before |
+| `make chest-eco` | the top's ECO on its routed database (cells on failing setup paths to SLVT, no wire changed), then its final report and GDS, in place of `chest-final` |
 | `make chest-grt-probe PROBE_STAGE=4_cts PROBE_ADJ=0.25` | one global route of a saved top stage, not written back, for its overflow |
 | `signoff run signoff/srs_slice.toml --record`, `signoff run signoff/srs_chest.toml -D slice_variant=eco --record` | each level's whole sign-off, its figures into `runs/signoff.csv` |
 | `make chest-cts-trial CTS_TRIAL_NAME=name` | the top's clock stage up to its repair, on the placed database, with the trunk and balance figures and a skew and hold report; not written back |
