@@ -49,6 +49,8 @@ chest-gds: chest-final
 # The ECO stage on the routed top (top_eco_timing.tcl): it reads 5_route, writes 6_1_fill in the place
 # of the fill step, and the final report and GDS follow on its result. It stands in for chest-final.
 chest-eco: $(CHEST_OUTLINE)
+	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_extract
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(CHEST_ORFS) --no-print-directory do-6_final.sdc do-6_report do-gds

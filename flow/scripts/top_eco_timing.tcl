@@ -2,7 +2,7 @@
 # Runs on the routed top (5_route, which the ECO never writes, so the stage runs again from the same
 # input) and writes 6_1_fill for the final report and GDS in its place. The detailed route is not
 # touched: cells on the failing setup paths swap from LVT to their SLVT twin, which has the same
-# footprint and pins, so every wire stays and the extraction below stays valid for the result.
+# footprint and pins, so every wire stays and the extraction stays valid for the result.
 #
 # A swap speeds the cell's own arcs, so it can also take hold margin from the paths through it. A
 # cell is left alone where any of its pins has less than hold_guard of hold slack, and the round
@@ -13,12 +13,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
 
-# The routed database's parasitics, extracted as the final report does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The routed database's parasitics, extracted by top_eco_extract.tcl in a session of its own, since
+# extraction drops the router's patches from the database that this session writes.
 set eco_spef $::env(RESULTS_DIR)/6_0_eco.spef
-write_spef $eco_spef
-file delete $::env(DESIGN_NAME).totCap
+if { ![file exists $eco_spef] || [file mtime $eco_spef] < [file mtime $::env(RESULTS_DIR)/5_route.odb] } {
+  error "top_eco_timing.tcl: no 6_0_eco.spef from this 5_route.odb; run top_eco_extract.tcl first"
+}
 read_spef $eco_spef
 
 proc eco_figures {} {

@@ -1,0 +1,13 @@
+# TOP ECO, EXTRACTION
+# The routed top's parasitics for the ECO's timing round (top_eco_timing.tcl), in a session of their
+# own: extract_parasitics drops the detailed router's patches from the wires it reads, so a database
+# written after it loses them. The first ECO wrote its result from the session that had extracted;
+# sign-off's routing check found no patch on any wire of that layout and 5,424 corner-spacing markers
+# on M2 to M7, where the router had reported none. Nothing is written here but the SPEF.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+file delete $::env(DESIGN_NAME).totCap
+puts "top eco extract: wrote 6_0_eco.spef"
