@@ -342,3 +342,72 @@ again): it stopped in its first round with DRT-1231 on a flop's data pin
 (``u_ahb_regs/mirror_values[164]``), as the slice's ECO did on untouched
 scan inputs, so the fix went into the grid and the route ran again from
 the global route.
+
+ECO and final report: ``make chest-eco THREADS=14`` at 254b136 on run 3's
+route. Extracted, the routed top read setup -145.2 ps (TNS -1,646.5 ps)
+and hold -37.9 ps. Six rounds swapped 620 LVT cells on failing setup
+paths to SLVT (23 candidates left alone for their hold slack): setup
+-87.2 ps, TNS -272.8 ps; hold is unchanged, since a swap cannot add
+delay. The worst setup path left is an input, ``scan_in[32]`` to
+``u_coef_broadcast/slice_adj_data[33]``. The final report and GDS ran
+again at b7d61ff, which renames 1,037 clock nets that shared their
+driver's name (sign-off's netlist reader had stopped on the first,
+``clk_feed_g_slice0_u_slice_1``).
+
+A hold report on the same ECO applied to run 2's route (361 endpoints,
+-37.9 ps, TNS -3,750 ps) put 193 of the endpoints inside
+``u_corr_sum``. The worst is a scan shift path from
+``beat_buffer[31]`` to ``beat_buffer[33]``: the launch register's gate
+(``_13104_``, region ``column_up_1``, 11 common pads) delivers its clock at
+434.0 ps, the capture register's gate copy (``_13104__tap_16_25``, region
+``north_0``, 19 common pads and one of its own) at 603.7 ps, both at SS
+on early delays. The balance should hold such groups within about 20 ps
+of one target; why this pair is 170 ps apart was not found.
+
+Our own clock check on the routed top (``make check-phys-chest``, on
+6_final with its SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - FF
+     - bar
+   * - clk_core skew
+     - 81.3 ps (pass)
+     - 80.0 ps (pass)
+     - 101.7 ps
+   * - clk_core insertion, latest register
+     - 693.9 ps
+     - 450.4 ps (pass)
+     - 500 ps
+   * - clk_fabric skew
+     - 120.4 ps (pass)
+     - 95.0 ps (pass)
+     - 250 ps
+   * - clk_fabric insertion
+     - 623.4 ps
+     - 403.0 ps (pass)
+     - 500 ps
+   * - slice registers against the top registers facing them
+     - -0.6 to +39.1 ps (pass)
+     - +1.3 to +32.9 ps (pass)
+     - 50 ps
+   * - slice's latest flop after the root
+     - 671.5 to 726.1 ps
+     - 432.7 to 489.9 ps (pass)
+     - 500 ps
+
+Utilization, SLVT share (3.94%), gated flops (92.31%), layers and
+channels pass. Against the first pass's routed top (skew 351.4 ps,
+insertion 1,109 ps, slices 64 to 329 ps late) the skew and the slices now
+pass at both corners; insertion passes at FF and fails at SS by 194 ps,
+which the slice's 294 ps lead on top of the far slice pins sets.
+
+Sign-off found a defect of the clock stage: its repair cloned a fabric
+clock gate (``clone_1_u_ahb_regs/_3428_``) and left the copy's CLK pin on
+no net, so the registers on ``clonenet_1_clk_gated_51`` have no clock in
+this layout. 8632405 turns gate cloning off in that repair and stops the
+stage on any CLK pin without a net (it stops on this pass's 4_cts
+database, naming the clone); the clock stage was not run again.

@@ -459,3 +459,48 @@ folder.
      - 0
      - 0
      - 53.41%
+   * - top tree trials 9 to 11: region pads, SRAM clock drivers, express feed (``top_clock_trunk``)
+     - 5721609
+     - tree, before repair
+     - -209.7
+     - 
+     - -103.9
+     - 
+     - 
+     - 1,866 hold misses before repair (6,069 in trial 8)
+   * - top clock stage with the three changes, then global route (``closure``)
+     - 5721609
+     - global route
+     - -114.7
+     - -2,374
+     - -19.6
+     - 411 (401 on M7)
+     - 
+     - 9,345 hold buffers, 635 + 257 pads
+   * - top detailed route, matrix SRAMs 2 nm off the M4 grid (``closure``)
+     - 5721609
+     - detailed route, stopped at round 23
+     - 
+     - 
+     - 
+     - 
+     - 2,730 router
+     - 
+   * - top detailed route, SRAMs on the M4 grid (``closure``)
+     - f8066ae
+     - detailed route, 64 rounds
+     - 
+     - 
+     - 
+     - 
+     - 6 router
+     - 
+   * - top detailed route with the slice pin strips, ECO, final report (``closure``)
+     - a88d353 (route), 254b136 (ECO), b7d61ff (final)
+     - GDS
+     - -87.2
+     - -272.8
+     - -37.9
+     - 
+     - 0 router
+     - 620 cells to SLVT in the ECO
