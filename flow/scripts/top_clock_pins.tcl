@@ -1,9 +1,12 @@
 # Stops the stage if any register or clock gate has its clock pin (CLK) on no net.
 #
-# The tree stage's repair cloned a clock gate of the fabric clock (clone_1_u_ahb_regs/_3428_, on
-# clonenet_1_clk_gated_51) and left the copy's CLK pin on no net, so the registers that it took over
-# had no clock; sign-off's structure check found it on the routed top as an undriven pin. Gate
-# cloning is off in the repair since (SKIP_GATE_CLONING in config.mk), and this check holds it.
+# The clock stage left a copy of a fabric clock gate (clone_1_u_ahb_regs/_3428_, on
+# clonenet_1_clk_gated_51) with its CLK pin on no net, so the registers that it took over had no
+# clock; sign-off's structure, equivalence and gate-level runs failed on it in the routed top. The
+# copy is not in the placed database, and a rerun of the stage with the repair's gate cloning off
+# (-skip_gate_cloning) made it again, so it does not come from the repair; the tree builder clones
+# clock gates of its own (top_clock_trunk.tcl, "Clock gates by tap"), which we take to be the source,
+# not yet confirmed. Until that is fixed this check stops the stage, as it did on that rerun.
 set clock_pins_block [ord::get_db_block]
 set clock_pins_open {}
 foreach inst [$clock_pins_block getInsts] {

@@ -83,8 +83,6 @@ export PRE_CTS_TCL            = $(CHEST_SCRIPTS)/top_cts_setup.tcl
 export POST_CTS_TCL           = $(CHEST_SCRIPTS)/top_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
-# The repair cloned a clock gate and left the copy's clock pin on no net (top_clock_pins.tcl).
-export SKIP_GATE_CLONING      = 1
 
 # ROUTING
 # M8 and M9 carry the bump mesh and nothing else.
