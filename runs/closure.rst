@@ -411,3 +411,75 @@ no net, so the registers on ``clonenet_1_clk_gated_51`` have no clock in
 this layout. 8632405 turns gate cloning off in that repair and stops the
 stage on any CLK pin without a net (it stops on this pass's 4_cts
 database, naming the clone); the clock stage was not run again.
+
+Top sign-off
+------------
+
+``signoff run signoff/srs_chest.toml -D slice_variant=eco --record --out
+build/signoff_full/srs_chest -j 14`` on the layout above (route a88d353,
+ECO 254b136, final report b7d61ff), 72 minutes: SIGNOFF FAIL, 14 checks
+pass; failed gatesim, equiv, structure, crossings, power, ir and
+constrained; open rtl, macros, routing, drc, lvs, slack, clocks and
+electrical; not applicable frozen, antenna, rebuilt, faults and record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - -56.4 / +48.8 / +105.2
+     - -6.0 / -8.2 / -23.9
+   * - scan_capture
+     - -56.4 / +48.8 / +105.2
+     - -6.0 / -8.2 / -23.9
+   * - scan_shift
+     - +6,261.7 / +6,365.0 / +6,423.6
+     - -6.0 / -8.2 / -23.9
+
+- setup misses on 3 of 20,124 endpoints, from ``tap_tready`` to
+  ``u_reg_mirror/_3400_/ENA``; hold on 28, 12 and 107 endpoints, the worst
+  at FF inside ``u_ingress`` between the clock regions ``north_2`` and
+  ``column_up_3``, which stand 87 ps apart at FF (in a timing session on
+  the same database)
+- clocks: port-register skew passes at every corner, clk_core 33.8, 41.5
+  and 46.5 ps at SS, TT and FF (limit 50.9; 203.8 ps in the first pass),
+  clk_fabric 64.1, 52.9 and 47.5 ps (limit 125); clock-pin slew 261.5 ps
+  at TT on ``u_reg_mirror/clear_mask[14]``, 106 of 9,092 pins over 60 ps
+- structure, equiv, crossings, constrained, gatesim, power and ir: the
+  clock stage's copy of a fabric clock gate, ``clone_1_u_ahb_regs/_3428_``,
+  has its CLK pin on no net, so ``u_ahb_regs.phase_word[0..3]`` and
+  ``phase_write`` have no clock; every gate-level run fails at its first
+  register read (``NUM_POS`` read back as 0x101 for 0x40), and power and
+  IR have no activity
+- rtl: ports, 165 outputs, resets and 1,702 macro inputs proved equal;
+  the 5 registers above differ, and 193 of 9,199 registers' next states
+  are undecided (``u_cordic`` stages), not analysed
+- routing: 38,909 markers, 5,424 of them corner spacing on M2 to M7; drc:
+  46,057 judged markers on 818 windows (V1.M2.EN.2 42,978, M3.S.6 2,666,
+  M2.S.6 401, M4.S.2 6, V1.S.3 6); the DEF of this 6_final holds no router
+  patch against 88,254 in 5_route, because the ECO wrote its database from
+  the session that had extracted parasitics (fixed in a71df1e)
+- lvs: 0 shorts, 0 of 56,526 nets open, 6 database shapes on M2 missing
+  from the GDS
+- electrical: 126 pins over the 320 ps slew limit at SS (45 TT, 34 FF),
+  the worst on the gate copy's ENA (842 ps) and on the SE pins of the
+  trunk script's clock-gate copies (576 ps)
+- macros: the slice LEF differs on M6 obstructions from the one that the
+  top was placed with; grid, placement, design, bench, coverage, mutants,
+  parasitics, corners, exceptions, sdc, levels and goals pass
+
+Own checks on the same layout: ``make check-phys-chest`` as in the table
+above; ``make check-flat-timing FLAT_JOBS=3``: func setup -40.5 ps SS and
++106.3 ps FF, hold -24.3 ps SS and -49.3 ps FF; scan_shift hold +17.9 ps
+SS and -15.5 ps FF; scan_capture setup -56.8 ps SS, hold -6.0 ps SS and
+-23.9 ps FF; 3,025 loaded drivers have no parasitics, as before.
+
+A rerun of the clock stage (``make chest-cts CHEST_STAGE=do-``) with the
+repair's gate cloning off, a 35 ps hold margin and ``repair_design``
+before the repair made the gate copy again, and ``top_clock_pins.tcl``
+stopped the stage on it after 1,779 s of repair and 18,989 hold buffers;
+none of the three settings was kept. The copy is not in the placed
+database, so it comes from the clock stage but not from the repair's
+gate cloning.

@@ -19,24 +19,26 @@ the upper ones one M4 track above the lower, the projection and tap
 stores at the south, the logic and its wiring in the central column, and
 the ports on the north edge.*
 
-![Top after global route](doc/images/srs_chest.png)
+![Routed top](doc/images/srs_chest.png)
 
-*The top after its clock stage and global route (5_1_grt of d701c19,
-drawn by `make chest-image CHEST_IMAGE_STAGE=5_1_grt`, not detail-routed):
-the west arm of six slices and the south arm of two as abstracts, the
-10 um channels with the tap merge's first stages in front of each slice,
-the corridor and the hub with the top's logic, both matrix SRAMs R0 at its
-east end, and the notch left to the FFT.*
+*The routed top (6_final of the closure pass: route at a88d353, ECO at
+254b136, final report at b7d61ff; drawn by `make chest-image
+CHEST_IMAGE_STAGE=6_final`): the west arm of six slices and the south arm
+of two as abstracts, the 10 um channels with the tap merge's first stages
+in front of each slice, the corridor and the hub with the top's logic,
+both matrix SRAMs R0 at its east end, and the notch left to the FFT.*
 
-**Status: `srs_slice` rebuilt from the committed scripts with its
-sub-band banks lifted in the floorplan, through its ECO and the whole
-sign-off again (see below). `srs_chest` redesigned after the first full
-pass and not routed since: the RTL changes for idle power, scan output and
-the RTL comparison, the matrix SRAMs' floorplan and a scripted clock
-distribution are in, judged through placement, the clock stage and global
-route (`runs/closure.rst`, `runs/top_clock_trunk.rst`). The top's sign-off
-figures below are still those of the first full pass's routed top
-(layout of b9df758), whose design has since changed.** The RTL, reference
+**Status: `srs_slice` has SIGNOFF PASS on its rebuilt eco layout (run at
+61ba887). `srs_chest` is redesigned, routed to 0 router violations and
+through its whole sign-off (layout: route a88d353, ECO 254b136, final
+report b7d61ff): SIGNOFF FAIL, 14 checks pass. Port-register skew now
+passes at every corner and setup misses by 56.4 ps on 3 endpoints, but
+the clock stage left a copy of a fabric clock gate with no clock on its
+CLK pin, which breaks the final netlist's register reads (gatesim, power,
+IR, equivalence, structure, crossings and constraints fail on it), and
+the ECO dropped the router's patches (routing and DRC markers). Both are
+caught or fixed in the flow since, neither layout rebuilt yet
+(`runs/closure.rst`, `signoff/pending`).** The RTL, reference
 model and testbench are complete at full size, and all 12 bench runs pass
 on the RTL of 77c3d66. The misses are listed in `signoff/pending`.
 
@@ -69,25 +71,25 @@ estimates.
 | target | specification | measured | record, commit |
 |---|---|---|---|
 | core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off on the rebuilt eco layout, func and scan_capture: setup +8.9 ps SS, +256.3 ps TT, +306.1 ps FF; hold in every mode +24.3 ps SS, +17.2 ps TT, +6.6 ps FF | `closure`, d5e7b11 (layout), 61ba887 (run) |
-| core clock, top | as above | first pass's routed top (old design): setup -147.7 ps SS, hold -94.6 ps SS; redesigned top at global route (estimate): setup -223.1 ps, hold -87.5 ps | `full_pass`, b9df758; `closure`, d701c19 |
-| top clock distribution | port registers within 50.9 ps of the mean; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | scripted trunk at global route (estimate): slices -13.1 to +21.6 ps SS, -12.4 to +46.4 ps FF; clk_core skew 121.3 ps SS, 144.6 ps FF; insertion 848.3 ps SS; fabric skew 181.1 ps | `closure`, `top_clock_trunk`, d701c19 |
+| core clock, top | as above | routed top of `closure` (route a88d353, ECO 254b136, final b7d61ff), sign-off: setup func and scan_capture -56.4 ps SS (3 endpoints, an input), +48.8 ps TT, +105.2 ps FF; hold -6.0 ps SS, -8.2 ps TT, -23.9 ps FF (107 endpoints); scan_shift setup +6,261.7 ps SS. First pass (old design): setup -147.7, hold -94.6 ps SS | `closure`, b7d61ff; `full_pass`, b9df758 |
+| top clock distribution | port registers within 50.9 ps of the mean; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | sign-off: port-register skew clk_core 33.8 / 41.5 / 46.5 ps at SS / TT / FF (pass), clock-pin slew 261.5 ps TT on 106 pins (limit 60, fails); own check on 6_final: clk_core skew 81.3 ps SS, 80.0 ps FF (pass), slices -0.6 to +39.1 ps SS, +1.3 to +32.9 ps FF (pass), insertion 693.9 ps SS (fails), 450.4 ps FF | `closure`, b7d61ff |
 | fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]` | `full_pass`, 90b67bd |
 | fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles; N = 512: 295,138 of 296,912 | bench `full_load` and `n512`, f38ac5a |
 | alignment loop | at most 28 cycles | 25 cycles, 28 when a slice misses its window | `bench_completion` |
 | slice cells | about 28,000 (estimate) | 56,838 logic cells at sign-off; 66,833 placed | `full_pass`, 29c61da |
-| top cells of its own | about 14,000 (estimate) | 37,240 at synthesis of the changed RTL; at the clock stage 16,755 hold buffers and 4,672 clock pads on top (18,514 hold buffers in the first pass) | `closure`, d701c19 |
+| top cells of its own | about 14,000 (estimate) | 37,230 at synthesis; at the clock stage 9,345 hold buffers and 635 + 257 clock pads (16,755 and 4,672 at d701c19, 18,514 hold buffers in the first pass) | `closure`, 5721609 |
 | all placed cells | about 238,000 | 597,944 (8 x 66,833 and the top's 63,280 at the tree) | `full_pass`, 112f48b |
 | slice utilization | 53% | 53.41% | `closure`, d5e7b11 |
 | slice routing | clean, M1 to M6 | base route 0 violations (2 in the first pass), eco layout 0 router and 0 DRC violations, signals on M2 to M5 | `closure`, d5e7b11 |
-| top routing | clean, M1 to M7 | redesigned top: probe before rip-up 859 at placement, global route 2,170 (1,573 on M7 beside the notch margin); not detailed-routed. First pass: 679, then 3,849 router violations, 92 LVS shorts | `closure`, d701c19; `full_pass`, b9df758 |
+| top routing | clean, M1 to M7 | global route overflow 411 (401 on M7, most of it on the slices' M6 strap rows, read as a capacity artefact); detailed route 0 violations after round 15 (42.5 min); sign-off on the final database that lost the router's patches in the ECO: 38,909 routing markers, DRC 46,057 judged markers, LVS 0 shorts and 0 opens with 6 M2 shapes missing from the GDS; PATCHRUN | `closure`, a88d353, b7d61ff |
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `full_pass`, d916fa0 |
-| flops behind clock gates | at least 90% per level | slice 90.24%, top 92.31% (global route) | `closure`, d5e7b11 (slice), d701c19 (top) |
-| SLVT share | at most 32% of cells | slice 2.13% (eco layout), top 3.19% (global route) | `closure`, d5e7b11 (slice), d701c19 (top) |
+| flops behind clock gates | at least 90% per level | slice 90.24%, top 92.31% (routed top) | `closure`, d5e7b11 (slice), b7d61ff (top) |
+| SLVT share | at most 32% of cells | slice 2.13% (eco layout), top 3.94% (routed top after its ECO) | `closure`, d5e7b11 (slice), b7d61ff (top) |
 | static IR drop | 2.0% top, 0.4% slice at full load | sign-off: slice 0.239% (rebuilt eco layout, `closure`), routed top 1.076% VDD, 1.340% VSS (estimates); at 1.25 times full load, top pre-route and slice together 1.50% VDD, 1.48% VSS (estimate) | `full_pass`, 3daec5c (slice), b9df758 (top), 2cbe133 (1.25 times) |
 | idle and partial-load power | at most 15% and 60% of full load | before the sleep: idle 26.1%, partial 53.5% of 83.5 mW (estimate); with the sleep, no slice edge in the idle run's idle window, power not measured | `full_pass`, 2cbe133; `closure`, 77c3d66 |
 | no SRAM enable in idle | none asserted | none of 50 asserted, slice and top netlists | `full_pass`, 2cbe133 |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass on the rebuilt eco layout, outline goal included | `closure`, 61ba887 |
-| sign-off, top | SIGNOFF PASS | not run on the redesigned top; first pass's routed top SIGNOFF FAIL, 19 checks pass; slack, clocks and routing open; drc (928 markers), lvs (92 shorts), electrical, macros, rtl, structure and crossings fail (the last two pass since on their new entries, `--only`) | `full_pass`, b9df758 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; failed gatesim, equiv, structure, crossings, power, ir, constrained (all from the unclocked gate copy); open rtl, macros, routing, drc, lvs, slack, clocks, electrical | `closure`, b7d61ff |
 
 ## What is closed and what is open
 
@@ -111,25 +113,42 @@ Closed:
   floorplan, through its ECO, SIGNOFF PASS with 28 checks (run at
   61ba887); own checks on that layout pass (utilization, SLVT share,
   gated flops, layers, clock skew and insertion)
-- `srs_chest`: the RTL comparison of the synthesized top shows no
-  register differing (run on its own, not yet on a routed top)
+- `srs_chest`: routed from committed scripts to 0 router violations
+  (matrix SRAMs on the M4 grid, the grid cleared in front of the slices'
+  pin edges); port-register skew within 50.9 ps at SS, TT and FF; every
+  slice's registers within 50 ps of the top registers facing them at SS
+  and FF (own check); setup met at TT and FF; utilization, SLVT share,
+  gated flops, layers and channels pass our own check
 
 Open (each with its figure in `signoff/pending` or `runs/`):
 
-- `srs_chest` is not routed since its redesign. Its clock stage and
-  global route run on committed scripts (d701c19), with the slices where
-  their lead puts them; the clk_core skew (121.3 ps) and insertion
-  (848.3 ps) fail our own check, because the trunk's far taps arrive
-  at about 270 ps and the slices need a 294 ps lead
-- top global route overflow 2,170, mostly M7 over the slices beside the
-  notch margin: a bus plan for M6 and M7 over the slices is next
-- top timing at global route: setup -223.1 ps (the correlation sum's pair
-  stage), hold -87.5 ps after 16,755 hold buffers
-- the top's whole sign-off, its detailed route, DRC, LVS and ECO, not run
-  since the first pass (figures in the table are that layout's)
+- the clock stage leaves a copy of a fabric clock gate
+  (`clone_1_u_ahb_regs/_3428_`) with its CLK pin on no net; the routed
+  top's AHB address-phase registers behind it have no clock, so every
+  gate-level run of the final netlist fails and power, IR, equivalence,
+  structure, crossings and constraints fail with it. The source is not
+  yet found (not the repair's gate cloning); `top_clock_pins.tcl` now
+  stops the stage on it, so a rebuild of the top stops there until it is
+  fixed
+- the ECO wrote its database after extraction and dropped the router's
+  patches, which gave sign-off's routing and DRC checks their markers;
+  fixed in a71df1e and checked on the same route (all 88,254 patches
+  kept), the patched final database's figures are in `runs/closure.rst`
+- top timing: setup -56.4 ps at SS on 3 input endpoints, hold -6.0 /
+  -8.2 / -23.9 ps at SS / TT / FF (clock regions up to 87 ps apart at FF);
+  clock-pin slew 261.5 ps at TT on 106 pins; 126 pins over the slew limit
+  at SS (the clock-gate copies' enable nets get no repair); insertion
+  693.9 ps at SS against our own 500 ps
+- the RTL comparison on the routed top: 193 registers undecided besides
+  the 5 unclocked ones; the slice LEF differs on M6 from the one the top
+  was placed with
 - idle, partial and full-load power with the sleep, not measured on
-  netlists; flat timing and the scan flush of the top, not run on the
-  new top
+  netlists (the final netlist fails its runs); the top's scan flush not
+  run on the new top; flat timing fails with 3,025 loaded drivers
+  without parasitics still unexplained
+- global route overflow 411 before the detailed route (DR-2 asks for
+  none); read as a capacity artefact over the slices' M6 strap rows,
+  not proven
 - a weakness found by reasoning and not yet tested: the alignment loop
   can take 29 cycles when a correction meets a Gram command and a slice
   also misses its window (limit 28), and an occasion that starts while a
