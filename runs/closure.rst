@@ -481,5 +481,7 @@ repair's gate cloning off, a 35 ps hold margin and ``repair_design``
 before the repair made the gate copy again, and ``top_clock_pins.tcl``
 stopped the stage on it after 1,779 s of repair and 18,989 hold buffers;
 none of the three settings was kept. The copy is not in the placed
-database, so it comes from the clock stage but not from the repair's
-gate cloning.
+database and is already in the tree trial's database of 5721609, which
+the trial writes ahead of the repair, so it comes from the tree builder
+(which clones clock gates by itself, as ``top_clock_trunk.tcl`` records)
+or from the trunk and balance scripts, not yet narrowed down.

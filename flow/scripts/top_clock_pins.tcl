@@ -4,9 +4,10 @@
 # clonenet_1_clk_gated_51) with its CLK pin on no net, so the registers that it took over had no
 # clock; sign-off's structure, equivalence and gate-level runs failed on it in the routed top. The
 # copy is not in the placed database, and a rerun of the stage with the repair's gate cloning off
-# (-skip_gate_cloning) made it again, so it does not come from the repair; the tree builder clones
-# clock gates of its own (top_clock_trunk.tcl, "Clock gates by tap"), which we take to be the source,
-# not yet confirmed. Until that is fixed this check stops the stage, as it did on that rerun.
+# (-skip_gate_cloning) made it again, and a tree trial's database, written ahead of the repair,
+# already holds it: it comes from the tree builder, which clones clock gates by itself
+# (top_clock_trunk.tcl, "Clock gates by tap"), or from the trunk and balance scripts, not yet narrowed
+# down. Until that is fixed this check stops the stage, as it did on that rerun.
 set clock_pins_block [ord::get_db_block]
 set clock_pins_open {}
 foreach inst [$clock_pins_block getInsts] {

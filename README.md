@@ -126,8 +126,9 @@ Open (each with its figure in `signoff/pending` or `runs/`):
   (`clone_1_u_ahb_regs/_3428_`) with its CLK pin on no net; the routed
   top's AHB address-phase registers behind it have no clock, so every
   gate-level run of the final netlist fails and power, IR, equivalence,
-  structure, crossings and constraints fail with it. The source is not
-  yet found (not the repair's gate cloning); `top_clock_pins.tcl` now
+  structure, crossings and constraints fail with it. It is made ahead of the
+  repair (tree builder or our trunk and balance scripts, not yet narrowed
+  down); `top_clock_pins.tcl` now
   stops the stage on it, so a rebuild of the top stops there until it is
   fixed
 - the ECO wrote its database after extraction and dropped the router's
