@@ -485,3 +485,16 @@ database and is already in the tree trial's database of 5721609, which
 the trial writes ahead of the repair, so it comes from the tree builder
 (which clones clock gates by itself, as ``top_clock_trunk.tcl`` records)
 or from the trunk and balance scripts, not yet narrowed down.
+
+Patched final database: the same route's ECO again with the extraction in
+a session of its own (a71df1e; on a copy of 5_route, 620 swaps, setup
+-87.2 ps as before), its final report and GDS, and ``signoff run
+signoff/srs_chest.toml -D slice_variant=eco --only routing,drc,lvs --out
+build/signoff_patch/srs_chest -j 10``: routing passes every item (0
+markers, 38,909 before), DRC passes (no judged marker on the 818 of
+4,088 windows that the deck ran on; 451,549 markers lie in 19 rules that
+stock blocks break too and are not judged), LVS passes every item (the 6
+M2 shapes missing from the GDS are gone as well); 64 minutes. The
+``srs_chest:routing``, ``srs_chest:drc`` and ``srs_chest:lvs`` rows are
+removed. The netlist and cells are those of the
+run above, so its other figures stand for this database.

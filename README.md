@@ -81,7 +81,7 @@ estimates.
 | all placed cells | about 238,000 | 597,944 (8 x 66,833 and the top's 63,280 at the tree) | `full_pass`, 112f48b |
 | slice utilization | 53% | 53.41% | `closure`, d5e7b11 |
 | slice routing | clean, M1 to M6 | base route 0 violations (2 in the first pass), eco layout 0 router and 0 DRC violations, signals on M2 to M5 | `closure`, d5e7b11 |
-| top routing | clean, M1 to M7 | global route overflow 411 (401 on M7, most of it on the slices' M6 strap rows, read as a capacity artefact); detailed route 0 violations after round 15 (42.5 min); sign-off on the final database that lost the router's patches in the ECO: 38,909 routing markers, DRC 46,057 judged markers, LVS 0 shorts and 0 opens with 6 M2 shapes missing from the GDS; PATCHRUN | `closure`, a88d353, b7d61ff |
+| top routing | clean, M1 to M7 | global route overflow 411 (401 on M7, most of it on the slices' M6 strap rows, read as a capacity artefact); detailed route 0 violations after round 15 (42.5 min); on the final database with the router's patches (ECO extraction apart, a71df1e): sign-off routing, DRC (818 of 4,088 windows, no judged marker) and LVS pass (`--only`); before, with the patches lost, 38,909 routing markers and DRC 46,057 judged markers | `closure`, a88d353, b7d61ff |
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `full_pass`, d916fa0 |
 | flops behind clock gates | at least 90% per level | slice 90.24%, top 92.31% (routed top) | `closure`, d5e7b11 (slice), b7d61ff (top) |
 | SLVT share | at most 32% of cells | slice 2.13% (eco layout), top 3.94% (routed top after its ECO) | `closure`, d5e7b11 (slice), b7d61ff (top) |
@@ -89,7 +89,7 @@ estimates.
 | idle and partial-load power | at most 15% and 60% of full load | before the sleep: idle 26.1%, partial 53.5% of 83.5 mW (estimate); with the sleep, no slice edge in the idle run's idle window, power not measured | `full_pass`, 2cbe133; `closure`, 77c3d66 |
 | no SRAM enable in idle | none asserted | none of 50 asserted, slice and top netlists | `full_pass`, 2cbe133 |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass on the rebuilt eco layout, outline goal included | `closure`, 61ba887 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; failed gatesim, equiv, structure, crossings, power, ir, constrained (all from the unclocked gate copy); open rtl, macros, routing, drc, lvs, slack, clocks, electrical | `closure`, b7d61ff |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; failed gatesim, equiv, structure, crossings, power, ir, constrained (all from the unclocked gate copy); open rtl, macros, routing, drc, lvs, slack, clocks, electrical; on the final database with the router's patches (a71df1e) routing, DRC and LVS pass | `closure`, b7d61ff, a71df1e |
 
 ## What is closed and what is open
 
@@ -113,7 +113,7 @@ Closed:
   floorplan, through its ECO, SIGNOFF PASS with 28 checks (run at
   61ba887); own checks on that layout pass (utilization, SLVT share,
   gated flops, layers, clock skew and insertion)
-- `srs_chest`: routed from committed scripts to 0 router violations
+- `srs_chest`: routed from committed scripts to 0 router violations, sign-off's routing, DRC and LVS checks passing on the final database
   (matrix SRAMs on the M4 grid, the grid cleared in front of the slices'
   pin edges); port-register skew within 50.9 ps at SS, TT and FF; every
   slice's registers within 50 ps of the top registers facing them at SS
@@ -133,8 +133,8 @@ Open (each with its figure in `signoff/pending` or `runs/`):
   fixed
 - the ECO wrote its database after extraction and dropped the router's
   patches, which gave sign-off's routing and DRC checks their markers;
-  fixed in a71df1e and checked on the same route (all 88,254 patches
-  kept), the patched final database's figures are in `runs/closure.rst`
+  fixed in a71df1e: on the same route the final database keeps all
+  88,254 patches, and sign-off's routing, DRC and LVS checks pass on it
 - top timing: setup -56.4 ps at SS on 3 input endpoints, hold -6.0 /
   -8.2 / -23.9 ps at SS / TT / FF (clock regions up to 87 ps apart at FF);
   clock-pin slew 261.5 ps at TT on 106 pins; 126 pins over the slew limit
