@@ -35,10 +35,11 @@ report b7d61ff): SIGNOFF FAIL, 14 checks pass. Port-register skew now
 passes at every corner and setup misses by 56.4 ps on 3 endpoints, but
 the clock stage left a copy of a fabric clock gate with no clock on its
 CLK pin, which breaks the final netlist's register reads (gatesim, power,
-IR, equivalence, structure, crossings and constraints fail on it), and
-the ECO dropped the router's patches (routing and DRC markers). Both are
-caught or fixed in the flow since, neither layout rebuilt yet
-(`runs/closure.rst`, `signoff/pending`).** The RTL, reference
+IR, equivalence, structure, crossings and constraints fail on it; the
+clock stage now stops on it, its source is not yet found). The first ECO
+dropped the router's patches; with that fixed (a71df1e), routing, DRC and
+LVS pass on the same route's final database (`runs/closure.rst`,
+`signoff/pending`).** The RTL, reference
 model and testbench are complete at full size, and all 12 bench runs pass
 on the RTL of 77c3d66. The misses are listed in `signoff/pending`.
 
