@@ -313,7 +313,7 @@ global route, each running to zero or the router's 64th round:
      - what was left, and its cause
    * - 1, matrix SRAMs at y 249.650 um
      - 20,539, 6,718, 5,815, 3,870
-     - 2,730 after round 23, when the session ended (2 h 50 min)
+     - 2,730 after round 23, when the run was stopped (2 h 50 min)
      - round 20's report: 3,128 markers, 3,100 of them on ``sram_rdata``
        nets at the two SRAM pin columns (x 468 to 472 and 516 to 520 um):
        M5 end-of-line keep-out 1,277, V5 cut spacing 206, M4 rectangle
