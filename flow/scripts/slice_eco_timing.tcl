@@ -6,11 +6,11 @@
 # global route, which the detailed-routed database does not give it.)
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_swap.tcl]
 
 set source_dir $::env(RESULTS_DIR)
 read_db $source_dir/6_eco_route.odb
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
@@ -32,28 +32,11 @@ for { set round 1 } { $round <= 20 } { incr round } {
   if { [sta::worst_slack_cmd max] >= $margin } {
     break
   }
-  set candidates {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-      -slack_max [sta::time_sta_ui $margin]] {
-    foreach point [get_property $path points] {
-      set inst [[get_property $point pin] instance]
-      if { $inst eq "NULL" } {
-        continue
-      }
-      # The database's names escape the brackets that STA's do not, so the instance is converted.
-      set db_inst [sta::sta_to_db_inst $inst]
-      if { $db_inst ne "NULL" } {
-        dict set candidates [$db_inst getName] $db_inst
-      }
-    }
-  }
+  set candidates [eco_swap::setup_candidates $margin 50]
   set round_swaps 0
-  foreach inst [dict values $candidates] {
-    set master [[$inst getMaster] getName]
-    if { ![regexp {^(.*)_ASAP7_75t_L$} $master -> base] } {
-      continue
-    }
-    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+  foreach entry [dict values $candidates] {
+    set inst [lindex $entry 0]
+    set twin [eco_swap::slvt_twin $inst]
     if { $twin eq "NULL" } {
       continue
     }

@@ -8,9 +8,9 @@
 # cell is left alone where any of its pins has less than hold_guard of hold slack, and the round
 # stops if the design's hold WNS falls below the one it started with.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_swap.tcl]
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
-set db [ord::get_db]
 set_propagated_clock [all_clocks]
 
 # The routed database's parasitics, extracted by top_eco_extract.tcl in a session of its own, since
@@ -54,29 +54,12 @@ for { set round 1 } { $round <= 30 } { incr round } {
   if { [sta::worst_slack_cmd max] >= $margin } {
     break
   }
-  set candidates {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-      -slack_max [sta::time_sta_ui $margin]] {
-    foreach point [get_property $path points] {
-      set inst [[get_property $point pin] instance]
-      if { $inst eq "NULL" } {
-        continue
-      }
-      # The database's names escape the brackets that STA's do not, so the instance is converted.
-      set db_inst [sta::sta_to_db_inst $inst]
-      if { $db_inst ne "NULL" } {
-        dict set candidates [$db_inst getName] [list $db_inst $inst]
-      }
-    }
-  }
+  set candidates [eco_swap::setup_candidates $margin 200]
   set round_swaps {}
   foreach entry [dict values $candidates] {
     lassign $entry inst sta_inst
-    set master [[$inst getMaster] getName]
-    if { ![regexp {^(.*)_ASAP7_75t_L$} $master -> base] } {
-      continue
-    }
-    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    set master [$inst getMaster]
+    set twin [eco_swap::slvt_twin $inst]
     if { $twin eq "NULL" } {
       continue
     }
@@ -86,7 +69,7 @@ for { set round 1 } { $round <= 30 } { incr round } {
       continue
     }
     $inst swapMaster $twin
-    lappend round_swaps [list $inst [$inst getMaster] [$db findMaster $master]]
+    lappend round_swaps [list $inst $twin $master]
   }
   # The timer's parasitics of the nets on a swapped cell do not survive the swap in this session: after
   # a first round of 540 swaps it read setup at -2,732.8 ps, and the same database read afresh with
