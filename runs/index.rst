@@ -504,3 +504,21 @@ folder.
      - 
      - 0 router
      - 620 cells to SLVT in the ECO
+   * - top sign-off on that layout (``closure``)
+     - b7d61ff (layout)
+     - sign-off, SIGNOFF FAIL, 14 checks pass
+     - -56.4
+     - -88.1
+     - -23.9 (FF)
+     - 
+     - 46,057 (router's patches lost in the ECO)
+     - port-register skew within 50.9 ps at every corner
+   * - top ECO with extraction apart, routing, DRC and LVS of its final database (``closure``)
+     - a71df1e
+     - sign-off ``--only routing,drc,lvs``
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - routing, DRC and LVS pass
