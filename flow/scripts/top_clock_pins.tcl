@@ -1,13 +1,11 @@
 # Stops the stage if any register or clock gate has its clock pin (CLK) on no net.
 #
-# The clock stage left a copy of a fabric clock gate (clone_1_u_ahb_regs/_3428_, on
+# The clock stage of 5721609 left a copy of a fabric clock gate (clone_1_u_ahb_regs/_3428_, on
 # clonenet_1_clk_gated_51) with its CLK pin on no net, so the registers that it took over had no
-# clock; sign-off's structure, equivalence and gate-level runs failed on it in the routed top. The
-# copy is not in the placed database, and a rerun of the stage with the repair's gate cloning off
-# (-skip_gate_cloning) made it again, and a tree trial's database, written ahead of the repair,
-# already holds it: it comes from the tree builder, which clones clock gates by itself
-# (top_clock_trunk.tcl, "Clock gates by tap"), or from the trunk and balance scripts, not yet narrowed
-# down. Until that is fixed this check stops the stage, as it did on that rerun.
+# clock; sign-off's structure, equivalence and gate-level runs failed on it in the routed top. The copy
+# comes from the tree builder's clock-gate cloning, and top_cts.tcl now puts each such copy on its
+# original's tree ("Gate copies left off the tree"). This check stays behind that step: it stops the
+# stage if any register or clock gate is still left without a clock net.
 set clock_pins_block [ord::get_db_block]
 set clock_pins_open {}
 foreach inst [$clock_pins_block getInsts] {
