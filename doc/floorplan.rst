@@ -408,6 +408,23 @@ ahead of the hub's registers, which gives their inputs hold margin. Hung
 on the leaf directly, 87 and 135 um away, the pin's wire alone took
 147 ps at FF and the SRAMs' inputs missed hold by 141 ps.
 
+Leaves. After the builder, two steps put every clock pin near its
+driver (``flow/scripts/top_cts.tcl``). The builder copies a clock gate
+whose registers lie far apart, and the copy of the fabric gate
+``u_ahb_regs/_3428_`` came out with its CLK pin on no net, leaving five
+AHB registers with no clock; each such copy now hangs on the nearest leaf
+of its original's tree, through a driver of its own where that leaf is
+over 40 um away. Then each register more than 40 um from its clock driver
+moves to a leaf of the same tree (the builder's buffers below one region
+root, fabric root or clock gate) within 40 um, or, where there is none,
+its group of far registers within 40 um of each other gets a driver at
+its centre. On the tree of 5721609, 116 clock pins stood over 40 um from
+their driver, the fabric's AHB and register-mirror registers up to
+163 um, and sign-off read 106 clock pins over the 60 ps slew limit at TT.
+On the tree placed again with the slice's eco views, 57 registers moved
+to a near leaf and 311 went onto 44 drivers of their own (``make
+chest-cts`` at f2aca62).
+
 Power grid
 ----------
 

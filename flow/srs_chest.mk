@@ -32,8 +32,11 @@ chest-place: $(CHEST_OUTLINE)
 chest-cts: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) $(CHEST_STAGE)cts
 
-# The top's own global-route stage (top_grt.tcl), on the saved tree database.
+# The top's own global-route stage on the saved tree database: repair on a first global route's
+# parasitics (top_grt_repair.tcl), then the route that the detailed router follows (top_grt.tcl).
 chest-grt: $(CHEST_OUTLINE)
+	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_2_grt_repair
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Detailed route always runs on the saved global route: the stock target would rebuild 5_1_grt with the
