@@ -7,9 +7,6 @@ foreach name {FLAT_DESIGN FLAT_NETLISTS FLAT_SPEF FLAT_SDC FLAT_MODE FLAT_CORNER
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set inputs [concat $::env(FLAT_NETLISTS) $::env(FLAT_SPEF) $::env(FLAT_SDC) $::env(FLAT_LIBS)]
-if { [info exists ::env(FLAT_BLOCK_SPEF)] } {
-  lappend inputs $::env(FLAT_BLOCK_SPEF)
-}
 foreach file $inputs {
   if { ![file exists $file] } {
     puts "FAIL setup: no file $file"
@@ -40,13 +37,12 @@ link_design $::env(FLAT_DESIGN)
 puts "flat $::env(FLAT_DESIGN): $mode mode, $corner corner, [llength [get_cells -hierarchical *]] instances"
 
 # PARASITICS
+# A hierarchy is read from one SPEF stitched from its levels', with the nets that cross a block port
+# joined, because the tool does not join the two halves of a net read from two files.
 set blocks {}
 if { [info exists ::env(FLAT_BLOCK)] && $::env(FLAT_BLOCK) ne "" } {
   set blocks [get_cells -hierarchical -filter "ref_name == $::env(FLAT_BLOCK)"]
   verdict [expr {[llength $blocks] > 0}] blocks "[llength $blocks] instances of $::env(FLAT_BLOCK)"
-  foreach block $blocks {
-    read_spef -path [get_full_name $block] $::env(FLAT_BLOCK_SPEF)
-  }
 }
 read_spef $::env(FLAT_SPEF)
 
@@ -62,8 +58,10 @@ if { [llength $blocks] > 0 } {
   set_timing_derate -late 1.10 -cell_delay $srams
 }
 
-# A wrong instance path leaves a block's nets unannotated and its timing optimistic, so every driver
-# of a net with a load must carry parasitics. Dummy clock loads and tie cells drive no load.
+# A net missing from the SPEF, or joined without one of its halves, leaves its driver unannotated and
+# its timing optimistic, so every driver of a net with a load must carry parasitics. Dummy clock loads
+# and tie cells drive no load. Loads are counted through the block ports, since a slice driver's own
+# net inside the slice can reach nothing but the port.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set unannotated [sta::redirect_string_end]
@@ -77,9 +75,13 @@ foreach line [split $unannotated "\n"] {
   set loads 0
   set pin [get_pins -quiet $name]
   if { $pin ne "" } {
-    foreach net [get_nets -quiet -of_objects $pin] {
-      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    set connected [$pin connected_pin_iterator]
+    while { [$connected has_next] } {
+      if { [[$connected next] is_load] } {
+        incr loads
+      }
     }
+    $connected finish
   }
   if { $loads > 0 } {
     if { $missing < 5 } {

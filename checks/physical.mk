@@ -54,8 +54,8 @@ check-phys-chest:
 	exit $$status
 
 # FLAT TIMING
-# The top's final netlist with the slice's linked in place of its view, each slice instance annotated
-# from the slice's SPEF. Without FLAT_SLICE_ONLY the top's final netlist must exist.
+# The top's final netlist with the slice's linked in place of its view. Without FLAT_SLICE_ONLY the
+# top's final netlist must exist.
 FLAT_MODES := func scan_shift scan_capture
 FLAT_CORNERS := slow fast
 FLAT_JOBS ?= 1
@@ -69,14 +69,26 @@ FLAT_CHEST_SDC ?= $(CURDIR)/constraints/srs_chest.sdc
 
 ifdef FLAT_SLICE_ONLY
 FLAT_DIR = $(PHYS_WORK)/flat_slice
-FLAT_ENV = FLAT_DESIGN=srs_slice FLAT_NETLISTS="$(PHYS_SLICE_NETLIST)" FLAT_SPEF=$(PHYS_SLICE_SPEF) \
+FLAT_PARASITICS = $(PHYS_SLICE_SPEF)
+FLAT_ENV = FLAT_DESIGN=srs_slice FLAT_NETLISTS="$(PHYS_SLICE_NETLIST)" FLAT_SPEF=$(FLAT_PARASITICS) \
   FLAT_SDC=$(FLAT_SLICE_SDC)
 else
 FLAT_DIR = $(PHYS_WORK)/flat
+FLAT_PARASITICS = $(FLAT_DIR)/srs_chest.spef
 FLAT_ENV = FLAT_DESIGN=srs_chest FLAT_NETLISTS="$(PHYS_CHEST_NETLIST) $(PHYS_SLICE_NETLIST)" \
-  FLAT_SPEF=$(PHYS_CHEST_SPEF) FLAT_BLOCK=srs_slice FLAT_BLOCK_SPEF=$(PHYS_SLICE_SPEF) \
-  FLAT_SDC=$(FLAT_CHEST_SDC)
+  FLAT_SPEF=$(FLAT_PARASITICS) FLAT_BLOCK=srs_slice FLAT_SDC=$(FLAT_CHEST_SDC)
 endif
+
+# A net that crosses a slice port is split between the two levels' SPEF files and the tool does not
+# join the halves, so the sessions read one SPEF stitched from both. Each level has one extraction
+# for all corners, so one stitched file serves every session.
+$(PHYS_WORK)/flat/srs_chest.spef: $(PHYS_CHEST_SPEF) $(PHYS_SLICE_SPEF) checks/spef_stitch.py
+	@mkdir -p $(@D)
+	@status=0; \
+	$(PYTHON) checks/spef_stitch.py --top $(PHYS_CHEST_SPEF) --block $(PHYS_SLICE_SPEF) --block-cell srs_slice \
+	  --output $@ > $(@D)/stitch.log 2>&1 || status=1; \
+	cat $(@D)/stitch.log; \
+	exit $$status
 
 define flat_session
 	@mkdir -p $(FLAT_DIR)
@@ -87,13 +99,14 @@ define flat_session
 endef
 
 .PHONY: $(FLAT_SESSIONS)
-$(filter %-slow,$(FLAT_SESSIONS)): flat-%-slow:
+$(filter %-slow,$(FLAT_SESSIONS)): flat-%-slow: $(FLAT_PARASITICS)
 	$(call flat_session,$*,slow,SLOW)
 
-$(filter %-fast,$(FLAT_SESSIONS)): flat-%-fast:
+$(filter %-fast,$(FLAT_SESSIONS)): flat-%-fast: $(FLAT_PARASITICS)
 	$(call flat_session,$*,fast,FAST)
 
 check-flat-timing:
+	@$(MAKE) -s --no-print-directory $(FLAT_PARASITICS) || { echo "FAIL setup: no SPEF for the flat sessions"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) $(FLAT_SESSIONS) || status=1; \
 	for mode in $(FLAT_MODES); do \
