@@ -405,7 +405,7 @@ Known limits
 ------------
 
 Each open item of the block stands in the sign-off pending list with its
-figure. The list as it stands, on the routed top unless noted:
+figure. The list as it stands, on the routed top of 9d21812 unless noted:
 
 .. list-table::
    :header-rows: 1
@@ -413,35 +413,25 @@ figure. The list as it stands, on the routed top unless noted:
    * - item
      - figure
    * - slack
-     - setup -147.7 ps at SS in func and scan_capture (59 endpoints,
-       -3.30 ns in all), ``scan_out[31]`` -36.5 ps straight from slice 7,
-       hold -94.6 ps at SS, -95.0 ps at TT and -93.5 ps at FF into the
-       slices. No ECO has run on the routed database.
+     - setup -26.3 ps at SS on 4 endpoints (``tap_tready`` into a clock-gate
+       enable, ``scan_in[32]`` to the first flop of chain 32, two CORDIC
+       paths); hold -11.3 ps at TT and -35.1 ps at FF on 124 endpoints
    * - clocks
-     - port registers' skew 203.8 ps at SS against 50.9 ps, clock-pin slew
-       282.7 ps at TT against 60 ps on 239 of 9,082 pins
+     - clock-pin slew 74.2 ps at TT against 60 ps on 6 of 9,097 pins;
+       port-register skew passes at every corner
    * - routing
-     - 3,849 router violations after four rounds, 89% of the markers in
-       the 20 um readout channel between the matrix SRAMs
-   * - drc
-     - 928 markers in 9 judged rules where the router left violations
-   * - lvs
-     - 92 shorts where the router left them, the rest passes
+     - 3 router markers, M2 spacing to the notch obstruction at its west
+       edge
    * - electrical
-     - slew over 320 ps on 87 pins at SS, 697 ps worst
+     - slew over 320 ps on 53 pins at SS, 434.8 ps worst
    * - macros
-     - the slice LEF in the layout (base layout) differs on M6 from the
-       handed-off one (ECO layout)
-   * - rtl
-     - 184 of 9,169 registers not shown equal to the RTL, read so far as
-       synthesis's register naming but not proved
+     - the slice LEF in the top's database (from its synthesis database)
+       differs on M6 from the handed-off eco views
    * - own clock check
-     - ``clk_core`` skew 351.4 ps at SS, insertion 1,109.4 ps at SS, each
-       slice's registers 63.7 to 329.1 ps after the top registers facing
-       them
+     - ``clk_core`` skew 129.7 ps at SS against 101.7 ps, insertion
+       732.8 ps at SS against 500 ps
    * - own flat timing
-     - func setup -186.9 ps at SS, hold -200.2 ps at SS, and 2,985 loaded
-       drivers without parasitics, not yet analysed
+     - func setup -22.7 ps at SS, hold -35.1 ps at FF; every net annotated
    * - own idle power
-     - idle at 26.1% of full load against 15%, on the slice's routed and
-       the top's tree netlists (estimate), partial load passes
+     - idle at 26.1% of full load against 15% before the sleep; not yet
+       measured on the final netlists with it

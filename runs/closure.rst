@@ -498,3 +498,131 @@ M2 shapes missing from the GDS are gone as well); 64 minutes. The
 ``srs_chest:routing``, ``srs_chest:drc`` and ``srs_chest:lvs`` rows are
 removed. The netlist and cells are those of the
 run above, so its other figures stand for this database.
+
+Top, third clock stage and route
+--------------------------------
+
+The gate copy with no clock comes from the tree builder's clock-gate
+cloning. It copies a gate whose registers lie far apart and connects the
+copy's inputs to the nets that the original's inputs are on at that
+moment. As read in the tool's source, a copy made after the tree of its
+original's clock net has collected its sinks is left out of that tree when
+the tree is written. Our gated nets are roots of their own for the
+builder, so the fabric gate ``u_ahb_regs/_3428_`` was copied after the
+fabric tree had taken its sinks. That reading was not traced in a run.
+``top_cts.tcl`` now hangs each copy with its CLK on no net on the nearest
+leaf of its original's tree, through a driver of its own beyond 40 um
+(f2aca62). The same change moves every register over 40 um from its clock
+driver to a leaf of the same tree within 40 um, or gives its group of far
+registers a driver at the group's centre, and runs ``repair_design``
+ahead of the repair for the gate copies' enable nets.
+
+The top was placed again first (``make chest-place CHEST_STAGE=do-``), so
+that it reads the slice's eco views, which the macros check compares with.
+Then, on that database:
+
+- ``make chest-cts CHEST_STAGE=do- THREADS=8``: one gate copy attached
+  118.5 um from its leaf through its own driver, 57 registers moved to a
+  near leaf, 311 on 44 drivers of their own, every CLK pin on a net; 160
+  slew buffers; after repair setup -118.4 ps, hold +10.0 ps (placement
+  estimates), 10,500 hold buffers (9,345 in the stage of 5721609).
+- ``make chest-grt THREADS=14`` (9d21812): the new first session repairs
+  slew and pads hold on a first global route (overflow 361; hold -17.8 ps
+  on 18 endpoints; 47 slew buffers, 236 hold buffers on 218 endpoints).
+  ``repair_timing -hold`` on these parasitics made no move in 15 minutes
+  and was stopped, and reading path ends with ``find_timing_paths`` after
+  an edit crashed the session, so the pads are placed by our own script
+  (``top_hold_pads.tcl``). The route that the detailed router follows read
+  hold at -19.5 ps again on other endpoints; 116 more pads went in front of
+  105 endpoints on that route with an incremental reroute, after which the
+  estimate read +4.0 ps. Overflow 385 (365 on M7, the capacity reading of
+  the slices' strap rows as before), setup -110.5 ps.
+- ``make chest-route THREADS=14``: 17,044, 2,515, 1,857, 126, 41, 16 ...
+  7 violations, then 3 from round 21 to the router's last round, 57
+  minutes. The three are M2 spacing markers against the notch's routing
+  obstruction at x = 281.33 um, on two nets of repair buffers that stand
+  0.11 to 0.17 um from the notch's west edge (``place15385`` to
+  ``place15386``, ``u_corr_sum/place15992`` to ``place15993``).
+  ``top_notch_clear.tcl`` moves cells just past the notch edges, so such
+  buffers abut the obstruction. A gap of a few tracks there is the fix to
+  try; not done in this pass.
+- ``make chest-eco THREADS=14``: 571 cells to SLVT, setup -74.7 to
+  -68.5 ps in the ECO's own session (``scan_in[32]`` to the first flop of
+  chain 32, 1 endpoint), hold -86.8 ps on 529 endpoints in that session.
+  The ECO's session reads the four nets of the gate copy without
+  parasitics, since its name holds a ``/`` that the SPEF reader takes as
+  a hierarchy divider. Sign-off's timing on the final database reads hold
+  at -35.1 ps at FF (below); the gap to the ECO session's figure was not
+  analysed. The final report renamed 1,663 nets apart from instance
+  names.
+
+Sign-off of that layout: ``signoff run signoff/srs_chest.toml -D
+slice_variant=eco --record --out build/signoff_full/srs_chest -j 12``, 82
+minutes: SIGNOFF FAIL, 16 checks pass; open macros, slack, clocks and
+electrical; failed routing, and failed structure, equiv, rtl, crossings,
+constrained, gatesim, power and ir on their pending rows alone (every
+other item of those eight passes, and the check reports that nothing
+fails under the row). Those eight rows are removed; no run has yet been
+made without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - -26.3 / +74.7 / +128.0
+     - +1.3 / -11.3 / -35.1
+   * - scan_capture
+     - -26.3 / +74.7 / +128.0
+     - +1.3 / -11.3 / -35.1
+   * - scan_shift
+     - +6,274.5 / +6,381.8 / +6,442.0
+     - +1.3 / -11.3 / -35.1
+
+- setup misses on 4 of 20,129 endpoints at SS: ``tap_tready`` to the
+  clock-gate enable ``u_reg_mirror/_3400_/ENA`` (-26.3 ps),
+  ``scan_in[32]`` to the first flop of chain 32, about 700 um from its
+  pin (-13.5 ps), and two ``u_cordic`` paths (-11.6 and -4.4 ps); hold on
+  12 endpoints at TT and 124 at FF, the worst again inside ``u_ingress``
+  between the clock regions ``north_2`` and ``column_up_3``, which arrive
+  108 ps apart at FF on this path
+- clocks: port-register skew passes at every corner (clk_core 30.1, 40.9
+  and 48.5 ps at SS, TT and FF against 50.9; clk_fabric 59.3, 45.1 and
+  42.3 ps against 125); clock-pin slew 74.2 ps at TT on 6 of 9,097 pins
+  (261.5 ps on 106 before)
+- electrical: 53 pins over 320 ps at SS, 8 at TT, 5 at FF (126, 45 and
+  34 before), worst ``u_coef_broadcast/_2816_/Y`` 434.8 ps at SS
+- routing: the router's 3 M2 markers at the notch edge; 0 opens, 0 shorts
+- drc passes (258 rules), lvs passes (0 shorts, 0 of 58,447 nets open)
+- power 216 mW at TT on the full-load run, 100% of pins annotated; IR
+  drop 0.929% on VDD and 1.070% on VSS (limit 2%); both estimates, since
+  the fakerams' power is their Liberty's
+- rtl: every register paired and shown equal (14 compare points rest on
+  20,000 random cycles); the 193 undecided registers of the last run are
+  gone with the gate copy's clock
+- macros: the slice LEF still differs on M6. The top's database carries
+  the slice master from its synthesis database (written at 05:19 on 24
+  December, before the slice views were written again from the eco
+  layout at 05:48), so placing the top again did not renew it; the top
+  needs a rebuild from synthesis.
+
+Own checks on the same layout:
+
+- ``make check-phys-chest``: utilization, SLVT share (3.57%), gated flops
+  (92.31%), layers and channels pass; clk_core skew 129.7 ps SS and
+  111.2 ps FF (bar 101.7) and insertion 732.8 ps SS (476.9 ps FF) fail,
+  worse than on the last layout (81.3 / 80.0 ps, 693.9 ps). The far
+  registers' own drivers were placed before the clock balance, which
+  pads by group means and does not see them.
+- ``make check-flat-timing FLAT_JOBS=2`` with the stitched SPEF of
+  9527cc5: 0 loaded drivers without parasitics in every session (3,025
+  before); func setup -22.7 ps SS, +120.4 ps FF, hold +1.3 ps SS,
+  -35.1 ps FF; scan_shift hold +8.7 ps SS, -9.2 ps FF; scan_capture setup
+  -26.3 ps SS, hold -35.1 ps FF; every slice within 50 ps of the top
+  registers facing it, the latest slice register at 680.0 to 711.0 ps at
+  SS (bar 500).
+- ``make check-power-ratios`` was started on the final netlists and
+  stopped during its bench builds to leave time for the records; the
+  ratios are not measured.

@@ -146,3 +146,39 @@ Failure on bad inputs
    * - slice SPEF copy with every second net removed
      - 33,900 loaded drivers without parasitics, fail. Setup read +8.3 ps,
        better than the true +3.6 ps, which is the hazard the item guards.
+
+Stitched parasitics
+-------------------
+
+Each flat session read the slice's SPEF once per instance with ``-path``
+and the top's SPEF apart. The timer does not join the two halves of a net
+that crosses a slice port, so the top's loads of a slice output, and the
+slice's loads of a top driver, had no parasitics: 3,025 loaded drivers on
+the routed top of a88d353. ``checks/spef_stitch.py`` (9527cc5) writes one
+flat SPEF instead, with every slice net under its instance path and each
+crossing net merged at one node per slice pin. The parasitics verdict now
+counts loads through the block ports, since a driver inside a slice
+reaches only the port on its own net; with the old count, a stitched file
+with one merged net removed still passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, slow (a88d353 top, eco slice)
+     - split reading
+     - stitched
+   * - loaded drivers without parasitics
+     - 3,025
+     - 0
+   * - setup WNS
+     - -40.5 ps
+     - -59.8 ps
+   * - hold WNS
+     - -24.3 ps
+     - -6.0 ps
+
+The same file with the merged net ``slice_cor_data[0]`` removed fails the
+verdict (1 loaded driver without parasitics), and a missing or truncated
+top SPEF stops the check before any session. On the routed top of
+9d21812 every session reads 0 loaded drivers without parasitics
+(``runs/closure.rst``).

@@ -522,3 +522,30 @@ folder.
      - 
      - 0
      - routing, DRC and LVS pass
+   * - top placed again, clock stage with gate copies and far registers on their trees (``closure``)
+     - f2aca62
+     - clock stage
+     - -118.4
+     - -150.5
+     - +10.0
+     - 
+     - 
+     - 10,500 hold buffers; every CLK pin on a net
+   * - top global route with repair and hold pads, detailed route, ECO (``closure``)
+     - 9d21812
+     - GDS
+     - -68.5
+     - -68.5
+     - -86.8
+     - 385
+     - 3 router
+     - 571 cells to SLVT; figures from the ECO's own session
+   * - top sign-off on that layout (``closure``)
+     - 9d21812 (layout)
+     - sign-off, SIGNOFF FAIL, 16 checks pass
+     - -26.3
+     - -55.8
+     - -35.1 (FF)
+     - 
+     - 3 router, DRC 0, LVS 0
+     - 8 checks fail on their pending rows alone; power 216 mW, IR 0.929% / 1.070% (estimates)
