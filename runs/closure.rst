@@ -562,8 +562,11 @@ minutes: SIGNOFF FAIL, 16 checks pass; open macros, slack, clocks and
 electrical; failed routing, and failed structure, equiv, rtl, crossings,
 constrained, gatesim, power and ir on their pending rows alone (every
 other item of those eight passes, and the check reports that nothing
-fails under the row). Those eight rows are removed; no run has yet been
-made without them.
+fails under the row). Those eight rows are removed, and ``signoff run
+signoff/srs_chest.toml -D slice_variant=eco --only
+structure,equiv,crossings,constrained,gatesim,power,ir,rtl --out
+build/signoff_rows/srs_chest -j 6`` on the same layout without them
+passes all eight (SIGNOFF PARTIAL, 8 passed, 40 minutes).
 
 .. list-table::
    :header-rows: 1

@@ -33,8 +33,9 @@ both matrix SRAMs R0 at its east end, and the notch left to the FFT.*
 fixed (f2aca62) and repair and hold pads at global route (9d21812), and
 went through its whole sign-off: SIGNOFF FAIL, 16 checks pass, DRC and
 LVS included. Gate-level simulation, power, IR, equivalence, RTL
-comparison, structure, crossings and constraints now pass every item and
-failed only on their stale pending rows, which are removed. Open: setup
+comparison, structure, crossings and constraints failed only on their
+stale pending rows; with the rows removed, a run of those eight alone
+passes all of them (`--only`). Open: setup
 -26.3 ps at SS on 4 endpoints, hold -35.1 ps at FF on 124, clock-pin slew
 on 6 pins, 53 pins over the slew limit at SS, 3 router markers at the
 notch edge, and the slice LEF in the top's database
@@ -89,7 +90,7 @@ estimates.
 | idle and partial-load power | at most 15% and 60% of full load | before the sleep: idle 26.1%, partial 53.5% of 83.5 mW (estimate); with the sleep, no slice edge in the idle run's idle window; sign-off's full-load power on the routed top 216 mW at TT (estimate); ratios on the final netlists not measured | `full_pass`, 2cbe133; `closure`, 77c3d66, 9d21812 |
 | no SRAM enable in idle | none asserted | none of 50 asserted, slice and top netlists | `full_pass`, 2cbe133 |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass on the rebuilt eco layout, outline goal included | `closure`, 61ba887 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 16 checks pass (DRC and LVS included); open macros, slack, clocks, electrical; failed routing (3 markers), and gatesim, equiv, rtl, structure, crossings, constrained, power, ir on their stale pending rows alone | `closure`, 9d21812 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 16 checks pass (DRC and LVS included); open macros, slack, clocks, electrical; failed routing (3 markers), and gatesim, equiv, rtl, structure, crossings, constrained, power, ir on their stale pending rows alone, which pass in a run of those eight without the rows | `closure`, 9d21812 |
 
 ## What is closed and what is open
 
@@ -125,9 +126,6 @@ Closed:
 
 Open (each with its figure in `signoff/pending` or `runs/`):
 
-- eight pending rows (gatesim, power, ir, equiv, rtl, structure,
-  crossings, constrained) were removed after the run showed nothing
-  failing under them; no sign-off run has been made without them yet
 - top timing: setup -26.3 ps at SS on 4 endpoints (`tap_tready` into a
   clock-gate enable, `scan_in[32]` about 700 um from chain 32's first
   flop, two CORDIC paths); hold -11.3 ps at TT and -35.1 ps at FF on 124
