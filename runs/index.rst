@@ -531,6 +531,15 @@ folder.
      - 
      - 
      - 10,500 hold buffers; every CLK pin on a net
+   * - top global-route repair with repair_timing -hold, then pads read from path ends (``closure``)
+     - f2aca62 (tree)
+     - stopped: no move in 15 minutes; then a crash reading path ends after an edit
+     - -118.0
+     - -2,565.3
+     - -17.8
+     - 361
+     - 
+     - hold pads placed by pin slack instead (top_hold_pads.tcl)
    * - top global route with repair and hold pads, detailed route, ECO (``closure``)
      - 9d21812
      - GDS
@@ -549,3 +558,12 @@ folder.
      - 
      - 3 router, DRC 0, LVS 0
      - 8 checks fail on their pending rows alone; power 216 mW, IR 0.929% / 1.070% (estimates)
+   * - top sign-off of the eight checks with stale pending rows, rows removed (``closure``)
+     - 9d21812 (layout)
+     - sign-off ``--only``, SIGNOFF PARTIAL, 8 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gatesim, power, ir, equiv, rtl, structure, crossings, constrained pass
