@@ -252,8 +252,17 @@ module srs_reg_mirror (
       drops[31:16] <= core_rst_n ? drops[31:16] + 16'd1 : 16'd0;
   end
 
+  // The last tap's acceptance comes from TREADY at the tap port, on the west edge, and reached this
+  // counter's clock gate in the hub within the same cycle, 26 ps short at SS in the routed top. It is
+  // registered first, so OCCASIONS counts the occasion one core cycle later: in the same cycle as the
+  // idle flag that the status word carries beside it, which follows the merge record's clear.
+  reg occasion_done_q;
   always @(posedge clk_core) begin
-    if (!core_rst_n || occasion_done)
+    occasion_done_q <= core_rst_n & occasion_done;
+  end
+
+  always @(posedge clk_core) begin
+    if (!core_rst_n || occasion_done_q)
       occasions <= core_rst_n ? occasions + 16'd1 : 16'd0;
   end
 
