@@ -188,10 +188,15 @@ strips.
 Notch keep-out
 --------------
 
-The notch belongs to the FFT on every layer. It gets a hard placement
-blockage and a routing obstruction on M1 to M9, and the rows that reach
-into it are cut back to its west edge, so no tap, filler or strap lands
-there. The power grid generator leaves the obstructed area bare.
+The notch belongs to the FFT on every layer. It gets a routing
+obstruction on M1 to M9 and a hard placement blockage that reaches
+0.54 um (two rows, ten sites) further west and south, and the rows that
+reach into that blockage are cut back to its west edge, so no tap, filler
+or strap lands there. The power grid generator leaves the obstructed area
+bare. The strip keeps cells off the obstruction's edges: with repair
+buffers abutting the west edge, the detailed router left three M2 spacing
+markers between their pins' wires and the obstruction through all of its
+rounds (routed top of 9d21812).
 
 Pins
 ----

@@ -8,26 +8,32 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 # NOTCH KEEP-OUT
 # The uplink FFT owns the notch on every layer, so it gets a hard placement blockage and a routing
 # obstruction on M1 to M9. The power grid reads the obstructions and leaves the notch bare.
+# The placement blockage and the rows stop a further notch_gap short of the notch's west and south
+# edges: with cells abutting the west edge, the router left three M2 spacing markers between their
+# pins' wires and the obstruction, through all of its rounds.
+set gap_x0 [expr {$notch_x0 - $chest::notch_gap}]
+set gap_y0 [expr {$notch_y0 - $chest::notch_gap}]
 set keepout [odb::dbBlockage_create $block \
-  [chest::dbu $notch_x0] [chest::dbu $notch_y0] [chest::dbu $notch_x1] [chest::dbu $notch_y1]]
+  [chest::dbu $gap_x0] [chest::dbu $gap_y0] [chest::dbu $notch_x1] [chest::dbu $notch_y1]]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [chest::dbu $notch_x0] [chest::dbu $notch_y0] [chest::dbu $notch_x1] [chest::dbu $notch_y1]
 }
 
 # ROWS
-# Rows that reach into the notch are cut back to its west edge, so that no tap or filler lands there.
+# Rows that reach into the notch or its gap are cut back to the gap's west edge, so that no tap or
+# filler lands there.
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMax] <= [chest::dbu $notch_y0] || [$box yMin] >= [chest::dbu $notch_y1] } {
+  if { [$box yMax] <= [chest::dbu $gap_y0] || [$box yMin] >= [chest::dbu $notch_y1] } {
     continue
   }
   set name [$row getName]
   set site [$row getSite]
   set orient [$row getOrient]
   lassign [$row getOrigin] origin_x origin_y
-  set sites [expr {([chest::dbu $notch_x0] - $origin_x) / $site_width}]
+  set sites [expr {([chest::dbu $gap_x0] - $origin_x) / $site_width}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_width
   incr cut

@@ -7,6 +7,7 @@ namespace eval chest {
   variable hub_height 100.0
   variable corridor 30.0         ;# west arm to hub
   variable sram_gap 15.0         ;# readout channel in front of the east matrix SRAM's pins
+  variable notch_gap 0.54        ;# cell-free strip along the notch's west and south edges (2 rows)
 
   proc find_master { name } {
     foreach lib [[ord::get_db] getLibs] {

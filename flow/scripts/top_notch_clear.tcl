@@ -3,11 +3,12 @@ source [file join [file dirname [info script]] top_geometry.tcl]
 # NOTCH CLEARANCE
 # Repair buffers long wires along their straight line, and lines between the west arm and the hub cross
 # the notch, so buffers land deep inside its blockage and out of the legalizer's reach. Each such cell is
-# moved just past the nearer of the notch's west and south edges before legalization.
+# moved just past the nearer of the west and south edges of the notch's blockage, which stands
+# notch_gap outside the notch itself (top_floorplan.tcl), before legalization.
 set block [ord::get_db_block]
 lassign $chest::notch notch_x0 notch_y0
-set west [chest::dbu $notch_x0]
-set south [chest::dbu $notch_y0]
+set west [chest::dbu [expr {$notch_x0 - $chest::notch_gap}]]
+set south [chest::dbu [expr {$notch_y0 - $chest::notch_gap}]]
 set moved 0
 foreach inst [$block getInsts] {
   if { [$inst isFixed] || [[$inst getMaster] isBlock] } {
