@@ -14,11 +14,13 @@ proc scan_flops_of { clock } {
   return $found
 }
 
-# Flops are walked in bands of 10 um from north to south, alternately west and east, so each chain is
-# short on wire and ends near its scan_out pin on the south edge. A chain
-# never ends on the first stage of a synchronizer, since that stage feeds scan_out straight from another
-# clock domain.
-proc stitch_chain { block flops chain } {
+# Both pins of a chain stand on the south edge. The chain's flops are split at their middle x: the west
+# half is walked in bands of 10 um from south to north, the east half from north to south, each band
+# alternately west and east, so the chain starts and ends at its south end and is short on wire. A
+# chain walked north to south only began up to 700 um from its scan_in pin, and that wire took the
+# first flop's scan input 13.5 ps past setup at SS in scan_capture. A chain never ends on the first
+# stage of a synchronizer, since that stage feeds scan_out straight from another clock domain.
+proc band_order { block flops direction } {
   set band [expr {10 * [$block getDefUnits]}]
   set ordered {}
   foreach inst $flops {
@@ -27,8 +29,15 @@ proc stitch_chain { block flops chain } {
     lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
   set ordered [lsort -integer -index 1 $ordered]
-  set ordered [lsort -integer -decreasing -index 0 $ordered]
-  set ordered [lmap entry $ordered {lindex $entry 2}]
+  set ordered [lsort -integer -$direction -index 0 $ordered]
+  return [lmap entry $ordered {lindex $entry 2}]
+}
+
+proc stitch_chain { block flops chain } {
+  set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set ordered [concat [band_order $block [lrange $by_x 0 [expr {$half - 1}]] increasing] \
+    [band_order $block [lrange $by_x $half end] decreasing]]
   if { [string match *sync*/first* [[lindex $ordered end] getName]] } {
     set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
   }
