@@ -33,7 +33,10 @@ grt_repair_figures before
 
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
-repair_design -slew_margin 10 -cap_margin 10
+# The routed top of 9d21812, repaired here with 10% margins, read 53 pins over the 320 ps slew limit at
+# SS in sign-off (worst 434.8 ps, long nets from the hub's coefficient broadcast and the tap merge to the
+# slices), so the margins are 30%.
+repair_design -slew_margin 30 -cap_margin 30
 # HOLD
 source [file join [file dirname [info script]] top_hold_pads.tcl]
 hold_pads $block hold_grt
