@@ -6,6 +6,10 @@
 # on M2 to M7, where the router had reported none. Nothing is written here but the SPEF.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# Nets that share their name with an instance (clock drivers' and hold pads' outputs) get the final
+# report's names first: the timer reads a SPEF node "name:8" of such a net as a pin of the instance, so
+# the ECO round had no parasitics on them (3,000 "pin not found" warnings in its first session).
+source [file join [file dirname [info script]] top_net_names.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef

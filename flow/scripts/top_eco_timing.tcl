@@ -10,6 +10,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_swap.tcl]
 load_design 5_route.odb 5_route.sdc
+# The same renames as the extraction session's (top_eco_extract.tcl), so that the SPEF's nets match.
+source [file join [file dirname [info script]] top_net_names.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -91,6 +93,56 @@ for { set round 1 } { $round <= 30 } { incr round } {
   }
 }
 puts "top eco timing: $swapped cells swapped to SLVT, $guarded candidates left for hold"
+
+# SLEW
+# The drivers of pins over the slew limit swap to SLVT too, under the same hold guard: the global
+# route's estimate read the long nets from the hub to the slices short, and sign-off found 53 pins over
+# 320 ps at SS (worst 434.8 ps) on a route whose repair had left none over 288 ps. A swap cannot close
+# the worst of them; it is the last step on wires that the ECO does not change.
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set db_inst [sta::sta_to_db_inst [$driver instance]]
+      if { $db_inst ne "NULL" } {
+        dict set drivers [$db_inst getName] [list $db_inst [$driver instance]]
+      }
+    }
+  }
+  return $drivers
+}
+set slew_swaps 0
+set slew_drivers [slew_drivers]
+foreach entry [dict values $slew_drivers] {
+  lassign $entry inst sta_inst
+  set twin [eco_swap::slvt_twin $inst]
+  if { $twin eq "NULL" } {
+    continue
+  }
+  set hold [hold_slack $sta_inst]
+  if { $hold ne "" && [sta::time_sta_ui $hold] < $hold_guard_ps } {
+    continue
+  }
+  $inst swapMaster $twin
+  incr slew_swaps
+}
+read_spef $eco_spef
+puts "top eco timing slew: [dict size $slew_drivers] drivers of pins over the limit, $slew_swaps to SLVT,\
+  [sta::max_slew_violation_count] pins over the limit after, [eco_figures]"
 puts "top eco timing after: [eco_figures]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
