@@ -12,7 +12,7 @@ CHEST_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CHEST_CONFIG) WORK_HOME=$(C
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(CHEST_DONT_USE)"
 
 .PHONY: chest-synth chest-floorplan chest-place chest-cts chest-grt chest-route chest-final chest-gds chest-eco
-.PHONY: chest-grt-probe chest-cts-trial chest-figures chest-bumps chest-signoff chest-repair-trial chest-grid-drop chest-timing chest-clean chest-image
+.PHONY: chest-grt-probe chest-clock-probe chest-cts-trial chest-figures chest-bumps chest-signoff chest-repair-trial chest-grid-drop chest-timing chest-clean chest-image
 
 $(CHEST_OUTLINE): flow/scripts/top_slice_outline.tcl
 	tclsh $< $(dir $@)
@@ -105,6 +105,14 @@ chest-grt-probe: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt_probe.tcl \
 	  RUN_LOG_NAME_STEM=grt_probe_$(PROBE_STAGE)_$(PROBE_ADJ)_$(PROBE_ADJ_M7)_$(PROBE_ITER) \
 	  PROBE_DB=$(CHEST_RESULTS)/$(PROBE_STAGE).odb PROBE_ADJ=$(PROBE_ADJ) PROBE_ADJ_M7=$(PROBE_ADJ_M7) PROBE_ITER=$(PROBE_ITER)
+
+# Clock arrivals at every register and placed clock driver of a saved stage, on its global route's
+# parasitics, or on PROBE_SPEF where given (top_clock_probe.tcl).
+PROBE_SPEF ?=
+chest-clock-probe: $(CHEST_OUTLINE)
+	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_probe.tcl \
+	  RUN_LOG_NAME_STEM=clock_probe_$(PROBE_STAGE) PROBE_DB=$(CHEST_RESULTS)/$(PROBE_STAGE).odb PROBE_SPEF=$(PROBE_SPEF) \
+	  PROBE_OUT=$(CHEST_WORK)/clock_probe_$(PROBE_STAGE)$(if $(PROBE_SPEF),_spef).tsv
 
 chest-timing: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_timing.tcl \
