@@ -43,10 +43,12 @@ $(POWER_TOP_DB): $(POWER_TOP_SOURCE)
 $(POWER_DIR)/rtl/obj/power_bench: checks/power_window.sv checks/power_cells.sv tb/srs_chest_tb.sv $(wildcard rtl/*/*.v)
 	THREADS=$(POWER_THREADS) bash checks/power_sim.sh build $(POWER_DIR)/rtl rtl rtl
 
-$(POWER_DIR)/slice/obj/power_bench: checks/power_window.sv checks/power_cells.sv tb/srs_chest_tb.sv $(POWER_SLICE_FINAL)/6_final.v
+$(POWER_DIR)/slice/obj/power_bench: checks/power_window.sv checks/power_cells.sv tb/srs_chest_tb.sv $(POWER_SLICE_FINAL)/6_final.v \
+  $(wildcard rtl/top/*.v) $(wildcard rtl/lib/*.v)
 	THREADS=$(POWER_THREADS) bash checks/power_sim.sh build $(POWER_DIR)/slice $(POWER_SLICE_FINAL)/6_final.v rtl
 
-$(POWER_DIR)/top/obj/power_bench: checks/power_window.sv checks/power_cells.sv tb/srs_chest_tb.sv $(POWER_TOP_DB)
+$(POWER_DIR)/top/obj/power_bench: checks/power_window.sv checks/power_cells.sv tb/srs_chest_tb.sv $(POWER_TOP_DB) \
+  $(wildcard rtl/slice/*.v) $(wildcard rtl/lib/*.v)
 	THREADS=$(POWER_THREADS) bash checks/power_sim.sh build $(POWER_DIR)/top rtl $(POWER_DIR)/top/srs_chest.v
 
 # WINDOWS
