@@ -35,8 +35,11 @@ $(POWER_TOP_DB): $(POWER_TOP_SOURCE)
 	cp $(POWER_TOP_RESULTS)/$(if $(POWER_TOP_SPEF),6_final.sdc,3_place.sdc) $(POWER_DIR)/top/srs_chest.sdc \
 	  || cp $(POWER_TOP_RESULTS)/2_floorplan.sdc $(POWER_DIR)/top/srs_chest.sdc
 	echo "$(notdir $(POWER_TOP_SOURCE))" > $(POWER_DIR)/top/stage.txt
-	echo 'read_db $@; write_verilog $(POWER_DIR)/top/srs_chest.v' | openroad -exit -no_init -threads 1 \
-	  > $(POWER_DIR)/top/write_verilog.log 2>&1
+	# The routed top's netlist is the final report's, which leaves out the fill and decap cells: they
+	# have no simulation model, and the bench build stopped on the first 50 of them.
+	$(if $(POWER_TOP_SPEF),cp $(POWER_TOP_RESULTS)/6_final.v $(POWER_DIR)/top/srs_chest.v, \
+	  echo 'read_db $@; write_verilog $(POWER_DIR)/top/srs_chest.v' | openroad -exit -no_init -threads 1 \
+	  > $(POWER_DIR)/top/write_verilog.log 2>&1)
 
 # BENCH BUILDS
 # RTL for the windows, then each level's netlist in place of its RTL.
