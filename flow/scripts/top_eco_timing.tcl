@@ -1,6 +1,7 @@
 # TOP ECO, TIMING ROUND
 # Runs on the routed top (5_route, which the ECO never writes, so the stage runs again from the same
-# input) and writes 6_1_fill for the final report and GDS in its place. The detailed route is not
+# input; ECO_INPUT names another, such as the hold round's 5_4_eco_hold in make chest-eco-hold) and
+# writes 6_1_fill (or ECO_OUTPUT) for the final report and GDS in its place. The detailed route is not
 # touched: cells on the failing setup paths swap from LVT to their SLVT twin, which has the same
 # footprint and pins, so every wire stays and the extraction stays valid for the result.
 #
@@ -9,7 +10,8 @@
 # stops if the design's hold WNS falls below the one it started with.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_swap.tcl]
-load_design 5_route.odb 5_route.sdc
+set eco_input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_route"}]
+load_design $eco_input.odb $eco_input.sdc
 # The same renames as the extraction session's (top_eco_extract.tcl), so that the SPEF's nets match.
 source [file join [file dirname [info script]] top_net_names.tcl]
 set block [ord::get_db_block]
@@ -17,9 +19,10 @@ set_propagated_clock [all_clocks]
 
 # The routed database's parasitics, extracted by top_eco_extract.tcl in a session of its own, since
 # extraction drops the router's patches from the database that this session writes.
-set eco_spef $::env(RESULTS_DIR)/6_0_eco.spef
-if { ![file exists $eco_spef] || [file mtime $eco_spef] < [file mtime $::env(RESULTS_DIR)/5_route.odb] } {
-  error "top_eco_timing.tcl: no 6_0_eco.spef from this 5_route.odb; run top_eco_extract.tcl first"
+set eco_spef $::env(RESULTS_DIR)/[expr {$eco_input eq "5_route" ? "6_0_eco.spef" : "6_0_eco_$eco_input.spef"}]
+set eco_output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "6_1_fill"}]
+if { ![file exists $eco_spef] || [file mtime $eco_spef] < [file mtime $::env(RESULTS_DIR)/$eco_input.odb] } {
+  error "top_eco_timing.tcl: no [file tail $eco_spef] from this $eco_input.odb; run top_eco_extract.tcl on it first"
 }
 read_spef $eco_spef
 
@@ -143,10 +146,44 @@ foreach entry [dict values $slew_drivers] {
 read_spef $eco_spef
 puts "top eco timing slew: [dict size $slew_drivers] drivers of pins over the limit, $slew_swaps to SLVT,\
   [sta::max_slew_violation_count] pins over the limit after, [eco_figures]"
+
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 60 ps at TT. On the routed top of 9a41cd6 to e105bb1 the one pin
+# over it, u_corr_sum/beat_buffer[91]/CLK, read 65.4 ps at SS, 60.1 ps at TT and 57.9 ps at FF, so
+# the drivers of register clock pins over 58 ps at SS in this session (which holds SS and FF) swap to
+# SLVT as well.
+set clock_drivers {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if { $slew eq "" || [string match *INF* $slew] || $slew <= 58.0 } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set db_inst [sta::sta_to_db_inst [$driver instance]]
+    if { $db_inst ne "NULL" } {
+      dict set clock_drivers [$db_inst getName] $db_inst
+    }
+  }
+}
+set clock_swaps 0
+dict for {name inst} $clock_drivers {
+  set twin [eco_swap::slvt_twin $inst]
+  if { $twin ne "NULL" } {
+    $inst swapMaster $twin
+    incr clock_swaps
+  }
+}
+read_spef $eco_spef
+puts "top eco timing clock pins: [dict size $clock_drivers] drivers of register clock pins over 58 ps at SS,\
+  $clock_swaps to SLVT, [eco_figures]"
 puts "top eco timing after: [eco_figures]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/$eco_input.sdc $::env(RESULTS_DIR)/$eco_output.sdc
+orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb

@@ -1,0 +1,116 @@
+# TOP ECO, HOLD ROUND ON THE ROUTED DATABASE
+# Runs after top_eco_extract.tcl on the routed top (5_route, which no ECO session writes, so the stage
+# runs again from the same input) and writes 5_4_eco_hold for the timing round (top_eco_timing.tcl);
+# make chest-eco-hold runs it as a trial, after make chest-eco.
+#
+# The hold pads of the global-route stage rest on that route's estimate, and on the 9d21812 layout
+# single clock trunk stages arrived 20 ps earlier to 35 ps later routed than estimated
+# (make chest-clock-probe), so sign-off read hold at -35.1 ps at FF where the estimate had +4.0 ps.
+# Here the pads are placed on the extracted parasitics of the route itself: each endpoint under the
+# target gets a BUFx2 chain in front of its pin (top_hold_pads.tcl, cut short where it would take the
+# pin's setup slack under 10 ps at SS), the pads are legalized with every other cell locked, the wires
+# of the nets that they split are removed, and the top is routed again on its remaining wires: a new
+# global route for the guides, then the detailed router, which keeps every net that still has its
+# wire. Should the router stop on a pin without an access point, that pin's net loses its wire and the
+# route runs again, as in the slice's ECO (slice_eco.tcl).
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] top_hold_pads.tcl]
+load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] top_net_names.tcl]
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+set eco_spef $::env(RESULTS_DIR)/6_0_eco.spef
+if { ![file exists $eco_spef] || [file mtime $eco_spef] < [file mtime $::env(RESULTS_DIR)/5_route.odb] } {
+  error "top_eco_hold.tcl: no 6_0_eco.spef from this 5_route.odb; run top_eco_extract.tcl first"
+}
+read_spef $eco_spef
+proc hold_figures {} {
+  return [format "setup WNS %.1f ps, hold WNS %.1f ps, %d hold endpoints" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::endpoint_violation_count min]]
+}
+puts "top eco hold before: [hold_figures]"
+
+# PADS
+remove_fillers
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+set pads [hold_pads $block hold_eco 8.0]
+set new_insts {}
+set touched {}
+foreach inst [$block getInsts] {
+  if { [dict exists $existing [$inst getName]] } {
+    continue
+  }
+  lappend new_insts $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "top eco hold: $pads pads, [dict size $touched] nets split or added"
+
+# LEGALIZE THE PADS ONLY
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTE AGAIN
+proc destroy_wire { net } {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+dict for {name net} $touched {
+  destroy_wire $net
+}
+global_connect
+source_step_tcl PRE GLOBAL_ROUTE
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+source_step_tcl PRE DETAIL_ROUTE
+set attempts 3
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_hold.rpt \
+    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if { $iterm eq "NULL" } {
+    error "top_eco_hold.tcl: $message on $pin_name, which is not found"
+  }
+  puts "top eco hold: route again without the wire of [[$iterm getNet] getName]"
+  destroy_wire [$iterm getNet]
+}
+if { ![design_is_routed] } {
+  error "top_eco_hold.tcl: nets left unrouted"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco_hold.sdc
+puts "top eco hold: wrote 5_4_eco_hold with $pads pads"
