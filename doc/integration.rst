@@ -405,7 +405,7 @@ Known limits
 ------------
 
 Each open item of the block stands in the sign-off pending list with its
-figure. The list as it stands, on the routed top of 9d21812 unless noted:
+figure. The list as it stands, on the routed top of e105bb1 unless noted:
 
 .. list-table::
    :header-rows: 1
@@ -413,25 +413,15 @@ figure. The list as it stands, on the routed top of 9d21812 unless noted:
    * - item
      - figure
    * - slack
-     - setup -26.3 ps at SS on 4 endpoints (``tap_tready`` into a clock-gate
-       enable, ``scan_in[32]`` to the first flop of chain 32, two CORDIC
-       paths); hold -11.3 ps at TT and -35.1 ps at FF on 124 endpoints
+     - setup -21.5 ps at SS on 2 CORDIC endpoints; hold -18.4 ps at SS,
+       -19.9 ps at TT and -21.9 ps at FF (28, 34 and 201 endpoints)
    * - clocks
-     - clock-pin slew 74.2 ps at TT against 60 ps on 6 of 9,097 pins;
+     - clock-pin slew 60.08 ps at TT against 60 ps on 1 of 9,098 pins;
        port-register skew passes at every corner
-   * - routing
-     - 3 router markers, M2 spacing to the notch obstruction at its west
-       edge
    * - electrical
-     - slew over 320 ps on 53 pins at SS, 434.8 ps worst
-   * - macros
-     - the slice LEF in the top's database (from its synthesis database)
-       differs on M6 from the handed-off eco views
+     - slew over 320 ps on 4 pins at SS, 355.9 ps worst
    * - own clock check
-     - ``clk_core`` skew 129.7 ps at SS against 101.7 ps, insertion
-       732.8 ps at SS against 500 ps
+     - ``clk_core`` skew 142.4 ps at SS against 101.7 ps, insertion
+       753.8 ps at SS against 500 ps
    * - own flat timing
-     - func setup -22.7 ps at SS, hold -35.1 ps at FF; every net annotated
-   * - own idle power
-     - idle at 26.1% of full load against 15% before the sleep; not yet
-       measured on the final netlists with it
+     - see the pending list for the run on this layout

@@ -629,3 +629,182 @@ Own checks on the same layout:
 - ``make check-power-ratios`` was started on the final netlists and
   stopped during its bench builds to leave time for the records; the
   ratios are not measured.
+
+Top, fourth build from synthesis
+--------------------------------
+
+The top was built again from synthesis, so that its database carries the
+slice master of the eco views (the macros check), with these changes, each
+from a figure of the 9d21812 layout:
+
+- 9a41cd6, RTL: the occasion count in ``srs_reg_mirror`` takes the last
+  tap's acceptance from a register. ``tap_tready`` reached the count's
+  clock-gate enable in the hub within its cycle (-26.3 ps at SS). The
+  count now moves in the same cycle as the core's idle flag
+  (``doc/spec.rst``, "Register file and crossings"). ``signoff run
+  signoff/srs_chest.toml -D slice_views=rtl --only
+  lock,design,bench,coverage,mutants --out build/signoff_rtl/srs_chest -j
+  4`` on this RTL: see below.
+- 5781a61, floorplan: the notch's placement blockage and the cut rows stop
+  0.54 um (two rows) short of its west and south edges, against the three
+  M2 spacing markers at the obstruction.
+- 193781f, scan: each top chain walks its west half south to north and its
+  east half back, so that it starts and ends by its pins on the south edge
+  (chain 32 began about 700 um from ``scan_in[32]``, -13.5 ps at SS in
+  scan_capture).
+- 011e722, global-route repair: ``repair_design`` margins 30% (10% left
+  53 pins over the slew limit at SS after the route).
+- e105bb1, ECO: the nets that share a name with an instance (clock
+  drivers' and hold pads' outputs) are renamed before extraction and
+  before the timing round, as the final report renames them. The timer
+  had read a SPEF node ``name:8`` of such a net as a pin of the instance,
+  so the ECO's session saw those nets without parasitics. Rerun of both
+  ECO sessions on a copy of the 9d21812 route: setup -24.3 ps before the
+  swaps and hold -35.4 ps, against sign-off's -26.3 and -35.1 ps (the
+  old session read -74.7 and -86.8 ps); 387 swaps then gave -17.6 ps.
+  Drivers of pins over the slew limit swap to SLVT as well: 44 of 45
+  there, 18 pins over the limit after.
+
+Global route against the routed tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make chest-clock-probe`` (6c0319c, ``top_clock_probe.tcl``) wrote the
+clock arrival of every register and placed clock driver of the 9d21812
+layout twice: on its global route's parasitics (``PROBE_STAGE=5_1_grt``,
+routed globally again in the session) and on the routed database's SPEF
+(``PROBE_STAGE=6_final PROBE_SPEF=...``), both in a copy of the results.
+Routed minus global route, at the outputs of trunk and region drivers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - SS (ps)
+     - FF (ps)
+   * - ``clk_trunk_column_up_2`` / ``_3``
+     - +30.9 / +35.1
+     - +22.1 / +24.8
+   * - ``clk_region_column_up_3``
+     - +31.5
+     - +21.3
+   * - ``clk_trunk_foot_2``
+     - +20.2
+     - +12.7
+   * - ``clk_region_north_2``
+     - -9.2
+     - -9.1
+   * - ``clk_trunk_south_gap_3``
+     - -20.0
+     - -18.7
+   * - ``clk_region_south_0``
+     - -19.9
+     - -14.0
+
+Over the 10,371 probed pins the routed arrival is 15.2 ps earlier at SS
+and 14.1 ps earlier at FF on average, but single trunk stages differ by
+-20 to +35 ps between the two. On the worst hold path
+(``u_ingress/hold_iq[24]`` in region ``north_2`` to ``gate_iq[24]`` in
+``column_up_3``) the two clock pins were 18.1 ps apart at FF on the
+global route and 49.5 ps apart routed, which is the hold that the pads
+placed at global route did not cover. The balance and the pads rest on
+an estimate whose error per trunk stage is as large as the hold margin,
+so a hold step on the routed database, with an incremental route of the
+nets it adds, is what would close it; the top has none yet.
+
+Fourth build, through its sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From an empty top results folder in effect: ``make chest-place
+THREADS=8`` (synthesis, floorplan and placement; the RTL change starts
+synthesis again), then on each saved stage ``make chest-cts CHEST_STAGE=do-
+THREADS=8``, ``make chest-grt THREADS=8``, ``make chest-route THREADS=12``
+and ``make chest-eco THREADS=8``:
+
+- placement: 1,403 rows cut back at the notch's gap, 185 cells moved out
+  of the notch's blockage, chains 32 to 36 of 1,626 or 1,627 flops and
+  chain 37 of 928; design area 250,345 um2 (63% in the stock report,
+  macros included)
+- clock stage: the gate copy hung 171.1 um from its leaf through its own
+  driver, 15 registers moved to a near leaf and 302 on 44 drivers of their
+  own; clk_core 510 pads on the groups in three rounds and 5 to 23 common
+  pads before each region root, clk_fabric 318; 9,479 hold buffers (10,500
+  on 9d21812); setup -19.5 ps after repair (placement estimate; -118.4 ps
+  on 9d21812)
+- global route: the repair session's route had an overflow of 255 (247 on
+  M7); setup -102.1 ps and hold -23.5 ps on 36 endpoints before repair;
+  225 slew buffers on 207 nets and 80 cells resized at the 30% margins;
+  311 hold pads on 276 endpoints. The route that the router follows: overflow
+  279 (272 on M7, the slices' strap rows as before), setup -53.2 ps
+  (-110.5 ps on 9d21812), hold -8.4 ps, then 123 pads on 100 endpoints,
+  +7.1 ps (estimates). DR-2 (no overflow before the detailed route) is
+  still not met.
+- detailed route: 16,581, 2,390, 1,595, 54, 15, 5, 4, 4 and 0 violations
+  in rounds 0 to 8, 40 minutes at 12 threads. None is left at the notch.
+- ECO: 1,764 nets renamed before extraction; setup -39.1 ps (TNS -379.3)
+  before and -21.5 ps (TNS -22.7) after 476 swaps to SLVT in 6 rounds, the
+  seventh finding no candidate; hold -25.6 ps, unchanged; 10 drivers of
+  pins over the slew limit, 8 of them swapped, 4 pins over after (session
+  figures).
+
+``signoff run signoff/srs_chest.toml -D slice_variant=eco --record --out
+build/signoff_full/srs_chest -j 10`` on that layout, with the macros and
+routing rows removed from ``signoff/pending`` beforehand, 83 minutes:
+SIGNOFF FAIL, 25 checks pass; open slack, clocks and electrical; failed
+levels, because the slice's sign-off report predates the change to
+``rtl/top/srs_reg_mirror.v``, which the slice's bench reads (the slice is
+signed off again, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - -21.5 / +95.2 / +143.9
+     - -18.4 / -19.9 / -21.9
+   * - scan_capture
+     - -21.5 / +95.2 / +143.9
+     - -18.4 / -19.9 / -21.9
+   * - scan_shift
+     - +6,358.4 / +6,457.1 / +6,515.5
+     - -18.4 / -19.9 / -21.9
+
+- setup misses on 2 of 20,129 endpoints at SS, both ``u_cordic``
+  (``g_stage[1].x0[3]`` to ``stage_y[51]``); ``tap_tready`` and
+  ``scan_in[32]`` no longer miss
+- hold misses on 28 endpoints at SS, 34 at TT and 201 at FF. At SS and TT
+  the worst are scan inputs of the fabric chain in ``u_ahb_regs``
+  (``matrix_data[69]`` to ``matrix_data[52]/SI``), which met hold on
+  9d21812 at SS (+1.3 ps) and now follow the new chain order; at FF the
+  worst is again ``u_ingress/hold_iq`` to ``gate_iq`` (bit 21) between two
+  clock regions
+- clocks: port-register skew passes at every corner (clk_core 17.6, 25.3
+  and 39.1 ps at SS, TT and FF against 50.9; clk_fabric 54.4, 50.0 and
+  49.3 ps against 125); clock-pin slew 60.08 ps at TT on 1 of 9,098 pins
+  (``u_corr_sum/beat_buffer[91]``; 6 at 74.2 ps before)
+- electrical: 4 pins over 320 ps at SS, 2 at TT, 2 at FF (53, 8 and 5
+  before), worst ``place17700/A`` 355.9 ps at SS; capacitance passes
+- routing passes (0 violations, 0 opens, 0 shorts), DRC passes (258 rules,
+  818 of 4,088 windows; 447,666 markers in the 19 rules that stock blocks
+  break, not judged), LVS passes (0 shorts, 0 of 57,877 nets open)
+- macros passes: the database carries the slice master of the eco views
+- power 216.2 mW at TT on the full-load run; IR drop 0.917% on VDD and
+  1.033% on VSS at full load (both estimates)
+- gatesim, equiv, rtl (every register paired), structure, crossings,
+  constrained, bench, coverage and mutants pass
+
+Own checks on the same layout:
+
+- ``make check-phys-chest THREADS=2``: utilization, SLVT share (4.13%),
+  gated flops (92.30%), layers and channels pass. clk_core skew 142.4 ps
+  at SS fails (87.8 ps at FF passes; bar 101.7), insertion 753.8 ps at SS
+  fails (459.3 ps at FF passes; bar 500), clk_fabric skew passes (122.1
+  and 96.3 ps, bar 250) and its insertion 648.2 ps at SS fails (418.5 ps
+  at FF passes). Every slice's registers lie within 50 ps of the top
+  registers facing it (-34.8 to +21.6 ps at SS, -19.3 to +19.3 ps at FF);
+  the latest slice register is at 669.4 to 727.0 ps at SS (bar 500) and
+  427.8 to 490.7 ps at FF.
+- ``make check-power-ratios``, ``make check-sram-idle`` and ``make
+  check-ir-125``: pass (``runs/power_ratios.rst``, "Final netlists of the
+  fourth top build").

@@ -567,3 +567,48 @@ folder.
      - 
      - 
      - gatesim, power, ir, equiv, rtl, structure, crossings, constrained pass
+   * - top ECO sessions rerun on a copy of the 9d21812 route, nets renamed first (``closure``)
+     - e105bb1
+     - trial, not written back
+     - -17.6
+     - -22.4
+     - -35.4
+     - 
+     - 
+     - setup read -24.3 before the swaps (the old session -74.7); 387 swaps, 44 slew drivers
+   * - top clock arrivals, global route against route, 9d21812 layout (``closure``)
+     - 6c0319c
+     - probe, 10,371 pins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - trunk stages -20 to +35 ps routed against the global route's estimate
+   * - top fourth build from synthesis through CTS, GRT, DR and ECO (``closure``)
+     - e105bb1
+     - GDS
+     - -21.5
+     - -22.7
+     - -25.5
+     - 279
+     - 0 router
+     - 9,479 hold buffers at the tree, 434 pads at global route, 476 cells to SLVT; ECO session figures
+   * - top sign-off on that layout (``closure``)
+     - e105bb1 (layout)
+     - sign-off, SIGNOFF FAIL, 25 checks pass
+     - -21.5
+     - -22.7
+     - -21.9 (FF)
+     - 
+     - 0 router, DRC 0, LVS 0
+     - open slack, clocks (60.08 ps on 1 pin), electrical (4 pins); levels fails on the slice's stale report
+   * - power ratios, SRAM idle, IR at 1.25 times full load on the final netlists (``power_ratios``)
+     - e105bb1 (layout)
+     - own checks, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle 9.6%, partial 54.8% of 86.3 mW; IR 1.157% / 1.139% (estimates)

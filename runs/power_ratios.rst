@@ -116,3 +116,64 @@ Not checked
   through Verilator (462 MB of C++, no error) but not compiled or run, so
   ``make check-power-ratios`` from a clean tree is not yet shown to run
   through.
+
+Final netlists of the fourth top build
+--------------------------------------
+
+``make check-power-ratios POWER_THREADS=3`` and ``make check-sram-idle``
+on the final netlists: the slice's eco ``6_final.v`` with its SPEF in all
+eight slots, and the routed top's ``6_final.v`` (the final report's
+netlist, without fill and decap cells, f0dda12 and the fill fix below)
+with its ``6_final.spef``, of the top built from synthesis at 9a41cd6 to
+e105bb1 (``runs/closure.rst``, "Top, fourth build from synthesis"). The
+RTL windows were taken again on the RTL of 9a41cd6. Standard-cell power
+at TT, 0.7 V, one engine period a workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - full load (mW)
+     - partial load (mW)
+     - idle (mW)
+     - partial / full
+     - idle / full
+   * - eight slices
+     - 78.777
+     - 39.901
+     - 1.057
+     - 50.7%
+     - 1.3%
+   * - top's own cells (routed)
+     - 7.480
+     - 7.353
+     - 7.256
+     - 98.3%
+     - 97.0%
+   * - total
+     - 86.257
+     - 47.254
+     - 8.313
+     - 54.8% (bar 60%)
+     - 9.6% (bar 15%)
+
+``power_ratios: PASS``. The slices' idle power fell from 16.98 to 1.06 mW
+with the sleep at their top gates. The top's own cells now hold most of
+the idle figure: 7.26 mW in idle against 7.48 mW at full load. The top
+has no sleep of its own; how its idle power splits between its clock tree
+and its registers was not analysed. The
+fakerams' Liberty power (macro row of the reports: 5.55 mW at the top and
+16.65 mW per slice at full load) is not in these figures and is an
+estimate. ``sram_idle: PASS`` on both levels: none of the 50 SRAMs'
+enables asserted in the idle window.
+
+Fill fix: the first top bench build of this run stopped on the fill and
+decap cells of the routed netlist written afresh from ``6_final.odb``
+(``DECAPx10_ASAP7_75t_L`` and others have no simulation model); the rule
+now copies the final report's ``6_final.v`` for a routed top.
+
+``make check-ir-125 THREADS=2`` on the same databases, with the SRAMs at
+the specification's figures scaled by their enable rates (estimates):
+top 0.846% on VDD and 0.814% on VSS at 115.0 mW, slice 0.311% and 0.324%
+at 13.0 mW, together 1.157% and 1.139% against 3% per rail
+(``power_ir: PASS``).
