@@ -188,16 +188,11 @@ check_placement -verbose
 # violations (1,700, then 2,263, then 2,826). Every signal wire is destroyed instead and the slice is
 # routed again from a new global route. The route stays on M2 to M5: the slice's abstract blocks only
 # the base layout's M6 shapes, over which the top routes, so the ECO must add no M6 wire.
-proc destroy_wire { net } {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
+source [file join [file dirname [info script]] eco_route.tcl]
 set destroyed 0
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} } {
-    destroy_wire $net
+    eco_route::destroy_wire $net
     incr destroyed
   }
 }
@@ -212,26 +207,9 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DI
 # DETAILED ROUTE
 # Should the router still find a pin without an access point, that pin's net loses its wire and the
 # route runs again.
-set attempts 3
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  # set_routing_layers above bounds the detailed route too.
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
-    -drc_report_iter_step 5 -verbose 1 } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  if { $attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
-    error $message
-  }
-  set iterm [$block findITerm $pin_name]
-  if { $iterm eq "NULL" } {
-    error "slice_eco.tcl: $message on $pin_name, which is not found"
-  }
-  puts "eco: route again without the wire of [[$iterm getNet] getName]"
-  destroy_wire [$iterm getNet]
-}
+# set_routing_layers above bounds the detailed route too.
+eco_route::detailed_route_retry $block eco 3 -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+  -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
 
 # FILL AND SUPPLIES

@@ -70,39 +70,17 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTE AGAIN
-proc destroy_wire { net } {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
+source [file join [file dirname [info script]] eco_route.tcl]
 dict for {name net} $touched {
-  destroy_wire $net
+  eco_route::destroy_wire $net
 }
 global_connect
 source_step_tcl PRE GLOBAL_ROUTE
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 source_step_tcl PRE DETAIL_ROUTE
-set attempts 3
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_hold.rpt \
-    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1 } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  if { $attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
-    error $message
-  }
-  set iterm [$block findITerm $pin_name]
-  if { $iterm eq "NULL" } {
-    error "top_eco_hold.tcl: $message on $pin_name, which is not found"
-  }
-  puts "top eco hold: route again without the wire of [[$iterm getNet] getName]"
-  destroy_wire [$iterm getNet]
-}
+eco_route::detailed_route_retry $block "top eco hold" 3 -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_hold.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 if { ![design_is_routed] } {
   error "top_eco_hold.tcl: nets left unrouted"
 }

@@ -102,6 +102,22 @@ puts "top eco timing: $swapped cells swapped to SLVT, $guarded candidates left f
 # route's estimate read the long nets from the hub to the slices short, and sign-off found 53 pins over
 # 320 ps at SS (worst 434.8 ps) on a route whose repair had left none over 288 ps. A swap cannot close
 # the worst of them; it is the last step on wires that the ECO does not change.
+# Adds the cell that drives the pin's net to the dict of drivers (database name to {database instance,
+# STA instance}), where there is one.
+proc add_net_driver { drivers_name pin } {
+  upvar $drivers_name drivers
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    return
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set db_inst [sta::sta_to_db_inst [$driver instance]]
+    if { $db_inst ne "NULL" } {
+      dict set drivers [$db_inst getName] [list $db_inst [$driver instance]]
+    }
+  }
+}
+
 proc slew_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -112,18 +128,8 @@ proc slew_drivers {} {
       continue
     }
     set pin [get_pins -quiet $pin_name]
-    if { $pin eq "" } {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if { $net eq "" } {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set db_inst [sta::sta_to_db_inst [$driver instance]]
-      if { $db_inst ne "NULL" } {
-        dict set drivers [$db_inst getName] [list $db_inst [$driver instance]]
-      }
+    if { $pin ne "" } {
+      add_net_driver drivers $pin
     }
   }
   return $drivers
@@ -158,19 +164,11 @@ foreach pin [all_registers -clock_pins] {
   if { $slew eq "" || [string match *INF* $slew] || $slew <= 58.0 } {
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if { $net eq "" } {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set db_inst [sta::sta_to_db_inst [$driver instance]]
-    if { $db_inst ne "NULL" } {
-      dict set clock_drivers [$db_inst getName] $db_inst
-    }
-  }
+  add_net_driver clock_drivers $pin
 }
 set clock_swaps 0
-dict for {name inst} $clock_drivers {
+foreach entry [dict values $clock_drivers] {
+  set inst [lindex $entry 0]
   set twin [eco_swap::slvt_twin $inst]
   if { $twin ne "NULL" } {
     $inst swapMaster $twin
