@@ -11,7 +11,7 @@ CHEST_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CHEST_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CHEST_CONFIG) WORK_HOME=$(CHEST_WORK) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(CHEST_DONT_USE)"
 
-.PHONY: chest-synth chest-floorplan chest-place chest-cts chest-grt chest-route chest-final chest-gds chest-eco chest-eco-hold
+.PHONY: chest-synth chest-floorplan chest-place chest-cts chest-grt chest-route chest-final chest-gds chest-eco
 .PHONY: chest-grt-probe chest-clock-probe chest-cts-trial chest-figures chest-bumps chest-signoff chest-repair-trial chest-grid-drop chest-timing chest-clean chest-image
 
 $(CHEST_OUTLINE): flow/scripts/top_slice_outline.tcl
@@ -49,26 +49,20 @@ chest-final: $(CHEST_OUTLINE)
 
 chest-gds: chest-final
 
-# The ECO stage on the routed top (top_eco_timing.tcl): it reads 5_route, writes 6_1_fill in the place
-# of the fill step, and the final report and GDS follow on its result. It stands in for chest-final.
+# The ECO stage on the routed top: extraction of 5_route, hold pads on those parasitics with a route of
+# the nets that they split (top_eco_hold.tcl, 5_4_eco_hold), extraction again, then the timing round
+# (top_eco_timing.tcl), which writes 6_1_fill in the place of the fill step; the final report and GDS
+# follow on its result. It stands in for chest-final and always starts again from 5_route.
 chest-eco: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_extract
-	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_timing
-	$(CHEST_ORFS) --no-print-directory do-6_final.sdc do-6_report do-gds
-
-# Hold round on the routed top, a trial ahead of its place in chest-eco: pads on the route's own
-# parasitics (6_0_eco.spef of chest-eco's extraction) and a route of the nets they split
-# (top_eco_hold.tcl), written to 5_4_eco_hold, which is then extracted and timed on its own
-# (ECO_INPUT) without a final report.
-chest-eco-hold: $(CHEST_OUTLINE)
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_hold
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_extract_hold ECO_INPUT=5_4_eco_hold
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_timing_hold ECO_INPUT=5_4_eco_hold ECO_OUTPUT=6_1_fill_hold
+	  RUN_LOG_NAME_STEM=6_0_eco_timing ECO_INPUT=5_4_eco_hold
+	$(CHEST_ORFS) --no-print-directory do-6_final.sdc do-6_report do-gds
 
 # Slack, tree and cell figures of one stage's database, one corner a session.
 CHEST_FIGURES_STAGE ?= 6_final

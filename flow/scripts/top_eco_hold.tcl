@@ -1,7 +1,9 @@
 # TOP ECO, HOLD ROUND ON THE ROUTED DATABASE
 # Runs after top_eco_extract.tcl on the routed top (5_route, which no ECO session writes, so the stage
-# runs again from the same input) and writes 5_4_eco_hold for the timing round (top_eco_timing.tcl);
-# make chest-eco-hold runs it as a trial, after make chest-eco.
+# runs again from the same input) and writes 5_4_eco_hold for the timing round (top_eco_timing.tcl).
+# On the routed top of e105bb1 (run as a trial stage at 7bf424f, ahead of its place in chest-eco): hold
+# -25.6 ps on 219 endpoints before, 922 pads on 698 endpoints, 1,591 nets routed again to 0 violations
+# (1,759, 170, 139, 6, 1, 1, 0 in rounds 0 to 6), -4.9 ps after, on the extracted route.
 #
 # The hold pads of the global-route stage rest on that route's estimate, and on the 9d21812 layout
 # single clock trunk stages arrived 20 ps earlier to 35 ps later routed than estimated

@@ -1,7 +1,7 @@
 # TOP ECO, TIMING ROUND
-# Runs on the routed top (5_route, which the ECO never writes, so the stage runs again from the same
-# input; ECO_INPUT names another, such as the hold round's 5_4_eco_hold in make chest-eco-hold) and
-# writes 6_1_fill (or ECO_OUTPUT) for the final report and GDS in its place. The detailed route is not
+# Runs on the hold round's result (ECO_INPUT=5_4_eco_hold, top_eco_hold.tcl; 5_route where unset) and
+# writes 6_1_fill (or ECO_OUTPUT) for the final report and GDS in its place; the ECO never writes
+# 5_route, so the stage runs again from the same input. The detailed route is not
 # touched: cells on the failing setup paths swap from LVT to their SLVT twin, which has the same
 # footprint and pins, so every wire stays and the extraction stays valid for the result.
 #
