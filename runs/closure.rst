@@ -808,3 +808,66 @@ Own checks on the same layout:
 - ``make check-power-ratios``, ``make check-sram-idle`` and ``make
   check-ir-125``: pass (``runs/power_ratios.rst``, "Final netlists of the
   fourth top build").
+- ``make check-flat-timing FLAT_JOBS=1`` with the stitched SPEF: 0 loaded
+  drivers without parasitics. func setup -21.5 ps at SS and +146.7 ps at
+  FF, hold -18.4 ps at SS and -29.5 ps at FF; scan_shift hold +17.2 ps
+  at SS and -3.0 ps at FF; scan_capture setup -21.5 ps at SS, hold
+  -18.4 ps at SS and -21.9 ps at FF. Slice 6's registers stand 51.5 ps
+  ahead of the top registers facing them at SS (bar 50; the other slices
+  -45.9 to +5.0 ps, and -27.4 to +11.1 ps at FF, pass); the latest slice
+  register is at 652.8 to 710.5 ps at SS (bar 500) and 419.7 to 482.6 ps
+  at FF. The flat figures run a few ps worse than the block's own only
+  on FF hold (-29.5 against -21.9 ps), on paths that end in the slices.
+
+Slice signed off again
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's bench reads the top's RTL, so 9a41cd6 made its sign-off
+report stale (the top's levels check names the file). ``signoff run
+signoff/srs_slice.toml --record --out build/signoff_full/srs_slice -j 8``
+on the unchanged eco layout (started with fc24700 checked out; the later
+commits change flow scripts and records only), 58 minutes: ``SIGNOFF
+PASS srs_slice: 28 passed``. Setup +8.9 / +256.3 / +306.1 ps and hold
++24.3 / +17.2 / +6.6 ps at SS / TT / FF, as on 61ba887; bench, coverage
+and mutants (93.3%, control 90.0%) pass on the new RTL; IR drop 0.218%
+on VDD and 0.239% on VSS, power 25.39 mW at TT (estimates). The top's
+sign-off above ran before it. ``signoff run signoff/srs_chest.toml -D
+slice_variant=eco --only levels --out build/signoff_full/srs_chest_levels``
+afterwards: levels passes (SIGNOFF PARTIAL, 1 passed; the same command
+with its folder outside ``build/signoff_full`` found no slice run and
+failed). So on this layout the top's open checks are slack, clocks and
+electrical alone.
+
+Hold round on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``top_eco_hold.tcl`` (fc24700, 7bf424f) pads hold on the route's own
+extracted parasitics and routes again only what the pads split. It ran
+as a trial stage, ``make chest-eco-hold
+CHEST_WORK=/var/cache/thionvel-sce/holdtest THREADS=8``, on a copy of
+this layout's ``5_route.odb`` and its ``6_0_eco.spef``:
+
+- hold -25.6 ps on 219 endpoints before (the flow's own mode, SS and FF),
+  922 BUFx2 pads on 698 endpoints under 8 ps, none cut short for setup;
+  all legalized within 11.8 um with every other cell locked
+- the 1,591 nets that the pads split or add lost their wires; the global
+  route routed those alone (13,475 um, no overflow), and the detailed
+  router kept every other wire: 1,759, 170, 139, 6, 1, 1 and 0
+  violations in rounds 0 to 6, 32 minutes
+- extracted again and timed (``top_eco_timing.tcl`` with
+  ``ECO_INPUT=5_4_eco_hold``): hold -4.9 ps and setup -39.1 ps before the
+  swaps; 479 cells to SLVT, setup -21.4 ps (TNS -22.3); 8 slew drivers
+  and 3 drivers of register clock pins over 58 ps at SS to SLVT; hold
+  -4.9 ps after (session figures, not sign-off's)
+
+A first run of the same session, at 4 threads, routed to 0 violations in
+65 minutes and then stopped on a Tcl parse error without writing its
+database, because ``top_eco_hold.tcl`` was edited on disk while the
+session ran (the reader takes the file one command at a time). The run
+above is the second, with no file changed while it ran.
+
+77e1635 puts the hold round into ``make chest-eco`` ahead of the timing
+round. The layout signed off above was made without it, and no layout
+with it has a final report or a sign-off yet. The pads' 8 ps target left
+-4.9 ps, so about 13 ps of routed hold came back after the pads' route;
+a target that covers it is the next step.

@@ -612,3 +612,30 @@ folder.
      - 
      - 
      - idle 9.6%, partial 54.8% of 86.3 mW; IR 1.157% / 1.139% (estimates)
+   * - top flat timing with the stitched SPEF (``closure``)
+     - e105bb1 (layout)
+     - own check, fails
+     - -21.5
+     - -30.1
+     - -29.5 (FF)
+     - 
+     - 
+     - slice 6 51.5 ps ahead of its facing registers at SS; 0 drivers without parasitics
+   * - slice sign-off again on the top RTL of 9a41cd6 (``closure``)
+     - fc24700 (run), d5e7b11 (layout)
+     - sign-off, SIGNOFF PASS, 28 checks
+     - +8.9
+     - 
+     - +6.6 (FF)
+     - 
+     - 0 router, DRC 0
+     - then the top's levels check alone passes
+   * - top hold round on the routed database, trial on a copy (``closure``)
+     - 7bf424f
+     - trial, 6_1_fill_hold, no final report
+     - -21.4
+     - -22.3
+     - -4.9
+     - 
+     - 0 router
+     - 922 pads on 698 endpoints, 1,591 nets routed again; ECO session figures; joins chest-eco at 77e1635

@@ -28,11 +28,11 @@ of two as abstracts, the 10 um channels with the tap merge's first stages
 in front of each slice, the corridor and the hub with the top's logic,
 both matrix SRAMs R0 at its east end, and the notch left to the FFT.*
 
-**Status: `srs_slice` has SIGNOFF PASS on its eco layout (signed off at
-61ba887; the top's RTL change of 9a41cd6, which its bench reads, asks
-for its sign-off again, `runs/closure.rst`). `srs_chest` was built again
+**Status: `srs_slice` has SIGNOFF PASS on its eco layout, signed off
+again on the top RTL of 9a41cd6 (28 checks). `srs_chest` was built again
 from synthesis (9a41cd6 to e105bb1) and went through its whole sign-off:
-SIGNOFF FAIL, 25 checks pass, routing, DRC, LVS and macros among them.
+SIGNOFF FAIL, 25 checks pass, routing, DRC, LVS and macros among them,
+and levels passes in a run of its own after the slice's.
 Open: setup -21.5 ps at SS on 2 CORDIC endpoints, hold -18.4 ps at SS,
 -19.9 ps at TT and -21.9 ps at FF, clock-pin slew 60.08 ps at TT on one
 pin (limit 60), 4 pins over the slew limit at SS; our own clock check
@@ -40,7 +40,11 @@ pin (limit 60), 4 pins over the slew limit at SS; our own clock check
 `signoff/pending`).** The idle and partial-load power ratios pass on the
 final netlists (9.6% and 54.8%). The RTL, reference model and testbench
 are complete at full size; sign-off's bench group passes on the RTL of
-9a41cd6.
+9a41cd6. The figures here come from the layout of e105bb1 and its runs.
+The hold round on the routed database joined `make chest-eco` at 77e1635
+after a trial on a copy of that layout (hold -25.6 to -4.9 ps in the
+ECO's own session); no layout with it is signed off yet. The release run
+(`make signoff`) and release 1.0 have not been run.
 
 ## RTL freeze
 
@@ -91,8 +95,8 @@ estimates.
 | static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | sign-off: slice 0.239% (eco layout), routed top 0.917% VDD, 1.033% VSS (estimates); own check at 1.25 times full load on the final grids: top 0.846% / 0.814%, slice 0.311% / 0.324%, together 1.157% VDD, 1.139% VSS (estimates) | `closure`, 61ba887 (slice), e105bb1 (top); `power_ratios`, e105bb1 |
 | idle and partial-load power | at most 15% and 60% of full load | standard cells on the final netlists of both levels: idle 9.6%, partial 54.8% of 86.3 mW (estimate; the slices 1.3% and 50.7%, the top's own cells 97.0% and 98.3% of 7.5 mW); sign-off's full-load power on the routed top 216.2 mW at TT (estimate) | `power_ratios`, e105bb1 |
 | no SRAM enable in idle | none asserted | none of 50 asserted, final netlists of both levels | `power_ratios`, e105bb1 |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass on the rebuilt eco layout, outline goal included | `closure`, 61ba887 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (routing, DRC, LVS and macros included); open slack, clocks, electrical; failed levels (the slice's report predates the top RTL change that its bench reads) | `closure`, e105bb1 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass on the eco layout, outline goal included, again on the top RTL of 9a41cd6 | `closure`, 61ba887, fc24700 (run) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (routing, DRC, LVS and macros included); open slack, clocks, electrical; levels failed on the slice's stale report and passes in a run of its own after the slice's sign-off | `closure`, e105bb1 |
 
 ## What is closed and what is open
 
@@ -114,7 +118,7 @@ Closed:
 - constraints for `func`, `scan_shift` and `scan_capture` at both levels
 - `srs_slice`: rebuilt from committed scripts with the banks lifted in its
   floorplan, through its ECO, SIGNOFF PASS with 28 checks (run at
-  61ba887); own checks on that layout pass (utilization, SLVT share,
+  61ba887, and again on the top RTL of 9a41cd6); own checks on that layout pass (utilization, SLVT share,
   gated flops, layers, clock skew and insertion)
 - `srs_chest`: rebuilt from synthesis with committed scripts (e105bb1) and
   through its whole sign-off: routing (0 router violations), DRC, LVS and
@@ -135,15 +139,18 @@ Open (each with its figure in `signoff/pending` or `runs/`):
   -21.9 ps at FF (28, 34 and 201 endpoints) between clock regions and on
   the fabric chain's scan inputs: the pads rest on the global route's
   estimate, whose trunk stages read 20 ps early to 35 ps late against the
-  route (`make chest-clock-probe`). A hold round on the routed database
-  (`make chest-eco-hold`, `top_eco_hold.tcl`) is written and on trial; it
-  is not in `chest-eco`
+  route (`make chest-clock-probe`). The hold round on the routed database
+  (`top_eco_hold.tcl`), tried on a copy of this layout, took hold from
+  -25.6 to -4.9 ps in its own session with a route to 0 violations; it
+  joins `make chest-eco` at 77e1635, after the layout signed off here,
+  and has no sign-off yet
+- own flat timing: func setup -21.5 ps at SS, hold -18.4 ps at SS and
+  -29.5 ps at FF; slice 6's registers 51.5 ps ahead of the top registers
+  facing them at SS (bar 50); every net has parasitics
 - clock-pin slew 60.08 ps at TT on one pin (limit 60); 4 pins over the
   slew limit at SS; own clock check: clk_core skew 142.4 ps and insertion
   753.8 ps at SS (bars 101.7 and 500), set by the slice lead and the
   estimate errors of the trunk
-- the slice's sign-off again on the top RTL of 9a41cd6, which its bench
-  reads (sign-off's levels check names it)
 - the top's scan flush not run on the new top
 - global route overflow 279 before the detailed route (DR-2 asks for
   none), on the slices' M6 strap rows; the detailed route reached 0
@@ -171,8 +178,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-gds` | the slice's later stages |
 | `make slice-views`, `make slice-eco` | the slice's Liberty and LEF views, one session a corner; the ECO on its routed database, then its timing round (`make slice-eco-timing`) |
 | `make chest-cts CHEST_STAGE=do-`, `make chest-grt`, `make chest-route`, `make chest-final CHEST_STAGE=do-` | a top stage on the saved database of the one before; `chest-grt` repairs slew and pads hold on a first global route, then routes again and pads once more with an incremental reroute |
-| `make chest-eco` | the top's ECO on its routed database (cells on failing setup paths and drivers over the slew limits to SLVT, no wire changed), then its final report and GDS, in place of `chest-final` |
-| `make chest-eco-hold` | trial of a hold round on the routed top after `chest-eco`: pads on the route's own parasitics, a route of the nets they split, and the timing round on the result (`5_4_eco_hold`, `6_1_fill_hold`); no final report |
+| `make chest-eco` | the top's ECO on its routed database: hold pads on the route's own parasitics with a route of the nets they split, then cells on failing setup paths and drivers over the slew limits to SLVT, then its final report and GDS, in place of `chest-final` |
 | `make chest-clock-probe PROBE_STAGE=5_1_grt` | clock arrivals at every register and placed clock driver of a saved top stage, on its global route or on `PROBE_SPEF` |
 | `make chest-grt-probe PROBE_STAGE=4_cts PROBE_ADJ=0.25` | one global route of a saved top stage, not written back, for its overflow |
 | `signoff run signoff/srs_slice.toml --record`, `signoff run signoff/srs_chest.toml -D slice_variant=eco --record` | each level's whole sign-off, its figures into `runs/signoff.csv` |
