@@ -28,6 +28,8 @@ POWER_SLICE_REPORTS := slice0,slice1,slice2,slice3,slice4,slice5,slice6,slice7
 
 .PHONY: power-activity power-reports check-power-ratios check-sram-idle check-ir-125
 
+# The routed top's netlist is the final report's, which leaves out the fill and decap cells: they have
+# no simulation model, and the bench build stopped on the first 50 of them.
 $(POWER_TOP_DB): $(POWER_TOP_SOURCE)
 	@test -n "$(POWER_TOP_SOURCE)" || { echo "power: no placed or routed database of the top"; exit 1; }
 	@mkdir -p $(POWER_DIR)/top
@@ -35,8 +37,6 @@ $(POWER_TOP_DB): $(POWER_TOP_SOURCE)
 	cp $(POWER_TOP_RESULTS)/$(if $(POWER_TOP_SPEF),6_final.sdc,3_place.sdc) $(POWER_DIR)/top/srs_chest.sdc \
 	  || cp $(POWER_TOP_RESULTS)/2_floorplan.sdc $(POWER_DIR)/top/srs_chest.sdc
 	echo "$(notdir $(POWER_TOP_SOURCE))" > $(POWER_DIR)/top/stage.txt
-	# The routed top's netlist is the final report's, which leaves out the fill and decap cells: they
-	# have no simulation model, and the bench build stopped on the first 50 of them.
 	$(if $(POWER_TOP_SPEF),cp $(POWER_TOP_RESULTS)/6_final.v $(POWER_DIR)/top/srs_chest.v, \
 	  echo 'read_db $@; write_verilog $(POWER_DIR)/top/srs_chest.v' | openroad -exit -no_init -threads 1 \
 	  > $(POWER_DIR)/top/write_verilog.log 2>&1)

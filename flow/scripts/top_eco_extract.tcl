@@ -7,15 +7,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # ECO_INPUT names the database: the routed top (5_route, whose SPEF is 6_0_eco.spef) unless set, or
 # the hold round's result (5_4_eco_hold, top_eco_hold.tcl; 6_0_eco_5_4_eco_hold.spef).
-set eco_input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_route"}]
+source [file join [file dirname [info script]] top_eco_files.tcl]
+set eco_input [eco_files::input]
 load_design $eco_input.odb $eco_input.sdc
-set eco_spef_name [expr {$eco_input eq "5_route" ? "6_0_eco.spef" : "6_0_eco_$eco_input.spef"}]
+set eco_spef [eco_files::spef $eco_input]
 # Nets that share their name with an instance (clock drivers' and hold pads' outputs) get the final
 # report's names first: the timer reads a SPEF node "name:8" of such a net as a pin of the instance, so
 # the ECO round had no parasitics on them (3,000 "pin not found" warnings in its first session).
 source [file join [file dirname [info script]] top_net_names.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$eco_spef_name
+write_spef $eco_spef
 file delete $::env(DESIGN_NAME).totCap
-puts "top eco extract: wrote $eco_spef_name of $eco_input"
+puts "top eco extract: wrote [file tail $eco_spef] of $eco_input"

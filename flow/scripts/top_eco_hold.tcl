@@ -17,16 +17,13 @@
 # route runs again, as in the slice's ECO (slice_eco.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] top_hold_pads.tcl]
+source [file join [file dirname [info script]] top_eco_files.tcl]
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] top_net_names.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-set eco_spef $::env(RESULTS_DIR)/6_0_eco.spef
-if { ![file exists $eco_spef] || [file mtime $eco_spef] < [file mtime $::env(RESULTS_DIR)/5_route.odb] } {
-  error "top_eco_hold.tcl: no 6_0_eco.spef from this 5_route.odb; run top_eco_extract.tcl first"
-}
-read_spef $eco_spef
+eco_files::read_stage_spef 5_route top_eco_hold.tcl
 proc hold_figures {} {
   return [format "setup WNS %.1f ps, hold WNS %.1f ps, %d hold endpoints" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
@@ -41,13 +38,11 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
 set pads [hold_pads $block hold_eco 8.0]
-set new_insts {}
 set touched {}
 foreach inst [$block getInsts] {
   if { [dict exists $existing [$inst getName]] } {
     continue
   }
-  lappend new_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {

@@ -1,7 +1,7 @@
 # TOP ECO, TIMING ROUND
 # Runs on the hold round's result (ECO_INPUT=5_4_eco_hold, top_eco_hold.tcl; 5_route where unset) and
-# writes 6_1_fill (or ECO_OUTPUT) for the final report and GDS in its place; the ECO never writes
-# 5_route, so the stage runs again from the same input. The detailed route is not
+# writes 6_1_fill for the final report and GDS in its place; the ECO never writes 5_route, so the
+# stage runs again from the same input. The detailed route is not
 # touched: cells on the failing setup paths swap from LVT to their SLVT twin, which has the same
 # footprint and pins, so every wire stays and the extraction stays valid for the result.
 #
@@ -10,7 +10,8 @@
 # stops if the design's hold WNS falls below the one it started with.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_swap.tcl]
-set eco_input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_route"}]
+source [file join [file dirname [info script]] top_eco_files.tcl]
+set eco_input [eco_files::input]
 load_design $eco_input.odb $eco_input.sdc
 # The same renames as the extraction session's (top_eco_extract.tcl), so that the SPEF's nets match.
 source [file join [file dirname [info script]] top_net_names.tcl]
@@ -19,12 +20,7 @@ set_propagated_clock [all_clocks]
 
 # The routed database's parasitics, extracted by top_eco_extract.tcl in a session of its own, since
 # extraction drops the router's patches from the database that this session writes.
-set eco_spef $::env(RESULTS_DIR)/[expr {$eco_input eq "5_route" ? "6_0_eco.spef" : "6_0_eco_$eco_input.spef"}]
-set eco_output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "6_1_fill"}]
-if { ![file exists $eco_spef] || [file mtime $eco_spef] < [file mtime $::env(RESULTS_DIR)/$eco_input.odb] } {
-  error "top_eco_timing.tcl: no [file tail $eco_spef] from this $eco_input.odb; run top_eco_extract.tcl on it first"
-}
-read_spef $eco_spef
+set eco_spef [eco_files::read_stage_spef $eco_input top_eco_timing.tcl]
 
 proc eco_figures {} {
   return [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
@@ -183,5 +179,5 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-file copy -force $::env(RESULTS_DIR)/$eco_input.sdc $::env(RESULTS_DIR)/$eco_output.sdc
-orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb
+file copy -force $::env(RESULTS_DIR)/$eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
