@@ -630,6 +630,24 @@ folder.
      - 
      - 0 router, DRC 0
      - then the top's levels check alone passes
+   * - top hold round, first trial run at 4 threads (``closure``)
+     - fc24700
+     - stopped after its route (0 violations), nothing written
+     - 
+     - 
+     - 
+     - 
+     - 0 router
+     - Tcl parse error: the script was edited on disk while the session read it
+   * - top levels check alone after the slice's new sign-off (``closure``)
+     - e105bb1 (layout)
+     - sign-off ``--only levels``: FAIL with its folder outside build/signoff_full, then PASS inside it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the first run found no slice run beside its folder
    * - top hold round on the routed database, trial on a copy (``closure``)
      - 7bf424f
      - trial, 6_1_fill_hold, no final report
