@@ -17,6 +17,8 @@
 # route runs again, as in the slice's ECO (slice_eco.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] top_hold_pads.tcl]
+source [file join [file dirname [info script]] top_skew_pads.tcl]
+source [file join [file dirname [info script]] top_slew_pads.tcl]
 source [file join [file dirname [info script]] top_eco_files.tcl]
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] top_net_names.tcl]
@@ -32,12 +34,22 @@ proc hold_figures {} {
 puts "top eco hold before: [hold_figures]"
 
 # PADS
+# The trial at 7bf424f padded to 8 ps and read -4.9 ps after the route, at FF on
+# u_ingress/gate_iq[210], an endpoint that had not been under 8 ps before it: the route moves clock
+# wires too, and launch and capture there sit on two clock regions 70 ps apart at FF. Hence 15 ps.
+set hold_target_ps 15.0
 remove_fillers
 set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-set pads [hold_pads $block hold_eco 8.0]
+# Repeaters on long wires first (top_slew_pads.tcl), then clock pads for useful skew
+# (top_skew_pads.tcl), so that the hold pads see the data and clock delays that those change.
+set repeaters [slew_pads $block slew_eco 280.0]
+set skew [skew_pads $block skew_eco 5.0 $hold_target_ps]
+puts "top eco hold after repeaters and skew pads: [hold_figures]"
+set pads [hold_pads $block hold_eco $hold_target_ps]
+set pads [expr {$pads + $skew + $repeaters}]
 set touched {}
 foreach inst [$block getInsts] {
   if { [dict exists $existing [$inst getName]] } {

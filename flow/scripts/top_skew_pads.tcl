@@ -1,0 +1,145 @@
+# CLOCK PADS FOR USEFUL SKEW ON THE ROUTED TOP
+# Sourced by top_eco_hold.tcl, which calls skew_pads ahead of its hold pads, on the extracted route.
+#
+# On the routed top of e105bb1, sign-off's two setup misses at SS (-21.5 and -1.2 ps, both in func and
+# scan_capture) ran from u_cordic/g_stage[1].x0[3] to u_cordic/stage_y[51] and [50]: 0.91 ns of logic,
+# launched on the clock region under the hub at 670 ps of insertion and captured on the hub's region
+# at 565 ps, so 82 ps of the period went to skew after pessimism removal. No cell on those paths had
+# an SLVT twin left. The capture register can take a later clock where the paths that it launches
+# have the room: each register whose data pin misses the setup target gets a BUFx2 chain in front of
+# its clock pin, where the chain keeps both its launched paths (the worst setup slack of its outputs)
+# over the target at SS and the hold slack of its data pins at or over the hold pads' target at FF.
+#
+# Delays of one BUFx2 on a clock pin with a single register as its load, read from that sign-off's
+# clock paths (clk_pad_*): 16.4 to 20.7 ps at SS. The chain is counted with the least delay and its
+# cost to the launched paths with 20 ps at SS; at FF it is 10 ps for hold, above the 9.5 ps of
+# top_hold_pads.tcl. Ports' registers are left alone, since sign-off bounds their clock skew; so are
+# clock gates and the slices, whose clock delays a whole branch.
+#
+# Slacks are read pin by pin (slack_max, slack_min). After these edits the session's worst slack
+# (sta::worst_slack_cmd) read -2,883.6 ps at u_cordic/stage_y[51]/D while that pin's own slack read
+# -39.1 ps and no path under -100 ps was found (a session on a copy of the e105bb1 route): the
+# design-wide figure is stale after netlist edits and is not used here.
+#
+# Returns the buffers added; their nets take the clock net's signal type.
+proc skew_pad_port_register { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    # One buffer or inverter between the register and the port, as buffer_ports and repair leave them.
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if { $cell eq $inst || ![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]] } {
+        continue
+      }
+      foreach far [$cell getITerms] {
+        set far_net [$far getNet]
+        if { $far_net ne "NULL" && $far_net ne $net && [llength [$far_net getBTerms]] > 0 } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc skew_pads { block prefix { setup_target_ps 5.0 } { hold_target_ps 8.0 } } {
+  set gain_ps 16.0
+  set slow_cost_ps 20.0
+  set fast_cost_ps 10.0
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  # The worst setup slack of each register's data pins, under the target.
+  set registers {}
+  foreach pin [all_registers -data_pins] {
+    set setup [get_property $pin slack_max]
+    if { $setup eq "" || $setup eq "INF" || $setup >= $setup_target_ps } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if { ![dict exists $registers $name] || $setup < [lindex [dict get $registers $name] 1] } {
+      dict set registers $name [list $inst $setup [$pin instance]]
+    }
+  }
+  set buffers 0
+  set padded 0
+  set left {}
+  dict for {name entry} $registers {
+    lassign $entry inst setup_ps sta_inst
+    set master_name [[$inst getMaster] getName]
+    if { ![regexp {^(SDF|DFF)} $master_name] } {
+      lappend left "$name ($master_name)"
+      continue
+    }
+    if { [skew_pad_port_register $inst] } {
+      lappend left "$name (port register)"
+      continue
+    }
+    set launch ""
+    set hold ""
+    foreach pin [get_pins -of_objects $sta_inst] {
+      set pin_name [get_full_name $pin]
+      if { [regexp {/CLK$} $pin_name] } {
+        continue
+      }
+      if { [get_property $pin direction] eq "output" } {
+        set slack [get_property $pin slack_max]
+        if { $slack ne "" && $slack ne "INF" && ($launch eq "" || $slack < $launch) } {
+          set launch $slack
+        }
+      } else {
+        set slack [get_property $pin slack_min]
+        if { $slack ne "" && $slack ne "INF" && ($hold eq "" || $slack < $hold) } {
+          set hold $slack
+        }
+      }
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if { $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" } {
+      lappend left "$name (no clock pin)"
+      continue
+    }
+    set count [expr {int(ceil(($setup_target_ps - $setup_ps) / $gain_ps))}]
+    set launch_room [expr {$launch eq "" ? $count : int(floor(($launch - $setup_target_ps) / $slow_cost_ps))}]
+    set hold_room [expr {$hold eq "" ? $count : int(floor(($hold - $hold_target_ps) / $fast_cost_ps))}]
+    if { $launch_room < $count || $hold_room < $count } {
+      lappend left [format "%s (setup %.1f ps, needs %d, launched paths %s ps, hold %s ps)" $name $setup_ps \
+        $count [expr {$launch eq "" ? "none" : [format %.1f $launch]}] [expr {$hold eq "" ? "none" : [format %.1f $hold]}]]
+      continue
+    }
+    lassign [$clock_iterm getAvgXY] found x y
+    set net [$clock_iterm getNet]
+    set sig_type [$net getSigType]
+    for { set k 0 } { $k < $count } { incr k } {
+      set pad_name "${prefix}_${padded}_$k"
+      set buffer [odb::dbInst_create $block $master $pad_name]
+      $buffer setLocation [expr {int($x) - ($k + 1) * [$master getWidth]}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set buffer_net [odb::dbNet_create $block $pad_name]
+      $buffer_net setSigType $sig_type
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      set net $buffer_net
+      incr buffers
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    puts [format "skew pads %s: %s setup %.1f ps, %d pads" $prefix $name $setup_ps $count]
+    incr padded
+  }
+  puts "skew pads $prefix: [dict size $registers] registers under $setup_target_ps ps of setup,\
+    $buffers buffers on $padded clock pins, [llength $left] left"
+  foreach entry [lrange $left 0 29] {
+    puts "skew pads $prefix: left $entry"
+  }
+  return $buffers
+}
