@@ -36,8 +36,13 @@ puts "top eco hold before: [hold_figures]"
 # PADS
 # The trial at 7bf424f padded to 8 ps and read -4.9 ps after the route, at FF on
 # u_ingress/gate_iq[210], an endpoint that had not been under 8 ps before it: the route moves clock
-# wires too, and launch and capture there sit on two clock regions 70 ps apart at FF. Hence 15 ps.
-set hold_target_ps 15.0
+# wires too, and launch and capture there sit on two clock regions 70 ps apart at FF. A target of
+# 15 ps (75c6116) read +6.0 ps after its route, but its 4,823 pads on 4,227 endpoints left the
+# detailed router at 851 violations from its fifth round to its 64th, 593 of them on pad nets, most
+# in the channels beside the slices and at the west arm's east margin. ECO_HOLD_TARGET sets the
+# target; 8 ps where unset, the one whose route has reached 0.
+set hold_target_ps [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 8.0}]
+puts "top eco hold: pads to $hold_target_ps ps"
 remove_fillers
 set existing {}
 foreach inst [$block getInsts] {
@@ -47,7 +52,6 @@ foreach inst [$block getInsts] {
 # (top_skew_pads.tcl), so that the hold pads see the data and clock delays that those change.
 set repeaters [slew_pads $block slew_eco 280.0]
 set skew [skew_pads $block skew_eco 5.0 $hold_target_ps]
-puts "top eco hold after repeaters and skew pads: [hold_figures]"
 set pads [hold_pads $block hold_eco $hold_target_ps]
 set pads [expr {$pads + $skew + $repeaters}]
 set touched {}
