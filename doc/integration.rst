@@ -405,7 +405,8 @@ Known limits
 ------------
 
 Each open item of the block stands in the sign-off pending list with its
-figure. The list as it stands, on the routed top of e105bb1 unless noted:
+figure. The list as it stands, on the routed top with the ECO of 1cf0878
+(route of e105bb1):
 
 .. list-table::
    :header-rows: 1
@@ -413,15 +414,19 @@ figure. The list as it stands, on the routed top of e105bb1 unless noted:
    * - item
      - figure
    * - slack
-     - setup -21.5 ps at SS on 2 CORDIC endpoints; hold -18.4 ps at SS,
-       -19.9 ps at TT and -21.9 ps at FF (28, 34 and 201 endpoints)
-   * - clocks
-     - clock-pin slew 60.08 ps at TT against 60 ps on 1 of 9,098 pins;
-       port-register skew passes at every corner
-   * - electrical
-     - slew over 320 ps on 4 pins at SS, 355.9 ps worst
+     - setup -19.3 ps at SS on 1 CORDIC endpoint; hold -5.9 ps at FF on 2
+       endpoints in ``u_ingress`` (SS and TT meet)
    * - own clock check
-     - ``clk_core`` skew 142.4 ps at SS against 101.7 ps, insertion
-       753.8 ps at SS against 500 ps
+     - ``clk_core`` skew 147.7 ps at SS against 101.7 ps, insertion
+       754.4 ps at SS against 500 ps
    * - own flat timing
-     - see the pending list for the run on this layout
+     - func setup -19.3 ps at SS, hold -6.7 ps at SS and -15.1 ps at FF on
+       paths from the slices into the top; slice 6 51.7 ps ahead of the
+       top registers facing it at SS against 50 ps
+
+Clocks and electrical pass on this layout. The flat sessions print 7 pins
+inside the slices over the 320 ps slew limit (up to 658.6 ps at SS) that
+neither level's sign-off sees: the slice's timing view gives an input
+pin's capacitance without the slice's own wire behind it, and the slice
+is signed off with a BUFx4 on its ports. A top that drives a slice input
+through a long wire of its own should be timed flat as well.

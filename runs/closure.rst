@@ -871,3 +871,175 @@ round. The layout signed off above was made without it, and no layout
 with it has a final report or a sign-off yet. The pads' 8 ps target left
 -4.9 ps, so about 13 ps of routed hold came back after the pads' route;
 a target that covers it is the next step.
+
+Hold round with repeaters and clock pads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of e105bb1 left three classes that the ECO's SLVT swaps could
+not reach, each read from its report:
+
+- electrical: ``place17700/A`` at 355.9 ps at SS and still 347.3 ps at
+  FF, so the slew is the wire's: ``net17700`` runs 150 um west from a
+  BUFx10 along the channel at y = 238 um, most of it on M2 and M3.
+  ``top_slew_pads.tcl`` puts a BUFx6f halfway between driver and loads of
+  each net with an input pin over 280 ps, or at the free point of their
+  box nearest the middle, outside the slices and SRAMs.
+- setup: both misses launch on the clock region under the hub (670 ps at
+  SS) and capture on the hub's (565 ps), so 82 ps of the period goes to
+  skew after pessimism removal. ``top_skew_pads.tcl`` delays a capture
+  register's clock with BUFx2 pads where its launched paths keep 5 ps at
+  SS and its data pins the hold target at FF; ports' registers, clock
+  gates and the slices are left alone.
+- hold: the trial's route took ``u_ingress/gate_iq[210]``, which had
+  stood over the 8 ps target, to -4.9 ps at FF (a report on the trial's
+  database): launch and capture sit on two clock regions 70 ps apart at
+  FF, and the route moves clock wires too. 75c6116 raised the target to
+  15 ps.
+
+A session on a copy of the e105bb1 route (repeaters and clock pads only,
+not written back) found 63 input pins over 280 ps on 22 nets and placed
+13 repeaters, sign-off's four violators among them; 9 nets had no free
+point in their box. After the netlist edits that session's design-wide
+worst slack read -2,883.6 ps at ``u_cordic/stage_y[51]/D`` while the
+pin's own slack read -39.1 ps and no path under -100 ps was found, so the
+scripts read slacks pin by pin.
+
+Run at 15 ps
+^^^^^^^^^^^^
+
+The hold and later sessions of ``make chest-eco THREADS=8`` (75c6116) on
+the e105bb1 route, its extraction of ``5_route`` being current:
+
+- 13 repeaters; 38 registers under 5 ps of setup, 12 clock pads on 10 of
+  them, 28 left (``stage_y[51]`` among them: its launched paths stood at
+  -7.2 ps); 4,823 hold pads on 4,227 endpoints under 15 ps; 8,940 nets
+  split or added
+- detailed route: 7,883 and 851 violations, then DRT-1231 on
+  ``u_coef_broadcast/slice_adj_data[69]/SE``; with that net's wire removed
+  the route ran again: 8,779, 1,705, 1,517, 877, 853, and 851 from round 7
+  to round 64 (46 minutes). 444 shorts, 205 end-of-line keep-outs, 86
+  metal spacings, 63 cut spacings and 53 others; 593 of the 851 name a
+  pad's net, most in the channels beside the slices and at the west arm's
+  east margin.
+- the session wrote its database anyway, since it checked for unrouted
+  nets only. The timing session on it read hold +6.0 ps and setup -37.3
+  ps before its swaps and -20.0 ps after 300 of them in four rounds (on
+  wires that are not legal), and was stopped there.
+
+1cf0878 makes ``eco_route.tcl`` stop a session whose route ends above 0
+violations, and sets the target from ``ECO_HOLD_TARGET``, 8 ps where
+unset.
+
+Run at 8 ps
+^^^^^^^^^^^
+
+The same sessions on 1cf0878 at the default target (8 ps), at 7 threads
+beside a run at 12 ps (below), on the e105bb1 route:
+
+- hold session: 13 repeaters; 38 registers under 5 ps of setup, 24
+  clock pads on 20 of them (18 left; ``stage_y[51]`` again); 925 hold
+  pads on 701 endpoints under 8 ps, none cut short; 1,662 nets split or
+  added, legalized within 11.8 um; global route of those nets 16,169 um
+  with no overflow
+- detailed route: 2,718, 182, 158, 8, 1, 1 and 0 violations in rounds 0
+  to 6 (43.6 minutes, 19.1 GB peak)
+- timing session on the extracted route: setup -38.8 ps (TNS -206.9)
+  and hold -4.8 ps before; 253 cells to SLVT in 11 rounds, setup -19.3
+  ps on one endpoint (TNS -19.3); 6 drivers of pins over the slew limit
+  to SLVT, 0 pins over after; 3 drivers of register clock pins over 58
+  ps at SS to SLVT; hold -4.8 ps after (session figures)
+
+``signoff run signoff/srs_chest.toml -D slice_variant=eco --record --out
+build/signoff_full/srs_chest -j 10`` on that layout (started with the
+pending rows as on e105bb1), 92 minutes: SIGNOFF FAIL, 26 checks pass;
+failed clocks and electrical, each only on its pending row ("nothing
+fails under the pending row ...: remove the row"); open slack. With
+those two rows removed, ``--only electrical,clocks --out
+build/signoff_full/srs_chest_ec -j 4`` passes both (SIGNOFF PARTIAL, 2
+passed), so on this layout the top's one open check is slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - -19.3 / +94.4 / +142.2
+     - +10.4 / +7.4 / -5.9
+   * - scan_capture
+     - -19.3 / +94.4 / +142.2
+     - +10.4 / +7.4 / -5.9
+   * - scan_shift
+     - +6,358.0 / +6,458.1 / +6,515.3
+     - +10.4 / +7.4 / -5.9
+
+- setup misses on 1 of 20,129 endpoints at SS, ``u_cordic/g_stage[1].x0[3]``
+  to ``stage_y[51]`` (-21.5 ps and 2 endpoints on e105bb1); its
+  ``stage_y[50]`` neighbour took two clock pads and meets
+- hold misses on 2 endpoints at FF in every mode, worst
+  ``u_ingress/hold_iq[210]`` to ``gate_iq[210]`` (-5.9 ps; 8.6 ps in
+  all), the endpoint that the trial's route had taken under 0; SS and TT
+  meet (28 and 34 misses on e105bb1, 201 at FF)
+- electrical: 0 pins over the slew limit at any corner, worst 315.0 ps at
+  SS and 315.3 ps at FF (4, 2 and 2 pins over on e105bb1)
+- clocks: clock-pin slew 58.78 ps at TT on ``u_corr_sum/beat_buffer[91]``
+  (limit 60; 60.08 on e105bb1); port-register skew clk_core 18.2, 25.4
+  and 39.2 ps at SS, TT and FF (bar 50.9), clk_fabric 54.7, 50.2 and 49.4
+  ps (bar 125)
+- routing (0 violations, 0 opens, 0 shorts), DRC (258 rules, 0
+  violations; 448,505 markers in the rules that stock blocks break, not
+  judged), LVS (0 shorts, 0 of 58,839 nets open), macros, levels (the
+  slice's run says PASS) and goals pass
+- power 216.2 mW at TT on the full-load run; IR drop 0.917% on VDD and
+  1.033% on VSS at full load (both estimates, as on e105bb1)
+- gatesim, equiv, rtl (9,186 of 9,200 next states, every clock and
+  reset), structure, crossings, constrained, bench, coverage and mutants
+  (93.3%, control 90.0%) pass
+
+Own checks on the same layout:
+
+- ``make check-phys-chest``: utilization, SLVT share (3.68%), gated flops
+  (92.30%), layers and channels pass. clk_core skew 147.7 ps at SS fails
+  (87.9 ps at FF passes; bar 101.7), insertion 754.4 ps at SS fails
+  (459.4 ps at FF passes; bar 500); clk_fabric skew passes (122.5 and
+  96.0 ps) and its insertion 648.2 ps at SS fails. Every slice lies
+  within 50 ps of the top registers facing it (-28.9 to +21.6 ps at SS,
+  -19.0 to +19.3 ps at FF); the latest slice register is at 683.0 to
+  727.0 ps at SS (bar 500).
+- ``make check-flat-timing FLAT_JOBS=1``: 0 loaded drivers without
+  parasitics. func setup -19.3 ps at SS, +146.0 ps at FF; func hold
+  -6.7 ps at SS (``u_corr_sum/near_data[217]``) and -15.1 ps at FF
+  (``g_slice[5].u_slice/u_seq/num_hops[2]`` to ``scan_out_stage[21]``,
+  then ``u_corr_sum/near_data`` registers; TNS -364.4 ps); scan_shift
+  passes (hold +26.6 and +8.4 ps); scan_capture setup -19.3 ps at SS,
+  hold +10.4 ps at SS and -5.9 ps at FF. Slice 6's registers stand
+  51.7 ps ahead of the top registers facing them at SS (bar 50). The
+  flat sessions also print 7 pins inside the slices over the slew limit
+  (``g_slice[6].u_slice/hold17511/A`` 658.6 ps at SS, ``g_slice[1].u_slice/
+  wire2624/A`` 548.3 ps), which the check does not judge and neither
+  level's sign-off sees: the slice's view gives its input pins' capacitance
+  without the slice's own wire behind them, and the slice is signed off
+  with a BUFx4 driving its ports.
+- ``make check-scan-flush LEVEL=chest`` on the final netlist (with the
+  slice's eco netlist): 38 chains, 48,342 flops, 928 to 1,627 a chain,
+  1,827 shift cycles in 1,475 s of simulation: pass.
+- ``make check-power-ratios``, ``make check-sram-idle`` and ``make
+  check-ir-125`` on the new final netlist: pass, with the figures of
+  e105bb1 to the digits given (idle 9.6%, partial 54.8% of 86.256 mW; the
+  top's own cells 7.479 mW at full load; 50 SRAMs with no enable in idle
+  at each level; 1.157% on VDD and 1.139% on VSS together at 1.25 times
+  full load; estimates).
+
+Run at 12 ps
+^^^^^^^^^^^^
+
+Beside the run at 8 ps, the same sessions ran at ``ECO_HOLD_TARGET=12``
+on a copy of the route (``/var/cache/thionvel-sce/eco12``, 7 threads,
+set first in line for the kernel's out-of-memory killer): 13 repeaters,
+19 clock pads on 15 registers, 2,255 hold pads on 1,865 endpoints (2
+chains cut short for setup), 4,098 nets split or added. Its detailed
+route read 4,418 and 402 violations, met DRT-1231 on the same scan-enable
+pin as the run at 15 ps, and in its second attempt, started at the
+lowest priority beside the sign-off, the kernel stopped it for memory
+(19.3 GB resident) in round 0. It has no result.

@@ -657,3 +657,57 @@ folder.
      - 
      - 0 router
      - 922 pads on 698 endpoints, 1,591 nets routed again; ECO session figures; joins chest-eco at 77e1635
+   * - top ECO at a 15 ps hold target, with repeaters and clock pads (``closure``)
+     - 75c6116
+     - hold round's route stalled, timing session stopped
+     - -20.0
+     - -20.8
+     - +6.0
+     - 
+     - 851 router
+     - 4,823 hold pads; 851 violations from round 7 to 64; database written anyway, so 1cf0878 stops on violations; ECO session figures on illegal wires
+   * - top ECO at 8 ps with repeaters and clock pads, e105bb1 route (``closure``)
+     - 1cf0878
+     - 6_final (route, ECO, final report, GDS)
+     - -19.3
+     - -19.3
+     - -4.8
+     - 
+     - 0 router
+     - 925 hold pads, 24 clock pads, 13 repeaters; 1,662 nets routed again in 43.6 minutes; ECO session figures
+   * - top sign-off on that layout (``closure``)
+     - 1cf0878 (layout and run)
+     - sign-off, SIGNOFF FAIL, 26 checks pass
+     - -19.3
+     - -19.3
+     - -5.9 (FF)
+     - 
+     - 0 router, DRC 0
+     - clocks and electrical fail on their stale pending rows only; open slack (1 setup, 2 hold endpoints)
+   * - top electrical and clocks alone, rows removed (``closure``)
+     - 1cf0878 (layout)
+     - sign-off ``--only electrical,clocks``: both pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-pin slew 58.78 ps at TT (limit 60); worst data slew 315.3 ps (limit 320)
+   * - top ECO at a 12 ps hold target beside it (``closure``)
+     - 1cf0878
+     - stopped for memory in its second route attempt
+     - 
+     - 
+     - 
+     - 
+     - 402 router after round 1
+     - 2,255 hold pads; DRT-1231 on a scan-enable pin, then killed by the kernel (19.3 GB); no result
+   * - own checks on the 1cf0878 layout (``closure``)
+     - 1cf0878
+     - phys, flat timing, scan flush, power ratios, SRAM idle, IR at 1.25x
+     - -19.3 (flat)
+     - 
+     - -15.1 (flat, FF)
+     - 
+     - 
+     - clock skew 147.7 ps and insertion 754.4 ps at SS fail; slice 6 51.7 ps ahead at SS; scan flush, power ratios, SRAM idle, IR pass

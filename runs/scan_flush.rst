@@ -122,3 +122,14 @@ What was not checked
 - The simulation has no delays, so shift-mode hold is left to sign-off's
   timing in the ``scan_shift`` mode.
 - Capture mode and the clock gates' functional enables are not simulated.
+
+Top's final netlist
+-------------------
+
+``make check-scan-flush LEVEL=chest`` on the top's final netlist of
+1cf0878 (route of e105bb1, its ECO's pads and repeaters included) with the
+slice's ``eco/6_final.v``: 38 chains, 48,342 flops, 928 to 1,627 a chain,
+1,827 shift cycles in 1,475 s of simulation: ``SCAN FLUSH PASS``. The
+chains through the slices count 1,226 to 1,228 flops here (chain 0:
+1,228 flops, 1,229 inversions, 600 bits checked, 0 mismatches), against
+1,225 to 1,227 in the run above; chain 32 holds 1,627 and chain 37 928.
