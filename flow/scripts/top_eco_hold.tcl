@@ -3,7 +3,9 @@
 # runs again from the same input) and writes 5_4_eco_hold for the timing round (top_eco_timing.tcl).
 # On the routed top of e105bb1 (run as a trial stage at 7bf424f, ahead of its place in chest-eco): hold
 # -25.6 ps on 219 endpoints before, 922 pads on 698 endpoints, 1,591 nets routed again to 0 violations
-# (1,759, 170, 139, 6, 1, 1, 0 in rounds 0 to 6), -4.9 ps after, on the extracted route.
+# (1,759, 170, 139, 6, 1, 1, 0 in rounds 0 to 6), -4.9 ps after, on the extracted route. In chest-eco
+# at 1cf0878 with its repeaters and clock pads: 925 pads on 701 endpoints, 1,662 nets routed again to 0
+# violations, -4.8 ps after (sign-off: -5.9 ps at FF on 2 endpoints, +10.4 ps at SS).
 #
 # The hold pads of the global-route stage rest on that route's estimate, and on the 9d21812 layout
 # single clock trunk stages arrived 20 ps earlier to 35 ps later routed than estimated
