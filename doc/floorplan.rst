@@ -430,6 +430,18 @@ On the tree placed again with the slice's eco views, 57 registers moved
 to a near leaf and 311 went onto 44 drivers of their own (``make
 chest-cts`` at f2aca62).
 
+Useful skew after the route. The regions do not all arrive together: on
+the route of e105bb1 the region under the hub reached its registers at
+670 ps at SS and the hub's at 565 ps, so a path launched under the hub
+and captured in the hub lost about 82 ps of its period after pessimism
+removal. The ECO on the routed top (``flow/scripts/top_skew_pads.tcl``)
+delays a capture register's clock by one or two ``BUFx2`` pads at its
+pin where the paths that it launches keep 5 ps at SS and its data pins
+keep the hold target at FF; on that route 24 pads went onto 20 registers
+(``make chest-eco`` at 1cf0878). The one register that it could not help,
+``u_cordic/stage_y[51]``, launches paths that are themselves short, so
+its launch register's region is the remaining cause (``runs/closure.rst``).
+
 Power grid
 ----------
 
