@@ -439,8 +439,9 @@ delays a capture register's clock by one or two ``BUFx2`` pads at its
 pin where the paths that it launches keep 5 ps at SS and its data pins
 keep the hold target at FF; on that route 24 pads went onto 20 registers
 (``make chest-eco`` at 1cf0878). The one register that it could not help,
-``u_cordic/stage_y[51]``, launches paths that are themselves short, so
-its launch register's region is the remaining cause (``runs/closure.rst``).
+``u_cordic/stage_y[51]``, launches paths that had no room to give (-7.2 ps
+before the ECO's swaps), so its launch register's region is the remaining
+cause (``runs/closure.rst``).
 
 Power grid
 ----------
