@@ -15,6 +15,28 @@
 # The endpoints are read as pins (slack_min and slack_max of each register data pin): reading the path
 # ends of find_timing_paths stopped the session with a crash in the timer's property lookup. A slice
 # pin's chain goes by the net's driver, where the net feeds that pin alone. Returns the buffers added.
+# A chain of count buffers of master in front of iterm, placed west of the pin at (its location, or
+# that of at where given) and named <name>_0, <name>_1, ...; iterm then hangs on the chain's last net.
+# The new nets take sig_type where one is given. Also used by top_skew_pads.tcl for clock pins.
+proc pad_chain { block master name iterm at count { sig_type "" } } {
+  lassign [$at getAvgXY] found x y
+  set net [$iterm getNet]
+  for { set k 0 } { $k < $count } { incr k } {
+    set buffer [odb::dbInst_create $block $master "${name}_$k"]
+    $buffer setLocation [expr {int($x) - ($k + 1) * [$master getWidth]}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block "${name}_$k"]
+    if { $sig_type ne "" } {
+      $buffer_net setSigType $sig_type
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    set net $buffer_net
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
 proc hold_pads { block prefix { target_ps 8.0 } } {
   set fast_step_ps 9.5
   set slow_step_ps 20.0
@@ -57,21 +79,8 @@ proc hold_pads { block prefix { target_ps 8.0 } } {
     if { $count <= 0 } {
       continue
     }
-    lassign [$at getAvgXY] found x y
-    set net [$iterm getNet]
-    for { set k 0 } { $k < $count } { incr k } {
-      set name "${prefix}_${fixed}_$k"
-      set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation [expr {int($x) - ($k + 1) * [$master getWidth]}] [expr {int($y)}]
-      $buffer setPlacementStatus PLACED
-      set buffer_net [odb::dbNet_create $block $name]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $buffer_net
-      set net $buffer_net
-      incr buffers
-    }
-    $iterm disconnect
-    $iterm connect $net
+    pad_chain $block $master "${prefix}_${fixed}" $iterm $at $count
+    incr buffers $count
     incr fixed
   }
   puts "hold pads $prefix: [llength $ends] endpoints under $target_ps ps, $buffers buffers on $fixed endpoints,\

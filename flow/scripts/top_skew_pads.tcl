@@ -116,23 +116,10 @@ proc skew_pads { block prefix { setup_target_ps 5.0 } { hold_target_ps 8.0 } } {
         $count [expr {$launch eq "" ? "none" : [format %.1f $launch]}] [expr {$hold eq "" ? "none" : [format %.1f $hold]}]]
       continue
     }
-    lassign [$clock_iterm getAvgXY] found x y
-    set net [$clock_iterm getNet]
-    set sig_type [$net getSigType]
-    for { set k 0 } { $k < $count } { incr k } {
-      set pad_name "${prefix}_${padded}_$k"
-      set buffer [odb::dbInst_create $block $master $pad_name]
-      $buffer setLocation [expr {int($x) - ($k + 1) * [$master getWidth]}] [expr {int($y)}]
-      $buffer setPlacementStatus PLACED
-      set buffer_net [odb::dbNet_create $block $pad_name]
-      $buffer_net setSigType $sig_type
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $buffer_net
-      set net $buffer_net
-      incr buffers
-    }
-    $clock_iterm disconnect
-    $clock_iterm connect $net
+    # The chain of top_hold_pads.tcl (sourced before this file), its nets typed as the clock net.
+    pad_chain $block $master "${prefix}_${padded}" $clock_iterm $clock_iterm $count \
+      [[$clock_iterm getNet] getSigType]
+    incr buffers $count
     puts [format "skew pads %s: %s setup %.1f ps, %d pads" $prefix $name $setup_ps $count]
     incr padded
   }
