@@ -916,8 +916,8 @@ the e105bb1 route, its extraction of ``5_route`` being current:
   split or added
 - detailed route: 7,883 and 851 violations, then DRT-1231 on
   ``u_coef_broadcast/slice_adj_data[69]/SE``; with that net's wire removed
-  the route ran again: 8,779, 1,705, 1,517, 877, 853, and 851 from round 7
-  to round 64 (46 minutes). 444 shorts, 205 end-of-line keep-outs, 86
+  the route ran again: 8,779, 1,705, 1,517 and 877 in rounds 0 to 3, 853
+  in rounds 4 to 10, and 851 from round 11 to round 64 (46 minutes). 444 shorts, 205 end-of-line keep-outs, 86
   metal spacings, 63 cut spacings and 53 others; 593 of the 851 name a
   pad's net, most in the channels beside the slices and at the west arm's
   east margin.

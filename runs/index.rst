@@ -665,7 +665,7 @@ folder.
      - +6.0
      - 
      - 851 router
-     - 4,823 hold pads; 851 violations from round 7 to 64; database written anyway, so 1cf0878 stops on violations; ECO session figures on illegal wires
+     - 4,823 hold pads; 851 violations from round 11 to 64; database written anyway, so 1cf0878 stops on violations; ECO session figures on illegal wires
    * - top ECO at 8 ps with repeaters and clock pads, e105bb1 route (``closure``)
      - 1cf0878
      - 6_final (route, ECO, final report, GDS)

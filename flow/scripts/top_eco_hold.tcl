@@ -40,7 +40,7 @@ puts "top eco hold before: [hold_figures]"
 # u_ingress/gate_iq[210], an endpoint that had not been under 8 ps before it: the route moves clock
 # wires too, and launch and capture there sit on two clock regions 70 ps apart at FF. A target of
 # 15 ps (75c6116) read +6.0 ps after its route, but its 4,823 pads on 4,227 endpoints left the
-# detailed router at 851 violations from its fifth round to its 64th, 593 of them on pad nets, most
+# detailed router at 851 violations from its round 11 to its round 64, 593 of them on pad nets, most
 # in the channels beside the slices and at the west arm's east margin. ECO_HOLD_TARGET sets the
 # target; 8 ps where unset, the one whose route has reached 0.
 set hold_target_ps [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 8.0}]
