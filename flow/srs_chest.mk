@@ -50,18 +50,33 @@ chest-final: $(CHEST_OUTLINE)
 chest-gds: chest-final
 
 # The ECO stage on the routed top: extraction of 5_route, hold pads on those parasitics with a route of
-# the nets that they split (top_eco_hold.tcl, 5_4_eco_hold), extraction again, then the timing round
+# the nets that they split (top_eco_hold.tcl, 5_4_eco_hold), extraction again, a second, smaller hold
+# round on that extraction (5_5_eco_hold2) and its extraction, then the timing round
 # (top_eco_timing.tcl), which writes 6_1_fill in the place of the fill step; the final report and GDS
 # follow on its result. It stands in for chest-final and always starts again from 5_route.
+# The second round takes out a clock pad above a launch register with a setup miss where the
+# registers below it have the room (ECO_CLOCK_BYPASS), and pads endpoints fed by a slice to 35 ps
+# more than the others, since the slice's views read hold there later than the flat netlist does
+# (ECO_SLICE_HOLD_EXTRA; top_hold_pads.tcl): 9.5% of the fast view's longest clock-to-output arc,
+# 357.5 ps at tap_data[16]. CHEST_ECO_FROM=2 starts at the second round, on a
+# saved 5_4_eco_hold and its extraction.
+CHEST_ECO_FROM ?= 1
 chest-eco: $(CHEST_OUTLINE)
+ifeq ($(CHEST_ECO_FROM),1)
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_extract
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_hold
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_extract_hold ECO_INPUT=5_4_eco_hold
+endif
+	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_hold2 ECO_INPUT=5_4_eco_hold ECO_OUTPUT=5_5_eco_hold2 \
+	  ECO_CLOCK_BYPASS=1 ECO_SLICE_HOLD_EXTRA=35
+	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_extract_hold2 ECO_INPUT=5_5_eco_hold2
 	$(CHEST_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_timing ECO_INPUT=5_4_eco_hold
+	  RUN_LOG_NAME_STEM=6_0_eco_timing ECO_INPUT=5_5_eco_hold2
 	$(CHEST_ORFS) --no-print-directory do-6_final.sdc do-6_report do-gds
 
 # Slack, tree and cell figures of one stage's database, one corner a session.

@@ -22,12 +22,16 @@ source [file join [file dirname [info script]] top_hold_pads.tcl]
 source [file join [file dirname [info script]] top_skew_pads.tcl]
 source [file join [file dirname [info script]] top_slew_pads.tcl]
 source [file join [file dirname [info script]] top_eco_files.tcl]
-load_design 5_route.odb 5_route.sdc
+# A second round (ECO_INPUT=5_4_eco_hold, ECO_OUTPUT=5_5_eco_hold2) runs on the first one's result and
+# its own extraction.
+set eco_input [eco_files::input]
+set eco_output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "5_4_eco_hold"}]
+load_design $eco_input.odb $eco_input.sdc
 source [file join [file dirname [info script]] top_net_names.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-eco_files::read_stage_spef 5_route top_eco_hold.tcl
+eco_files::read_stage_spef $eco_input top_eco_hold.tcl
 proc hold_figures {} {
   return [format "setup WNS %.1f ps, hold WNS %.1f ps, %d hold endpoints" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
@@ -44,19 +48,28 @@ puts "top eco hold before: [hold_figures]"
 # in the channels beside the slices and at the west arm's east margin. ECO_HOLD_TARGET sets the
 # target; 8 ps where unset, the one whose route has reached 0.
 set hold_target_ps [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 8.0}]
-puts "top eco hold: pads to $hold_target_ps ps"
+# ECO_SLICE_HOLD_EXTRA adds to the target at endpoints fed by a slice, whose views read hold there
+# later than the flat netlist (top_hold_pads.tcl, "Slice-fed endpoints"); 0 where unset.
+set slice_extra_ps [expr {[env_var_exists_and_non_empty ECO_SLICE_HOLD_EXTRA] ? $::env(ECO_SLICE_HOLD_EXTRA) : 0.0}]
+puts "top eco hold: $eco_input to $eco_output, pads to $hold_target_ps ps, $slice_extra_ps ps more where a slice feeds the pin"
 remove_fillers
 set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
 # Repeaters on long wires first (top_slew_pads.tcl), then clock pads for useful skew
-# (top_skew_pads.tcl), so that the hold pads see the data and clock delays that those change.
-set repeaters [slew_pads $block slew_eco 280.0]
-set skew [skew_pads $block skew_eco 5.0 $hold_target_ps]
-set pads [hold_pads $block hold_eco $hold_target_ps]
-set pads [expr {$pads + $skew + $repeaters}]
+# (top_skew_pads.tcl): taken out above launch registers where ECO_CLOCK_BYPASS is 1, added in front of
+# capture registers; so that the hold pads see the data and clock delays that those change. Names of a
+# second round's cells carry its output's stage number.
+set tag [expr {$eco_output eq "5_4_eco_hold" ? "eco" : "eco[lindex [split $eco_output _] 1]"}]
 set touched {}
+if { [env_var_exists_and_non_empty ECO_CLOCK_BYPASS] && $::env(ECO_CLOCK_BYPASS) } {
+  set touched [skew_bypass $block 5.0]
+}
+set repeaters [slew_pads $block slew_$tag 280.0]
+set skew [skew_pads $block skew_$tag 5.0 $hold_target_ps]
+set pads [hold_pads $block hold_$tag $hold_target_ps $slice_extra_ps]
+set pads [expr {$pads + $skew + $repeaters}]
 foreach inst [$block getInsts] {
   if { [dict exists $existing [$inst getName]] } {
     continue
@@ -92,9 +105,9 @@ dict for {name net} $touched {
 global_connect
 source_step_tcl PRE GLOBAL_ROUTE
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$eco_output.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 source_step_tcl PRE DETAIL_ROUTE
-eco_route::detailed_route_retry $block "top eco hold" 3 -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_hold.rpt \
+eco_route::detailed_route_retry $block "top eco hold" 3 -output_drc $::env(REPORTS_DIR)/5_route_drc_$eco_output.rpt \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 if { ![design_is_routed] } {
   error "top_eco_hold.tcl: nets left unrouted"
@@ -104,6 +117,6 @@ if { ![design_is_routed] } {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco_hold.sdc
-puts "top eco hold: wrote 5_4_eco_hold with $pads pads"
+orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb
+file copy -force $::env(RESULTS_DIR)/$eco_input.sdc $::env(RESULTS_DIR)/$eco_output.sdc
+puts "top eco hold: wrote $eco_output with $pads pads"

@@ -37,26 +37,70 @@ proc pad_chain { block master name iterm at count { sig_type "" } } {
   $iterm connect $net
 }
 
-proc hold_pads { block prefix { target_ps 8.0 } } {
+# SLICE-FED ENDPOINTS
+# The slice's timing views hold one arc per output and corner, written from its late (max) arrivals
+# with its late derate of 1.05; the top then takes that arc early with its own 0.95. A hold check at the
+# top on a path that starts in a slice thus reads the slice's clock-to-output some 9.5% later than the
+# flat netlist does: on the 1cf0878 layout scan_out_stage[21] read +7.3 ps at FF on the views and
+# -15.1 ps flat (check-flat-timing), where the slice's own session at FF gives 241.0 ps to scan_out[1]
+# early and 277.2 ps late. hold_pads takes slice_extra_ps more target at such endpoints; 9.5% of the
+# fast view's clock-to-output arcs (257 to 358 ps) is 24 to 34 ps.
+# 1 where the net of an STA pin is driven by a block's output within depth cells of logic.
+proc hold_pad_slice_fed { iterm depth } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if { ![$other isOutputSignal] } {
+      continue
+    }
+    set inst [$other getInst]
+    if { [[$inst getMaster] isBlock] } {
+      return 1
+    }
+    if { $depth <= 0 || [[$inst getMaster] isSequential] } {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] && [hold_pad_slice_fed $input [expr {$depth - 1}]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc hold_pads { block prefix { target_ps 8.0 } { slice_extra_ps 0.0 } } {
   set fast_step_ps 9.5
   set slow_step_ps 20.0
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set ends {}
+  set slice_ends 0
   foreach pin [all_registers -data_pins] {
     set hold [get_property $pin slack_min]
-    if { $hold eq "" || $hold eq "INF" || $hold >= $target_ps } {
+    if { $hold eq "" || $hold eq "INF" || $hold >= $target_ps + $slice_extra_ps } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set pin_target $target_ps
+    if { $slice_extra_ps > 0.0 && $iterm ne "NULL" && [hold_pad_slice_fed $iterm 2] } {
+      set pin_target [expr {$target_ps + $slice_extra_ps}]
+      incr slice_ends
+    }
+    if { $hold >= $pin_target } {
       continue
     }
     set setup [get_property $pin slack_max]
-    lappend ends [list [sta::sta_to_db_pin $pin] [get_full_name $pin] $hold \
-      [expr {$setup eq "INF" || $setup eq "" ? 1e6 : $setup}]]
+    lappend ends [list $iterm [get_full_name $pin] $hold \
+      [expr {$setup eq "INF" || $setup eq "" ? 1e6 : $setup}] $pin_target]
   }
   set fixed 0
   set buffers 0
   set short {}
   set skipped {}
   foreach end $ends {
-    lassign $end iterm pin_name hold_ps setup_ps
+    lassign $end iterm pin_name hold_ps setup_ps pin_target
     if { $iterm eq "NULL" } {
       lappend skipped $pin_name
       continue
@@ -70,7 +114,7 @@ proc hold_pads { block prefix { target_ps 8.0 } } {
       }
       set at [lindex $others 0]
     }
-    set count [expr {int(ceil(($target_ps - $hold_ps) / $fast_step_ps))}]
+    set count [expr {int(ceil(($pin_target - $hold_ps) / $fast_step_ps))}]
     set room [expr {int(floor(($setup_ps - 10.0) / $slow_step_ps))}]
     if { $room < $count } {
       lappend short [format "%s (hold %.1f ps, setup %.1f ps)" $pin_name $hold_ps $setup_ps]
@@ -83,7 +127,8 @@ proc hold_pads { block prefix { target_ps 8.0 } } {
     incr buffers $count
     incr fixed
   }
-  puts "hold pads $prefix: [llength $ends] endpoints under $target_ps ps, $buffers buffers on $fixed endpoints,\
+  puts "hold pads $prefix: [llength $ends] endpoints under $target_ps ps ($slice_ends fed by a slice, target\
+    [expr {$target_ps + $slice_extra_ps}] ps), $buffers buffers on $fixed endpoints,\
     [llength $short] chains cut short for setup, [llength $skipped] endpoints left"
   foreach entry [lrange $short 0 19] {
     puts "hold pads $prefix: cut short $entry"

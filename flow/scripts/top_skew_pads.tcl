@@ -130,3 +130,185 @@ proc skew_pads { block prefix { setup_target_ps 5.0 } { hold_target_ps 8.0 } } {
   }
   return $buffers
 }
+
+# CLOCK PADS TAKEN OUT ON THE LAUNCH SIDE
+# Called by top_eco_hold.tcl ahead of skew_pads where ECO_CLOCK_BYPASS is set. On the 1cf0878 layout
+# sign-off's one setup miss (-19.3 ps at SS) still ran from u_cordic/g_stage[1].x0[3] to stage_y[51]:
+# the capture register had no room for a clock pad (its own launched paths -7.2 ps), but the launch
+# register's clock passes one BUFx2 balance pad of the tree stage (clk_pad_432, 29.4 ps at SS) ahead
+# of the clock gate that feeds it and 14 more registers, whose data pins keep over 200 ps of setup
+# (a session on a copy of 5_4_eco_hold). Taking such a pad out moves every register below it earlier
+# by the pad's delay: the paths that they launch gain it at SS, the paths that they capture (gate
+# enables included) lose it, and the hold of their launched paths loses its fast delay, which the
+# hold pads that follow give back where it falls under their target.
+#
+# For each register whose outputs miss the setup target, the first BUFx2 with a single load above
+# its clock pin (through clock buffers and gates) is taken out where every register and gate enable
+# below it keeps the setup target plus the pad's delay at SS, and none is a port's register or a
+# slice. Returns the nets whose pins changed, for the route.
+# The register and clock gate instances under a clock net, or the word "blocked" where a slice or an
+# unknown cell is found there.
+proc skew_bypass_fanout { net depth } {
+  set found {}
+  # A clock load cell's open output.
+  if { $net eq "NULL" } {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if { [$master isBlock] || $depth > 8 } {
+      return blocked
+    }
+    if { [regexp {^(SDF|DFF)} $name] } {
+      lappend found $inst
+      continue
+    }
+    if { [regexp {^ICG} $name] } {
+      lappend found $inst
+      set below [skew_bypass_fanout [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+    } elseif { [regexp {^(BUF|INV)} $name] } {
+      set below [skew_bypass_fanout [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    } else {
+      return blocked
+    }
+    if { $below eq "blocked" } {
+      return blocked
+    }
+    lappend found {*}$below
+  }
+  return $found
+}
+
+# The worst slack_max of an STA instance's pins of one direction, or "" where none has a check.
+proc skew_bypass_worst { sta_inst direction } {
+  set worst ""
+  foreach pin [get_pins -of_objects $sta_inst] {
+    if { [regexp {/(CLK|GCLK)$} [get_full_name $pin]] || [get_property $pin direction] ne $direction } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc skew_bypass { block { setup_target_ps 5.0 } } {
+  set pads {}
+  set left {}
+  set launches {}
+  foreach pin [all_registers -output_pins] {
+    set slack [get_property $pin slack_max]
+    if { $slack eq "" || $slack eq "INF" || $slack >= $setup_target_ps } {
+      continue
+    }
+    set output [sta::sta_to_db_pin $pin]
+    if { $output eq "NULL" } {
+      continue
+    }
+    set inst [$output getInst]
+    if { ![dict exists $launches [$inst getName]] || $slack < [lindex [dict get $launches [$inst getName]] 1] } {
+      dict set launches [$inst getName] [list $inst $slack]
+    }
+  }
+  foreach entry [dict values $launches] {
+    lassign $entry inst launch
+    set iterm [$inst findITerm CLK]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    # Up the clock to the first single-load BUFx2.
+    set net [$iterm getNet]
+    set pad ""
+    for { set depth 0 } { $depth < 8 && $pad eq "" } { incr depth } {
+      set driver ""
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver [$other getInst]
+        }
+      }
+      if { $driver eq "" } {
+        break
+      }
+      set name [[$driver getMaster] getName]
+      if { [regexp {^BUFx2_} $name] && [llength [$net getITerms]] == 2 } {
+        set pad $driver
+      } elseif { [regexp {^ICG} $name] } {
+        set net [[$driver findITerm CLK] getNet]
+      } elseif { [regexp {^(BUF|INV)} $name] } {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+      if { $net eq "NULL" } {
+        break
+      }
+    }
+    if { $pad eq "" } {
+      lappend left "[[$iterm getInst] getName] (no single-load pad above its clock)"
+      continue
+    }
+    dict lappend pads [$pad getName] [format "%s %.1f" [[$iterm getInst] getName] $launch]
+  }
+  set touched {}
+  dict for {pad_name launched} $pads {
+    set pad [$block findInst $pad_name]
+    set in_net [[$pad findITerm A] getNet]
+    set out_net [[$pad findITerm Y] getNet]
+    # Database names carry the escapes that the timer's patterns need.
+    set in_pin [get_pins "$pad_name/A"]
+    set out_pin [get_pins "$pad_name/Y"]
+    set delay_ps [expr {[get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]}]
+    set fanout [skew_bypass_fanout $out_net 0]
+    if { $fanout eq "blocked" } {
+      lappend left "$pad_name (a slice or an unknown cell below it)"
+      continue
+    }
+    set capture ""
+    set port 0
+    foreach inst $fanout {
+      if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [skew_pad_port_register $inst] } {
+        set port 1
+      }
+      set slack [skew_bypass_worst [get_cells [$inst getName]] input]
+      if { $slack ne "" && ($capture eq "" || $slack < $capture) } {
+        set capture $slack
+      }
+    }
+    if { $port } {
+      lappend left "$pad_name (a port's register below it)"
+      continue
+    }
+    if { $capture ne "" && $capture < $setup_target_ps + $delay_ps } {
+      lappend left [format "%s (%.1f ps; captured paths below it %.1f ps)" $pad_name $delay_ps $capture]
+      continue
+    }
+    set loads {}
+    foreach other [$out_net getITerms] {
+      if { [$other getInst] ne $pad } {
+        lappend loads $other
+      }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $out_net
+    foreach load $loads {
+      $load connect $in_net
+    }
+    dict set touched [$in_net getName] $in_net
+    puts [format "skew bypass: %s out (%.1f ps at SS), %d registers and gates below it, captured paths %s ps,\
+      launch misses %s" $pad_name $delay_ps [llength $fanout] \
+      [expr {$capture eq "" ? "none" : [format %.1f $capture]}] [join [lrange $launched 0 5] ", "]]
+  }
+  puts "skew bypass: [dict size $pads] pads above registers under $setup_target_ps ps of launched setup,\
+    [dict size $touched] taken out, [llength $left] left"
+  foreach entry [lrange $left 0 29] {
+    puts "skew bypass: left $entry"
+  }
+  return $touched
+}
