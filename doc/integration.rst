@@ -365,6 +365,17 @@ What the abstracts leave out
   constraints without a driving cell on ``clk_core``. Paths inside the
   slice are not in them. Only flat timing of the whole hierarchy sees both
   levels together, and it still fails (see Known limits).
+- Each output of a view has one clock-to-output arc a corner, written from
+  the slice's late arrivals with its late derate of 1.05; the top then
+  takes that arc early with its own 0.95. A hold check at the top on a path
+  that starts in a slice therefore reads the slice about 9.5% of the arc
+  later than the flat netlist does: at FF the slice's own session gives
+  241.0 ps early and 277.2 ps late to ``scan_out[1]``, and
+  ``scan_out_stage[21]`` read +7.3 ps of hold on the views and -15.1 ps
+  flat (layout of 1cf0878). The top's ECO pads the endpoints fed by a
+  slice to 35 ps more than the others for this, 9.5% of the fast view's
+  longest arc (357.5 ps). Setup on those paths reads pessimistic on the
+  views, by the same share.
 - The block itself has no abstract. It is handed off as its GDS, netlist,
   parasitics and constraints.
 

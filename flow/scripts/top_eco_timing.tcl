@@ -1,5 +1,5 @@
 # TOP ECO, TIMING ROUND
-# Runs on the hold round's result (ECO_INPUT=5_4_eco_hold, top_eco_hold.tcl; 5_route where unset) and
+# Runs on the hold rounds' result (ECO_INPUT=5_5_eco_hold2 in chest-eco, top_eco_hold.tcl; 5_route where unset) and
 # writes 6_1_fill for the final report and GDS in its place; the ECO never writes 5_route, so the
 # stage runs again from the same input. The detailed route is not
 # touched: cells on the failing setup paths swap from LVT to their SLVT twin, which has the same

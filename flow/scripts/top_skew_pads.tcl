@@ -48,16 +48,13 @@ proc skew_pad_port_register { inst } {
   return 0
 }
 
-proc skew_pads { block prefix { setup_target_ps 5.0 } { hold_target_ps 8.0 } } {
-  set gain_ps 16.0
-  set slow_cost_ps 20.0
-  set fast_cost_ps 10.0
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  # The worst setup slack of each register's data pins, under the target.
+# The registers with a pin of pins under target_ps of setup slack, by name: {database instance, worst
+# slack of those pins, STA instance}.
+proc skew_worst_registers { pins target_ps } {
   set registers {}
-  foreach pin [all_registers -data_pins] {
+  foreach pin $pins {
     set setup [get_property $pin slack_max]
-    if { $setup eq "" || $setup eq "INF" || $setup >= $setup_target_ps } {
+    if { $setup eq "" || $setup eq "INF" || $setup >= $target_ps } {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -70,6 +67,16 @@ proc skew_pads { block prefix { setup_target_ps 5.0 } { hold_target_ps 8.0 } } {
       dict set registers $name [list $inst $setup [$pin instance]]
     }
   }
+  return $registers
+}
+
+proc skew_pads { block prefix { setup_target_ps 5.0 } { hold_target_ps 8.0 } } {
+  set gain_ps 16.0
+  set slow_cost_ps 20.0
+  set fast_cost_ps 10.0
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  # The worst setup slack of each register's data pins, under the target.
+  set registers [skew_worst_registers [all_registers -data_pins] $setup_target_ps]
   set buffers 0
   set padded 0
   set left {}
@@ -202,22 +209,7 @@ proc skew_bypass_worst { sta_inst direction } {
 proc skew_bypass { block { setup_target_ps 5.0 } } {
   set pads {}
   set left {}
-  set launches {}
-  foreach pin [all_registers -output_pins] {
-    set slack [get_property $pin slack_max]
-    if { $slack eq "" || $slack eq "INF" || $slack >= $setup_target_ps } {
-      continue
-    }
-    set output [sta::sta_to_db_pin $pin]
-    if { $output eq "NULL" } {
-      continue
-    }
-    set inst [$output getInst]
-    if { ![dict exists $launches [$inst getName]] || $slack < [lindex [dict get $launches [$inst getName]] 1] } {
-      dict set launches [$inst getName] [list $inst $slack]
-    }
-  }
-  foreach entry [dict values $launches] {
+  foreach entry [dict values [skew_worst_registers [all_registers -output_pins] $setup_target_ps]] {
     lassign $entry inst launch
     set iterm [$inst findITerm CLK]
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {

@@ -181,7 +181,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-gds` | the slice's later stages |
 | `make slice-views`, `make slice-eco` | the slice's Liberty and LEF views, one session a corner; the ECO on its routed database, then its timing round (`make slice-eco-timing`) |
 | `make chest-cts CHEST_STAGE=do-`, `make chest-grt`, `make chest-route`, `make chest-final CHEST_STAGE=do-` | a top stage on the saved database of the one before; `chest-grt` repairs slew and pads hold on a first global route, then routes again and pads once more with an incremental reroute |
-| `make chest-eco` | the top's ECO on its routed database: on the route's own parasitics, repeaters on wires over 280 ps of slew, clock pads for useful skew where a register's launched paths and hold allow, and hold pads to 8 ps (`ECO_HOLD_TARGET` sets another), with a route of the nets they split, which must end at 0 violations; then cells on failing setup paths and drivers over the slew limits to SLVT; then its final report and GDS, in place of `chest-final` |
+| `make chest-eco` | the top's ECO on its routed database: on the route's own parasitics, repeaters on wires over 280 ps of slew, clock pads for useful skew where a register's launched paths and hold allow, and hold pads to 8 ps (`ECO_HOLD_TARGET` sets another), with a route of the nets they split, which must end at 0 violations; a second such round on the first one's extraction, which also takes out a clock pad above launch registers with setup misses where the registers below it have the room, and pads endpoints fed by a slice to 35 ps more; then cells on failing setup paths and drivers over the slew limits to SLVT; then its final report and GDS, in place of `chest-final`. `CHEST_ECO_FROM=2` starts at the second round |
 | `make chest-clock-probe PROBE_STAGE=5_1_grt` | clock arrivals at every register and placed clock driver of a saved top stage, on its global route or on `PROBE_SPEF` |
 | `make chest-grt-probe PROBE_STAGE=4_cts PROBE_ADJ=0.25` | one global route of a saved top stage, not written back, for its overflow |
 | `signoff run signoff/srs_slice.toml --record`, `signoff run signoff/srs_chest.toml -D slice_variant=eco --record` | each level's whole sign-off, its figures into `runs/signoff.csv` |
