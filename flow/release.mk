@@ -130,6 +130,11 @@ endef
 # Every input is checked before anything is copied, and each missing one is named with the target
 # that writes it. The SPEF comes from sign-off's own extraction, one file a corner, since the
 # flow writes a single one.
+# HANDOFF_SIGNOFF names the folder of the sign-off runs (one subfolder a level): the release run's by
+# default, whose summary goes with the views. Another folder (the runs of signoff run --out) gives
+# views of the same databases without a release summary; signoff/source.txt then says so.
+HANDOFF_SIGNOFF ?= $(RELEASE_SIGNOFF)
+HANDOFF_RELEASE = $(filter $(RELEASE_SIGNOFF),$(HANDOFF_SIGNOFF))
 handoff:
 	@missing=0; \
 	need() { test -s "$$1" || { echo "handoff: missing $$1 (written by $$2)"; missing=1; }; }; \
@@ -146,11 +151,11 @@ handoff:
 	grep -qx "$(RELEASE_SLICE_LAYOUT) 6_final" $(SLICE_VIEW_DIR)/source.txt 2>/dev/null \
 	  || { echo "handoff: the slice views in $(SLICE_VIEW_DIR) are not from the $(RELEASE_SLICE_LAYOUT) layout's 6_final"; missing=1; }; \
 	for level in srs_slice srs_chest; do \
-	  need $(RELEASE_SIGNOFF)/$$level/report.json "make signoff"; \
-	  count=$$(ls $(RELEASE_SIGNOFF)/$$level/parasitics/*.spef 2>/dev/null | wc -l); \
-	  [ $$count -ge 3 ] || { echo "handoff: $(RELEASE_SIGNOFF)/$$level/parasitics holds $$count SPEF files, not one for each of SS, TT and FF (written by make signoff)"; missing=1; }; \
+	  need $(HANDOFF_SIGNOFF)/$$level/report.json "make signoff"; \
+	  count=$$(ls $(HANDOFF_SIGNOFF)/$$level/parasitics/*.spef 2>/dev/null | wc -l); \
+	  [ $$count -ge 3 ] || { echo "handoff: $(HANDOFF_SIGNOFF)/$$level/parasitics holds $$count SPEF files, not one for each of SS, TT and FF (written by make signoff)"; missing=1; }; \
 	done; \
-	need $(RELEASE_DIR)/summary.txt "make signoff"; \
+	$(if $(HANDOFF_RELEASE),need $(RELEASE_DIR)/summary.txt "make signoff";) \
 	for file in $(HANDOFF_POWER); do \
 	  need $$file "make check-power-ratios"; \
 	done; \
@@ -168,7 +173,7 @@ handoff:
 	cp $(RELEASE_SLICE_RESULTS)/6_final.v $(HANDOFF_DIR)/netlist/srs_slice.v
 
 	for level in srs_slice srs_chest; do \
-	  for spef in $(RELEASE_SIGNOFF)/$$level/parasitics/*.spef; do \
+	  for spef in $(HANDOFF_SIGNOFF)/$$level/parasitics/*.spef; do \
 	    cp $$spef $(HANDOFF_DIR)/spef/$${level}_$$(basename $$spef); \
 	  done; \
 	done
@@ -179,6 +184,8 @@ handoff:
 	cp $(HANDOFF_POWER) $(HANDOFF_DIR)/power/
 	cp $(POWER_DIR)/ir/top.log $(HANDOFF_DIR)/power/ir_125_top.log
 	cp $(POWER_DIR)/ir/slice.log $(HANDOFF_DIR)/power/ir_125_slice.log
-	cp $(RELEASE_SIGNOFF)/srs_slice/report.json $(HANDOFF_DIR)/signoff/srs_slice.json
-	cp $(RELEASE_SIGNOFF)/srs_chest/report.json $(HANDOFF_DIR)/signoff/srs_chest.json
-	cp $(RELEASE_DIR)/summary.txt $(HANDOFF_DIR)/signoff/
+	cp $(HANDOFF_SIGNOFF)/srs_slice/report.json $(HANDOFF_DIR)/signoff/srs_slice.json
+	cp $(HANDOFF_SIGNOFF)/srs_chest/report.json $(HANDOFF_DIR)/signoff/srs_chest.json
+	$(if $(HANDOFF_RELEASE),cp $(RELEASE_DIR)/summary.txt $(HANDOFF_DIR)/signoff/,\
+	  echo "sign-off runs of $(HANDOFF_SIGNOFF), not the release run: no release summary" \
+	    > $(HANDOFF_DIR)/signoff/source.txt)

@@ -6,6 +6,9 @@
 # (1,759, 170, 139, 6, 1, 1, 0 in rounds 0 to 6), -4.9 ps after, on the extracted route. In chest-eco
 # at 1cf0878 with its repeaters and clock pads: 925 pads on 701 endpoints, 1,662 nets routed again to 0
 # violations, -4.8 ps after (sign-off: -5.9 ps at FF on 2 endpoints, +10.4 ps at SS).
+# The second round (afa8e40, 8 threads) on that result: 2 clock pads taken out above launch
+# registers, 542 hold pads on 287 endpoints (261 of them fed by a slice), 826 nets split or added,
+# routed again to 0 violations (1,910, 153, 103, 5, 0 in rounds 0 to 4, 34 minutes).
 #
 # The hold pads of the global-route stage rest on that route's estimate, and on the 9d21812 layout
 # single clock trunk stages arrived 20 ps earlier to 35 ps later routed than estimated
