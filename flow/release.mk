@@ -9,13 +9,26 @@ RELEASE_SLICE_RESULTS = $(SLICE_WORK)/results/asap7/srs_slice/$(RELEASE_SLICE_LA
 # design to the committed figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff release-clean release-build release-checks release-summary handoff
+.PHONY: signoff signoff-resume release-clean release-build release-checks release-summary handoff
 
 # Checks run with -k, and their failures are ignored here so that every check runs. The summary then
 # fails unless every level has SIGNOFF PASS and every own check passed.
+#
+# The whole run takes longer than one working session on this machine (its stages' times in the
+# records: about 2.4 h for the slice to its views, 3.8 h for the top through both ECO rounds, 1.5 h
+# for the top's sign-off). signoff-resume takes a stopped run up again: each build step that ended
+# leaves a stamp with the commit's tree, and a step whose stamp matches the checkout is not run
+# again, so the run goes on from the step that was stopped, on the same commit and build folder.
+# The sign-off runs and own checks all run again.
 signoff:
 	rm -rf $(RELEASE_DIR)
 	$(MAKE) --no-print-directory release-clean
+	$(MAKE) --no-print-directory release-build
+	-$(MAKE) --no-print-directory -j1 -k release-checks
+	$(MAKE) --no-print-directory release-summary
+
+signoff-resume:
+	@test -d $(RELEASE_STAMPS) || { echo "signoff-resume: no release run to take up ($(RELEASE_STAMPS) missing); run make signoff"; exit 1; }
 	$(MAKE) --no-print-directory release-build
 	-$(MAKE) --no-print-directory -j1 -k release-checks
 	$(MAKE) --no-print-directory release-summary
@@ -25,22 +38,45 @@ release-clean:
 	rm -rf $(SLICE_VIEW_DIR) $(dir $(CHEST_OUTLINE))
 
 # BUILD
+# Each step after a level's first runs on the saved database of the step before (SLICE_STAGE and
+# CHEST_STAGE do-), and leaves a stamp with the tree of the commit that it ran on; a checkout with
+# changes to tracked files stamps nothing. A step whose stamp matches is passed over.
+RELEASE_STAMPS := $(RELEASE_DIR)/stamps
+RELEASE_TREE = $(shell git rev-parse HEAD^{tree})
+RELEASE_CLEAN = $(if $(shell git status --porcelain --untracked-files=no),,1)
+RELEASE_STEPS := slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
+  slice-eco slice-views chest-place chest-cts chest-grt chest-route chest-eco chest-bumps
+RELEASE_STEP_slice-synth     = slice-synth
+RELEASE_STEP_slice-floorplan = slice-floorplan SLICE_STAGE=do-
+RELEASE_STEP_slice-place     = slice-place SLICE_STAGE=do-
+RELEASE_STEP_slice-cts       = slice-cts SLICE_STAGE=do-
+RELEASE_STEP_slice-grt       = slice-grt SLICE_STAGE=do-
+RELEASE_STEP_slice-route     = slice-route SLICE_STAGE=do-
+RELEASE_STEP_slice-final     = slice-final SLICE_STAGE=do-
+RELEASE_STEP_slice-eco       = slice-eco
+RELEASE_STEP_slice-views     = slice-views SLICE_VIEW_VARIANT=$(RELEASE_SLICE_LAYOUT) SLICE_VIEW_STAGE=6_final
+RELEASE_STEP_chest-place     = chest-place
+RELEASE_STEP_chest-cts       = chest-cts CHEST_STAGE=do-
+RELEASE_STEP_chest-grt       = chest-grt
+RELEASE_STEP_chest-route     = chest-route
+RELEASE_STEP_chest-eco       = chest-eco
+RELEASE_STEP_chest-bumps     = chest-bumps
+
 release-build:
-	$(MAKE) --no-print-directory slice-synth
-	$(MAKE) --no-print-directory slice-floorplan
-	$(MAKE) --no-print-directory slice-place
-	$(MAKE) --no-print-directory slice-cts
-	$(MAKE) --no-print-directory slice-grt
-	$(MAKE) --no-print-directory slice-route
-	$(MAKE) --no-print-directory slice-final
-	$(MAKE) --no-print-directory slice-eco
-	$(MAKE) --no-print-directory slice-views SLICE_VIEW_VARIANT=$(RELEASE_SLICE_LAYOUT) SLICE_VIEW_STAGE=6_final
-	$(MAKE) --no-print-directory chest-place
-	$(MAKE) --no-print-directory chest-cts CHEST_STAGE=do-
-	$(MAKE) --no-print-directory chest-grt
-	$(MAKE) --no-print-directory chest-route
-	$(MAKE) --no-print-directory chest-eco
-	$(MAKE) --no-print-directory chest-bumps
+	for step in $(RELEASE_STEPS); do \
+	  $(MAKE) --no-print-directory release-step-$$step || exit 1; \
+	done
+
+release-step-%:
+	$(if $(RELEASE_STEP_$*),,$(error no release step named $*))
+	@if [ -n "$(RELEASE_CLEAN)" ] && [ "$$(cat $(RELEASE_STAMPS)/$* 2>/dev/null)" = "$(RELEASE_TREE)" ]; then \
+	  echo "release: $* already built on this commit, passed over"; \
+	else \
+	  rm -f $(RELEASE_STAMPS)/$* && \
+	  $(MAKE) --no-print-directory $(RELEASE_STEP_$*) && \
+	  mkdir -p $(RELEASE_STAMPS) && \
+	  if [ -n "$(RELEASE_CLEAN)" ]; then echo "$(RELEASE_TREE)" > $(RELEASE_STAMPS)/$*; fi; \
+	fi
 
 # SIGN-OFF AND OWN CHECKS
 RELEASE_SLICE_CHECKS := phys-slice scan-flush-slice flat-timing-slice reset-x-slice reset-x-slice-netlist

@@ -18,23 +18,27 @@ SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(S
 slice-synth:
 	$(SLICE_ORFS) synth
 
+# SLICE_STAGE=do- runs a stage on the saved database of the one before, without remaking earlier
+# stages whose sources look newer (as CHEST_STAGE does at the top); the release run uses it so that a
+# run taken up again on a checkout laid anew does not start over.
+SLICE_STAGE ?=
 slice-floorplan:
-	$(SLICE_ORFS) floorplan
+	$(SLICE_ORFS) $(SLICE_STAGE)floorplan
 
 slice-place:
-	$(SLICE_ORFS) place
+	$(SLICE_ORFS) $(SLICE_STAGE)place
 
 slice-cts:
-	$(SLICE_ORFS) cts
+	$(SLICE_ORFS) $(SLICE_STAGE)cts
 
 slice-grt:
-	$(SLICE_ORFS) grt
+	$(SLICE_ORFS) $(SLICE_STAGE)grt
 
 slice-route:
-	$(SLICE_ORFS) route
+	$(SLICE_ORFS) $(if $(SLICE_STAGE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 
 slice-final:
-	$(SLICE_ORFS) finish
+	$(SLICE_ORFS) $(if $(SLICE_STAGE),do-finish do-gds,finish)
 
 slice-gds: slice-final
 
