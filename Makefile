@@ -8,8 +8,9 @@ THREADS ?= 4
 all: help
 
 help:
-	@echo "targets: cases sim slice-place chest-place ci signoff handoff"
+	@echo "targets: cases sim slice-place chest-place ci signoff signoff-resume handoff"
 	@echo "signoff: clears both levels' flow results, rebuilds them to GDS with the slice ECO, runs signoff and the own checks"
+	@echo "signoff-resume: takes a stopped signoff run up again on the same commit, from the build step that did not end"
 	@echo "handoff: copies GDS, slice LEF and Liberty, netlists, SPEF, SDC and power reports into build/handoff"
 
 include model/model.mk
