@@ -440,8 +440,13 @@ pin where the paths that it launches keep 5 ps at SS and its data pins
 keep the hold target at FF; on that route 24 pads went onto 20 registers
 (``make chest-eco`` at 1cf0878). The one register that it could not help,
 ``u_cordic/stage_y[51]``, launches paths that had no room to give (-7.2 ps
-before the ECO's swaps), so its launch register's region is the remaining
-cause (``runs/closure.rst``).
+before the ECO's swaps). The ECO's second round works from the launch
+side instead: it takes out a balance pad of the tree stage above a launch
+register whose paths miss 5 ps, where every register and gate enable
+below the pad keeps 5 ps plus the pad's delay at SS. Two pads went,
+``clk_pad_432`` above ``stage_y[51]``'s launch register (27 ps) and
+``clk_pad_806`` above ``u_coef_broadcast/coef_data_2`` (afa8e40,
+``runs/closure.rst``).
 
 Power grid
 ----------

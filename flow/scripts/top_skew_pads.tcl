@@ -143,7 +143,7 @@ proc skew_pads { block prefix { setup_target_ps 5.0 } { hold_target_ps 8.0 } } {
 # sign-off's one setup miss (-19.3 ps at SS) still ran from u_cordic/g_stage[1].x0[3] to stage_y[51]:
 # the capture register had no room for a clock pad (its own launched paths -7.2 ps), but the launch
 # register's clock passes one BUFx2 balance pad of the tree stage (clk_pad_432, 29.4 ps at SS) ahead
-# of the clock gate that feeds it and 14 more registers, whose data pins keep over 200 ps of setup
+# of the clock gate that feeds it and 11 more registers, whose data pins keep over 200 ps of setup
 # (a session on a copy of 5_4_eco_hold). Taking such a pad out moves every register below it earlier
 # by the pad's delay: the paths that they launch gain it at SS, the paths that they capture (gate
 # enables included) lose it, and the hold of their launched paths loses its fast delay, which the
