@@ -35,3 +35,33 @@ check-loop: $(LOOP_BINARY)
 	  echo "$$run: $$(grep -c '^LOOP' $(LOOP_DIR)/logs/$$run.log) loop lines, $$(grep '^BENCH' $(LOOP_DIR)/logs/$$run.log | tail -1)"; \
 	done
 	$(PYTHON) checks/bench_loop.py $(addprefix $(LOOP_DIR)/logs/,$(addsuffix .log,$(LOOP_RUNS)))
+
+# Alignment control corners, on the loop probe's bench. A run passes only with its own CORNER verdict and
+# a BENCH PASS line, and the loop runs are also held to the loop bound. check-loop-corner-logs judges
+# logs that are already there, from LOOP_CORNER_LOGS.
+LOOP_CORNER_DIR := $(BENCH_CHECK_DIR)/loop_corner
+LOOP_CORNER_LOGS ?= $(LOOP_CORNER_DIR)/logs
+LOOP_CORNER_LOOP_RUNS := loop_gram_miss
+LOOP_CORNER_RUNS := $(LOOP_CORNER_LOOP_RUNS) start_ready_wait
+
+.PHONY: check-loop-corner check-loop-corner-logs
+
+check-loop-corner: $(LOOP_BINARY)
+	@mkdir -p $(LOOP_CORNER_LOGS)
+	@failed=0; \
+	for run in $(LOOP_CORNER_RUNS); do \
+	  rm -f $(LOOP_CORNER_LOGS)/$$run.log; \
+	  timeout 600 $(LOOP_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(LOOP_CORNER_LOGS)/$$run.log 2>&1; \
+	  status=$$?; \
+	  echo "$$run: exit $$status, $$(grep -c '^LOOP' $(LOOP_CORNER_LOGS)/$$run.log) loop lines, $$(grep '^BENCH' $(LOOP_CORNER_LOGS)/$$run.log | tail -1)"; \
+	  if [ $$status -ne 0 ]; then echo "check-loop-corner: FAIL $$run did not run to its end (exit $$status)"; failed=1; fi; \
+	done; \
+	$(MAKE) --no-print-directory check-loop-corner-logs || failed=1; \
+	[ $$failed -eq 0 ]
+
+check-loop-corner-logs:
+	@failed=0; \
+	$(PYTHON) checks/bench_corner.py $(addprefix --loop $(LOOP_CORNER_LOGS)/,$(addsuffix .log,$(LOOP_CORNER_LOOP_RUNS))) \
+	  $(addprefix $(LOOP_CORNER_LOGS)/,$(addsuffix .log,$(LOOP_CORNER_RUNS))) || failed=1; \
+	$(PYTHON) checks/bench_loop.py $(addprefix $(LOOP_CORNER_LOGS)/,$(addsuffix .log,$(LOOP_CORNER_LOOP_RUNS))) || failed=1; \
+	[ $$failed -eq 0 ]

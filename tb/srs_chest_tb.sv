@@ -1664,6 +1664,154 @@ module srs_chest_tb;
     core_wait(2 * OFF_STOP_LIMIT);
   endtask
 
+  // ALIGNMENT LOOP CORNERS
+
+  // A CORRECT after a missed window is due 28 cycles after beat 0, and the lead occasion's GRAM
+  // reaches the slices (512 / L) N + 49 cycles after its last beat 0 (CORRECT at 25, FIT 16 later,
+  // GRAM (512 / L) N + 8 after FIT). The two meet when the missed hop's beat 0 comes this many
+  // cycles plus (512 / L) N after the lead's.
+  localparam int GRAM_MEET_CYCLES = 21;
+  localparam int GRAM_SWEEP = 5;                      // trials at offsets -5 to 5 around the meeting cycle
+
+  // Cycle of the occasion's last sample when hop h ends in cycle hop_last, later hops at the minimum gap
+  function automatic longint last_after_hop(input int h, input longint hop_last);
+    longint last = hop_last;
+    for (int j = h + 1; j < hops; j++) begin
+      last = last + hop_gap(j - 1) + 8 * hop_length(j);
+    end
+    return last;
+  endfunction
+
+  task automatic test_loop_gram_miss();
+    int miss_slice;
+    int miss_hop;
+    int trials;
+    int offset;
+    longint lead_last;
+    longint hop_last;
+    load_case("bad_tag");
+    miss_slice = config_word[21];
+    miss_hop = config_word[22];
+    if (config_word[19] != 1 || config_word[20] != 0 || miss_hop < 1 || miss_hop >= hops || model_set(1) != 8'hFF) begin
+      fail("loop_gram_miss needs a bad hop tag in a corrected hop of occasion 0 and occasion 1 on every slice");
+      finish_run();
+    end
+    trials = 2 * GRAM_SWEEP + 1;
+    setup(8'hFF, 1'b1);
+    watchdog_extend((trials + 4) * engine_period + 20000);
+
+    // Lead occasion on an idle engine
+    lead_last = core_cycle + occasion_span() + 200;
+    queue_occasion(1, 8'hFF, lead_last);
+
+    // One trial an engine period. Each trial occasion is ready long before the engine is free, so every
+    // FIT follows the previous one by exactly P_e and each trial's GRAM moves by P_e. The missed hop is
+    // placed at a different offset from the GRAM in each trial, and the probe gives the loop of each.
+    for (int j = 0; j < trials; j++) begin
+      offset = j - GRAM_SWEEP;
+      hop_last = lead_last + (512 / lanes) * positions + GRAM_MEET_CYCLES + j * engine_period + offset;
+      $display("CORNER loop_gram_miss note: trial %0d, offset %0d, hop %0d ends in cycle %0d", j, offset, miss_hop, hop_last);
+      queue_occasion(0, model_set(0), last_after_hop(miss_hop, hop_last));
+    end
+
+    // The slice that missed stays busy until the next start sample, so a closing occasion on every slice
+    // releases it
+    hop_last = lead_last + (512 / lanes) * positions + GRAM_MEET_CYCLES + trials * engine_period;
+    queue_occasion(1, 8'hFF, last_after_hop(miss_hop, hop_last));
+    wait_taps((trials + 3) * engine_period + 4000, "loop_gram_miss");
+    check_registers((32'h1 << (WINDOW_MISS_BASE + miss_slice)) | (32'h1 << (TAG_ERROR_BASE + miss_slice)), 32'h0,
+                    trials + 2, 8'hFF);
+
+    if (error_count == 0) begin
+      $display("CORNER loop_gram_miss PASS: %0d trials sent on schedule, taps exact, loop counts judged from the probe", trials);
+    end else begin
+      $display("CORNER loop_gram_miss FAIL: %0d errors in the trials", error_count);
+    end
+  endtask
+
+  task automatic test_start_ready_wait();
+    longint start;
+    longint last [0:3];
+    longint fourth_start;
+    longint deadline;
+    int q [0:3];
+    int recovery;
+    bit processed;
+    bit flagged;
+    logic [31:0] errors;
+    logic [31:0] drops;
+    logic [31:0] completed;
+    load_case("full_load");
+    setup(8'hFF, 1'b1);
+    watchdog_extend(7 * engine_period + 40000);
+
+    // Occasion 0 is fitted and occasion 1 waits for the engine in the ready record. Occasion 2 is received
+    // into occasion 0's bank pair after that projection, and then waits in the reception record behind
+    // occasion 1. Occasion 3 starts at the minimum gap after occasion 2's last hop and ends while occasion 0
+    // still holds the engine, so it starts while a received occasion waits for the ready record.
+    // Occasion 3 carries occasion 2's samples, so whichever of the two is taken is judged against one model.
+    start = core_cycle + occasion_span() + 200;
+    last[0] = start;
+    last[1] = start + occasion_span() + hop_gap(hops - 1) + 8;
+    last[2] = start + (512 / lanes) * positions + occasion_span() + 400;
+    last[3] = last[2] + occasion_span() + hop_gap(hops - 1) + 8;
+    if (last[3] + 200 >= start + engine_period) fail("occasion 3 ends after occasion 0's engine period");
+    for (int k = 0; k < 3; k++) begin
+      q[k] = expect_occasion(k, 8'hFF, model_set(k));
+    end
+    q[3] = expect_occasion(2, 8'hFF, model_set(2));
+    fourth_start = hop_start_cycle(last[3], 0);
+    fork
+      begin
+        send_occasion(0, last[0], -1, q[0]);
+        send_occasion(1, last[1], -1, q[1]);
+        send_occasion(2, last[2], -1, q[2]);
+        send_occasion(2, last[3], -1, q[3]);
+      end
+    join_none
+
+    // Three occasions out
+    deadline = start + 4 * engine_period + 4000;
+    while (head <= q[2] && core_cycle < deadline) core_step();
+    if (head <= q[2]) begin
+      fail($sformatf("occasion %0d of the first three has not left by cycle %0d", head, deadline));
+      tap_flush();
+    end
+
+    // Fourth occasion's taps, if it was taken, one engine period after the third's
+    deadline = core_cycle + engine_period + 4000;
+    while (head <= q[3] && core_cycle < deadline) core_step();
+    processed = (head > q[3]);
+    if (!processed) tap_flush();
+
+    // Outcome
+    ahb_poll(ADDR_STATUS, 32'h1_0000, 32'h1_0000, 2000, "core idle after the four occasions");
+    ahb_read(ADDR_ERROR, errors);
+    ahb_read(ADDR_DROPS, drops);
+    ahb_read(ADDR_OCCASIONS, completed);
+    flagged = errors[ABANDON_BIT] || (errors[OVERRUN_BASE +: 8] != 0 && drops[15:0] != 0);
+    $display("CORNER start_ready_wait note: occasion 3 started in cycle %0d, taps %s, ERROR %08h, DROPS %08h, OCCASIONS %0d",
+             fourth_start, processed ? "left" : "none", errors, drops, completed[15:0]);
+    if (processed || flagged) begin
+      $display("CORNER start_ready_wait PASS: occasion 3 %s", processed ? "was processed" : "was flagged");
+    end else begin
+      fail("occasion 3 was neither processed nor flagged");
+      $display("CORNER start_ready_wait FAIL: occasion 3 left no taps, no OVERRUN, ABANDON or drop count");
+    end
+
+    // Next occasion on a quiet block is taken and exact
+    clear_errors();
+    start = core_cycle + occasion_span() + 200;
+    recovery = expect_occasion(0, 8'hFF, model_set(0));
+    fork
+      send_occasion(0, start, -1, recovery);
+    join_none
+    wait_taps(2 * engine_period + 4000, "occasion after the ignored start");
+    ahb_poll(ADDR_STATUS, 32'h3_FFFF, 32'h1_00FF, 2000, "STATUS after the recovery occasion");
+    ahb_expect(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after the recovery occasion");
+    ahb_expect(ADDR_OCCASIONS, 32'hFFFF, (completed + 1) & 32'hFFFF, "OCCASIONS after the recovery occasion");
+  endtask
+
   // MAIN
 
   initial begin
@@ -1698,6 +1846,8 @@ module srs_chest_tb;
       "reset_core":      test_reset_core();
       "reset_fabric":    test_reset_fabric();
       "enables_resets":  test_enables_resets();
+      "loop_gram_miss":  test_loop_gram_miss();
+      "start_ready_wait": test_start_ready_wait();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
