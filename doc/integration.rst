@@ -13,10 +13,11 @@ These notes give what chip integration needs at the block's boundary. The
 behaviour at the ports and registers is specified in the Interface
 document, and the processing in the SRS channel estimator specification.
 
-**The top's layout is not signed off.** Its routed database still fails
-sign-off on timing, clocks, routing, DRC, LVS, slew, the slice abstract and
-the comparison with the RTL, and three of our own checks fail (see Known
-limits). The pending list holds no row for the slice.
+**The block is not signed off as a whole.** Each level passes sign-off on
+its current layout (the top on the layout of afa8e40, run at fd1aecc),
+but the release run that rebuilds both from a clean checkout has not
+been run, and three of our own checks fail (see Known limits). The
+pending list holds no row for the slice.
 
 Outline and the FFT notch
 -------------------------
@@ -415,27 +416,32 @@ run on the current layout.
 Known limits
 ------------
 
-Each open item of the block stands in the sign-off pending list with its
-figure. The list as it stands, on the routed top with the ECO of 1cf0878
-(route of e105bb1):
+Both levels pass sign-off on their current layouts: the slice on its
+eco layout and the top with the second hold round of its ECO
+(afa8e40). Each open item of the block stands in the sign-off pending
+list with its figure. The list as it stands:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - slack
-     - setup -19.3 ps at SS on 1 CORDIC endpoint; hold -5.9 ps at FF on 2
-       endpoints in ``u_ingress`` (SS and TT meet)
    * - own clock check
-     - ``clk_core`` skew 147.7 ps at SS against 101.7 ps, insertion
+     - ``clk_core`` skew 148.1 ps at SS against 101.7 ps, insertion
        754.4 ps at SS against 500 ps
    * - own flat timing
-     - func setup -19.3 ps at SS, hold -6.7 ps at SS and -15.1 ps at FF on
-       paths from the slices into the top; slice 6 51.7 ps ahead of the
-       top registers facing it at SS against 50 ps
+     - func setup -9.4 ps at SS and hold -5.3 ps at FF on two ``scan_in``
+       paths into slice scan inputs (both pass in scan_capture); slice 6
+       53.6 ps ahead of the top registers facing it at SS against 50 ps;
+       each slice's latest register 650.8 to 710.8 ps at SS against
+       500 ps
+   * - alignment-control corners
+     - a 29-cycle loop against 28 when a correction meets a Gram
+       command after a missed window; an occasion that starts while a
+       received occasion waits for the ready record is dropped without a
+       flag
 
-Clocks and electrical pass on this layout. The flat sessions print 7 pins
+The flat sessions print 7 pins
 inside the slices over the 320 ps slew limit (up to 658.6 ps at SS) that
 neither level's sign-off sees: the slice's timing view gives an input
 pin's capacitance without the slice's own wire behind it, and the slice

@@ -711,3 +711,39 @@ folder.
      - 
      - 
      - clock skew 147.7 ps and insertion 754.4 ps at SS fail; slice 6 51.7 ps ahead at SS; scan flush, power ratios, SRAM idle, IR pass
+   * - top ECO, second hold round on the 1cf0878 round (``closure``)
+     - afa8e40
+     - 6_final (second round, extraction, timing round, final report, GDS)
+     - +5.7
+     - 0.0
+     - +4.1
+     - 0 (its global route)
+     - 0 router
+     - 2 balance pads out, 542 hold pads on 287 endpoints (261 fed by a slice); 826 nets routed again in 34.1 minutes; ECO session figures
+   * - top sign-off on that layout (``closure``)
+     - afa8e40 (layout), fd1aecc (run)
+     - sign-off, SIGNOFF PASS, 28 checks pass
+     - +3.2
+     - 
+     - +4.6 (FF)
+     - 
+     - 0 router, DRC 0
+     - lock not applicable in the worktree where it ran; a first run from the main checkout passed lock and failed only on the stale slack row
+   * - own checks on the afa8e40 layout (``closure``)
+     - afa8e40
+     - phys, flat timing, scan flush
+     - -9.4 (flat)
+     - 
+     - -5.3 (flat, FF)
+     - 
+     - 
+     - clock skew 148.1 ps and insertion 754.4 ps at SS fail; flat misses on two scan_in paths into slice scan inputs in func; slice 6 53.6 ps ahead at SS; scan flush passes
+   * - alignment control corners (``bench_corners``)
+     - cd34f2f (RTL 9a41cd6)
+     - bench runs under the loop probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - loop 29 cycles against 28 when a correction meets GRAM after a missed window; a start while an occasion waits for the ready record is dropped with no flag

@@ -22,28 +22,29 @@ the ports on the north edge.*
 ![Routed top](doc/images/srs_chest.png)
 
 *The routed top (6_final of the fourth build: RTL 9a41cd6, floorplan
-5781a61, route e105bb1, ECO 1cf0878, drawn by `make chest-image
-CHEST_IMAGE_STAGE=6_final`): the west arm of six slices and the south arm
+5781a61, route e105bb1, ECO of afa8e40 in two hold rounds, drawn by
+`make chest-image CHEST_IMAGE_STAGE=6_final`): the west arm of six slices and the south arm
 of two as abstracts, the 10 um channels with the tap merge's first stages
 in front of each slice, the corridor and the hub with the top's logic,
 both matrix SRAMs R0 at its east end, and the notch left to the FFT.*
 
-**Status: `srs_slice` has SIGNOFF PASS on its eco layout, signed off
-again on the top RTL of 9a41cd6 (28 checks). `srs_chest` (fourth build,
-RTL 9a41cd6, its route with the ECO of 1cf0878: repeaters, clock pads
-for useful skew and hold pads on the routed database) went through its
-whole sign-off: every check passes except slack, with electrical and
-clocks passing once their stale pending rows were removed (a run of
-those two alone). Open: setup -19.3 ps at SS on one CORDIC endpoint
-and hold -5.9 ps at FF on two `u_ingress` endpoints, each between two
-clock regions; our own clock check (skew and insertion at SS) and flat
-timing (`runs/closure.rst`, `signoff/pending`).** The idle and
-partial-load power ratios pass on the final netlists (9.6% and 54.8%),
-and the top's scan chains flush on its final netlist. The RTL, reference
-model and testbench are complete at full size; sign-off's bench group
-passes on the RTL of 9a41cd6. The top's figures here come from the
-layout of 1cf0878 and its runs. The release run (`make signoff`) and
-release 1.0 have not been run.
+**Status: each level has SIGNOFF PASS on its current layout.
+`srs_slice` passes on its eco layout (28 checks, run again on the top
+RTL of 9a41cd6). `srs_chest` passes on the fourth build (RTL 9a41cd6,
+route e105bb1) with both hold rounds of its ECO (afa8e40): 28 checks,
+setup +3.2 ps and hold +4.6 ps at their worst corners, run at fd1aecc.
+The design is not signed off as a whole. The release run (`make
+signoff`, about 8 hours here) has not been run, and three of our own
+checks fail: the top's clock skew and insertion at SS, flat timing
+(two `scan_in` paths into slice scan inputs in func, slice 6's lead and
+each slice's insertion at SS) and the alignment-control corners (a
+29-cycle loop against 28, and an occasion dropped without a flag).
+Each stands in `signoff/pending` with its figure.** The idle and
+partial-load power ratios pass on the final netlists, and the top's
+scan chains flush on its final netlist. The RTL, reference model and
+testbench are complete at full size; sign-off's bench group passes on
+the RTL of 9a41cd6. The top's figures here come from the layout of
+afa8e40 and its runs.
 
 ## RTL freeze
 
@@ -77,25 +78,25 @@ estimates.
 | target | specification | measured | record, commit |
 |---|---|---|---|
 | core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off on the rebuilt eco layout, func and scan_capture: setup +8.9 ps SS, +256.3 ps TT, +306.1 ps FF; hold in every mode +24.3 ps SS, +17.2 ps TT, +6.6 ps FF | `closure`, d5e7b11 (layout), 61ba887 (run) |
-| core clock, top | as above | routed top of the fourth build with the ECO of 1cf0878, sign-off: setup func and scan_capture -19.3 ps SS (1 CORDIC endpoint), +94.4 ps TT, +142.2 ps FF; hold in every mode +10.4 ps SS, +7.4 ps TT, -5.9 ps FF (2 endpoints); scan_shift setup +6,358.0 ps SS. Before that ECO (e105bb1): setup -21.5, hold -18.4 SS, -21.9 ps FF | `closure`, 1cf0878 |
-| top clock distribution | port registers within 50.9 ps of the mean; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | sign-off: port-register skew clk_core 18.2 / 25.4 / 39.2 ps at SS / TT / FF, clock-pin slew 58.78 ps at TT (limit 60; 60.08 on e105bb1): pass; own check on 6_final: clk_core skew 147.7 ps SS (fails), 87.9 ps FF (passes), insertion 754.4 ps SS (fails), 459.4 ps FF; slices -28.9 to +21.6 ps SS, -19.0 to +19.3 ps FF from the registers facing them (pass) | `closure`, 1cf0878 |
+| core clock, top | as above | routed top of the fourth build with both hold rounds of the ECO, sign-off: setup func and scan_capture +3.2 ps SS, +92.7 ps TT, +141.9 ps FF; hold in every mode +10.4 ps SS, +6.1 ps TT, +4.6 ps FF; scan_shift setup +6,356.9 ps SS. With the first round only (1cf0878): setup -19.3 ps SS, hold -5.9 ps FF | `closure`, afa8e40 (layout), fd1aecc (run) |
+| top clock distribution | port registers within 50.9 ps of the mean; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | sign-off: port-register skew clk_core 18.0 / 25.1 / 38.9 ps at SS / TT / FF, clock-pin slew 58.78 ps at TT (limit 60): pass; own check on 6_final: clk_core skew 148.1 ps SS (fails), 87.8 ps FF (passes), insertion 754.4 ps SS (fails), 459.5 ps FF; every slice within 50 ps of the registers facing it on the view's figures, slice 6 53.6 ps ahead at SS in flat timing | `closure`, afa8e40 |
 | fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]` | `full_pass`, 90b67bd |
 | fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles; N = 512: 295,138 of 296,912 | bench `full_load` and `n512`, f38ac5a |
-| alignment loop | at most 28 cycles | 25 cycles, 28 when a slice misses its window | `bench_completion` |
+| alignment loop | at most 28 cycles | 25 cycles, 28 when a slice misses its window; 29 when that correction meets a Gram command (fails) | `bench_completion`; `bench_corners`, cd34f2f |
 | slice cells | about 28,000 (estimate) | 56,838 logic cells at sign-off; 66,833 placed | `full_pass`, 29c61da |
-| top cells of its own | about 14,000 (estimate) | 37,187 at synthesis; at the clock stage 9,479 hold buffers, then 434 hold pads at global route and 925 on the routed database, with 24 clock pads and 13 repeaters (10,500 and 352 on 9d21812, 18,514 hold buffers in the first pass) | `closure`, 1cf0878 |
+| top cells of its own | about 14,000 (estimate) | 37,187 at synthesis; at the clock stage 9,479 hold buffers, then 434 hold pads at global route, 925 in the ECO's first round and 542 in its second, with 24 clock pads, 13 repeaters and 2 balance pads taken out (10,500 and 352 on 9d21812, 18,514 hold buffers in the first pass) | `closure`, afa8e40 |
 | all placed cells | about 238,000 | 597,944 (8 x 66,833 and the top's 63,280 at the tree) | `full_pass`, 112f48b |
 | slice utilization | 53% | 53.41% | `closure`, d5e7b11 |
 | slice routing | clean, M1 to M6 | base route 0 violations (2 in the first pass), eco layout 0 router and 0 DRC violations, signals on M2 to M5 | `closure`, d5e7b11 |
-| top routing | clean, M1 to M7 | global route overflow 279 (272 on M7, the slices' M6 strap rows as before); detailed route 0 violations after round 8 (40 minutes), and the ECO's route of 1,662 nets 0 after round 6; sign-off: routing, DRC and LVS pass | `closure`, e105bb1, 1cf0878 |
+| top routing | clean, M1 to M7 | global route overflow 279 (272 on M7, the slices' M6 strap rows as before); detailed route 0 violations after round 8 (40 minutes); the ECO's routes of 1,662 and 826 nets 0 after rounds 6 and 4; sign-off: routing, DRC and LVS pass | `closure`, e105bb1, 1cf0878, afa8e40 |
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `full_pass`, d916fa0 |
-| flops behind clock gates | at least 90% per level | slice 90.24%, top 92.30% (routed top) | `closure`, d5e7b11 (slice), 1cf0878 (top) |
-| SLVT share | at most 32% of cells | slice 2.13% (eco layout), top 3.68% (routed top after its ECO) | `closure`, d5e7b11 (slice), 1cf0878 (top) |
+| flops behind clock gates | at least 90% per level | slice 90.24%, top 92.30% (routed top) | `closure`, d5e7b11 (slice), afa8e40 (top) |
+| SLVT share | at most 32% of cells | slice 2.13% (eco layout), top 3.54% (routed top after its ECO) | `closure`, d5e7b11 (slice), afa8e40 (top) |
 | static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | sign-off: slice 0.239% (eco layout), routed top 0.917% VDD, 1.033% VSS (estimates); own check at 1.25 times full load on the final grids: top 0.846% / 0.814%, slice 0.311% / 0.324%, together 1.157% VDD, 1.139% VSS (estimates) | `closure`, 61ba887 (slice), 1cf0878 (top) |
 | idle and partial-load power | at most 15% and 60% of full load | standard cells on the final netlists of both levels: idle 9.6%, partial 54.8% of 86.3 mW (estimate; the slices 1.3% and 50.7%, the top's own cells 97.0% and 98.3% of 7.5 mW); sign-off's full-load power on the routed top 216.2 mW at TT (estimate) | `closure`, 1cf0878; `power_ratios`, e105bb1 |
 | no SRAM enable in idle | none asserted | none of 50 asserted, final netlists of both levels | `closure`, 1cf0878 |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass on the eco layout, outline goal included, again on the top RTL of 9a41cd6 | `closure`, 61ba887, fc24700 (run) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass (routing, DRC, LVS, macros and levels included); clocks and electrical failed only on their stale pending rows and pass in a run of those two alone; open slack | `closure`, 1cf0878 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (lock not applicable in the clean worktree where it ran; it passed in a first run from the main checkout on the same layout) | `closure`, afa8e40 (layout), fd1aecc (run) |
 
 ## What is closed and what is open
 
@@ -120,48 +121,52 @@ Closed:
   61ba887, and again on the top RTL of 9a41cd6); own checks on that layout pass (utilization, SLVT share,
   gated flops, layers, clock skew and insertion)
 - `srs_chest`: rebuilt from synthesis with committed scripts (route of
-  e105bb1, ECO of 1cf0878) and through its whole sign-off: routing (0
-  router violations), DRC, LVS, macros and levels pass; electrical (no
-  pin over the slew limit) and clocks (port-register skew and clock-pin
-  slew at every corner) pass in a run of their own once their stale
-  pending rows were removed; the final netlist runs every bench workload
-  (gatesim, power 216.2 mW at TT and IR 0.917% / 1.033%, estimates);
-  equivalence, the RTL comparison, structure, crossings and constraints
-  pass every item; every slice's registers within 50 ps of the top
-  registers facing them at SS and FF (our clock check); idle and
-  partial-load power within their bars on the final netlists, no SRAM
-  enable in idle, IR drop at 1.25 times full load within 3%, and the
-  scan chains flush on the final netlist; utilization, SLVT share, gated
-  flops, layers and channels pass our own check
+  e105bb1, ECO of afa8e40 in two hold rounds), SIGNOFF PASS with 28
+  checks (run at fd1aecc): setup and hold in every mode at SS, TT and FF,
+  clocks (port-register skew and clock-pin slew), electrical, routing (0
+  router violations), DRC, LVS, macros, levels, the final netlist on
+  every bench workload (gatesim, power 216.2 mW at TT and IR 0.917% /
+  1.033%, estimates), equivalence, the RTL comparison, structure,
+  crossings and constraints; every slice's registers within 50 ps of
+  the top registers facing them on the views' figures (our clock
+  check); idle and partial-load power within their bars on the final
+  netlists, no SRAM enable in idle, IR drop at 1.25 times full load
+  within 3%, and the scan chains flush on the final netlist;
+  utilization, SLVT share, gated flops, layers and channels pass our own
+  check
+- every path from a slice into the top meets its hold in flat timing:
+  the ECO pads endpoints fed by a slice to 35 ps more, since the slice's
+  views read its clock-to-output late (`doc/integration.rst`)
 
 Open (each with its figure in `signoff/pending` or `runs/`):
 
-- top timing: setup -19.3 ps at SS on one CORDIC endpoint
-  (`g_stage[1].x0[3]` to `stage_y[51]`), launched on the clock region
-  under the hub about 100 ps after the hub's region that captures it; no
-  SLVT twin is left on the path, and a clock pad on `stage_y[51]` would
-  take its own launched paths under 0. Hold -5.9 ps at FF on two
-  `u_ingress` endpoints between two clock regions (SS and TT meet): the
-  hold round's 8 ps pad target came back to -4.8 ps after its route, its
-  run at 15 ps stalled at 851 router violations in the channels, and the
-  one at 12 ps was stopped for memory before its route ended
-- own flat timing: func setup -19.3 ps at SS, hold -6.7 ps at SS and
-  -15.1 ps at FF on paths from the slices into the top (the slice's view
-  reads them better); slice 6's registers 51.7 ps ahead of the top
-  registers facing them at SS (bar 50); every net has parasitics. The
-  flat sessions also print 7 pins inside the slices over the slew limit
-  (up to 658.6 ps at SS): the slice's view leaves out the slice's wire
-  behind its input pins, and no check judges them yet
-- own clock check: clk_core skew 147.7 ps and insertion 754.4 ps at SS
+- the release run: `make signoff` from an empty build folder takes about
+  8 hours on this machine by its stages' times (slice to its views 2.4
+  h, top through both ECO rounds 3.8 h, the top's sign-off 1.5 h), more
+  than a working session, and has not been run. `make signoff-resume`
+  takes a stopped run up again on the same commit; the figures here come
+  from the runs named in each row
+- own flat timing: func setup -9.4 ps at SS from `scan_in[25]` into
+  slice 6's scan input, 313 ps of it on the slice's own wire from its pin,
+  and func hold -5.3 ps at FF from `scan_in[19]` into slice 4's scan
+  input (both pass in scan_capture); slice 6's registers 53.6 ps ahead of
+  the top registers facing them at SS (bar 50); each slice's latest
+  register at 650.8 to 710.8 ps at SS (bar 500). The flat sessions also
+  print 7 pins inside the slices over the slew limit (up to 658.6 ps at
+  SS): the slice's view leaves out the slice's wire behind its input
+  pins, and no check judges them yet
+- own clock check: clk_core skew 148.1 ps and insertion 754.4 ps at SS
   (bars 101.7 and 500), set by the slice lead and the estimate errors of
   the trunk
+- alignment-control corners (`make check-loop-corner`, `runs/bench_corners.rst`):
+  the loop takes 29 cycles (limit 28) when a correction meets a Gram
+  command after a missed window, and an occasion that starts while a
+  received occasion waits for the ready record is dropped without a flag
+  or count. The interface describes that drop and the specification does
+  not, so the two documents disagree; the fix is an RTL change, not made
+  on the signed-off layout
 - global route overflow 279 before the detailed route (DR-2 asks for
   none), on the slices' M6 strap rows; the detailed route reached 0
-- a weakness found by reasoning and not yet tested: the alignment loop
-  can take 29 cycles when a correction meets a Gram command and a slice
-  also misses its window (limit 28), and an occasion that starts while a
-  received occasion waits for the ready record is dropped without a
-  flag (`srs_align_ctrl.v`)
 - the design is about 2.5 times its planned size, which the
   specification records and leaves as built
 
