@@ -92,9 +92,9 @@ estimates.
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `full_pass`, d916fa0 |
 | flops behind clock gates | at least 90% per level | slice 90.24%, top 92.30% (routed top) | `closure`, d5e7b11 (slice), afa8e40 (top) |
 | SLVT share | at most 32% of cells | slice 2.13% (eco layout), top 3.54% (routed top after its ECO) | `closure`, d5e7b11 (slice), afa8e40 (top) |
-| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | sign-off: slice 0.239% (eco layout), routed top 0.917% VDD, 1.033% VSS (estimates); own check at 1.25 times full load on the final grids: top 0.846% / 0.814%, slice 0.311% / 0.324%, together 1.157% VDD, 1.139% VSS (estimates) | `closure`, 61ba887 (slice), 1cf0878 (top) |
-| idle and partial-load power | at most 15% and 60% of full load | standard cells on the final netlists of both levels: idle 9.6%, partial 54.8% of 86.3 mW (estimate; the slices 1.3% and 50.7%, the top's own cells 97.0% and 98.3% of 7.5 mW); sign-off's full-load power on the routed top 216.2 mW at TT (estimate) | `closure`, 1cf0878; `power_ratios`, e105bb1 |
-| no SRAM enable in idle | none asserted | none of 50 asserted, final netlists of both levels | `closure`, 1cf0878 |
+| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | sign-off: slice 0.239% (eco layout), routed top 0.917% VDD, 1.033% VSS (estimates); own check at 1.25 times full load on the final grids: top 0.843% / 0.814%, slice 0.311% / 0.324%, together 1.154% VDD, 1.139% VSS (estimates) | `closure`, 61ba887 (slice), afa8e40 (top) |
+| idle and partial-load power | at most 15% and 60% of full load | standard cells on the final netlists of both levels: idle 9.6%, partial 54.8% of 86.3 mW (estimate; the slices 1.3% and 50.7%, the top's own cells 97.0% and 98.3% of 7.5 mW); sign-off's full-load power on the routed top 216.2 mW at TT (estimate) | `closure`, afa8e40; `power_ratios`, e105bb1 |
+| no SRAM enable in idle | none asserted | none of 50 asserted, final netlists of both levels | `closure`, afa8e40 |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass on the eco layout, outline goal included, again on the top RTL of 9a41cd6 | `closure`, 61ba887, fc24700 (run) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (lock not applicable in the clean worktree where it ran; it passed in a first run from the main checkout on the same layout) | `closure`, afa8e40 (layout), fd1aecc (run) |
 
