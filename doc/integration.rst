@@ -385,8 +385,13 @@ Hand-off
 
 ``make handoff`` gathers the views into ``build/handoff`` after
 ``make signoff`` has rebuilt both levels and run sign-off and our own
-checks. It stops and names every input that is missing. It has not been
-run on the current layout.
+checks. It stops and names every input that is missing. With
+``HANDOFF_SIGNOFF`` it takes the sign-off runs of another folder and
+writes ``signoff/source.txt`` in place of the release summary. The views
+of the current layouts were built that way, from the runs in
+``build/signoff_full`` (the top's SIGNOFF PASS on the layout of afa8e40
+and the slice's on its eco layout), with the power and drop reports of
+the same netlists: 774 MB, none of it committed. They are not a release.
 
 .. list-table::
    :header-rows: 1

@@ -170,6 +170,21 @@ Open (each with its figure in `signoff/pending` or `runs/`):
 - the design is about 2.5 times its planned size, which the
   specification records and leaves as built
 
+## Hand-off views
+
+`make handoff` writes into `build/handoff/`, from the signed-off
+databases and sign-off runs: the merged GDS of the top (`gds/`), the
+slice's LEF and its Liberty views at SS, TT and FF (`lef/`, `lib/`), the
+final netlists of both levels (`netlist/`), sign-off's SPEF of each level
+at SS, TT and FF (`spef/`), each mode's SDC at both levels written as
+plain SDC from the final databases (`sdc/`), the power reports of the
+three workloads for the top and each slice with the ratio table and the
+drop analyses at 1.25 times full load (`power/`), and each level's
+sign-off report (`signoff/`). None of it is committed. The views of the
+current layouts were built with `make handoff
+HANDOFF_SIGNOFF=build/signoff_full` from the runs named above; a release
+run's hand-off also carries its summary.
+
 ## Using it
 
 The project needs the `signoff` command (installed at `/usr/local/bin`),
