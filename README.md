@@ -43,8 +43,9 @@ Each stands in `signoff/pending` with its figure.** The idle and
 partial-load power ratios pass on the final netlists, and the top's
 scan chains flush on its final netlist. The RTL, reference model and
 testbench are complete at full size; sign-off's bench group passes on
-the RTL of 9a41cd6. The top's figures here come from the layout of
-afa8e40 and its runs.
+the RTL of 9a41cd6. Hand-off views of these layouts are built from
+their sign-off runs; release 1.0 has not been made. The top's figures
+here come from the layout of afa8e40 and its runs.
 
 ## RTL freeze
 
