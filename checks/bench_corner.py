@@ -112,9 +112,8 @@ def main():
         for note in notes:
             if not TRIAL_NOTE.match(note):
                 print(f"check-loop-corner: {path}: {note}")
-        bench_passed = benches[-1] == "BENCH PASS" and not any(line.startswith("BENCH FAIL") for line in benches)
         print(f"check-loop-corner: {path}: CORNER {verdict}: {reason}; {benches[-1]}")
-        if verdict != "PASS" or not bench_passed:
+        if verdict != "PASS" or not bench_loop.bench_passed(benches):
             print(f"check-loop-corner: FAIL {name}")
             failed = True
 

@@ -34,10 +34,14 @@ def read_log(path):
         raise ValueError(f"{path}: no loop line")
 
     # The probe rides on a bench run, which must itself pass
-    verdicts = [line for line in lines if line.startswith("BENCH ")]
-    if not verdicts or verdicts[-1] != "BENCH PASS" or any(v.startswith("BENCH FAIL") for v in verdicts):
+    if not bench_passed([line for line in lines if line.startswith("BENCH ")]):
         raise ValueError(f"{path}: the bench run did not pass")
     return lengths
+
+
+def bench_passed(verdicts):
+    """True where a run's BENCH lines end in a pass and hold no failure."""
+    return bool(verdicts) and verdicts[-1] == "BENCH PASS" and not any(v.startswith("BENCH FAIL") for v in verdicts)
 
 
 def main():

@@ -1735,7 +1735,6 @@ module srs_chest_tb;
     longint fourth_start;
     longint deadline;
     int q [0:3];
-    int recovery;
     bit processed;
     bit flagged;
     logic [31:0] errors;
@@ -1801,11 +1800,7 @@ module srs_chest_tb;
 
     // Next occasion on a quiet block is taken and exact
     clear_errors();
-    start = core_cycle + occasion_span() + 200;
-    recovery = expect_occasion(0, 8'hFF, model_set(0));
-    fork
-      send_occasion(0, start, -1, recovery);
-    join_none
+    queue_occasion(0, 8'hFF, core_cycle + occasion_span() + 200);
     wait_taps(2 * engine_period + 4000, "occasion after the ignored start");
     ahb_poll(ADDR_STATUS, 32'h3_FFFF, 32'h1_00FF, 2000, "STATUS after the recovery occasion");
     ahb_expect(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after the recovery occasion");
