@@ -285,10 +285,10 @@ are kept on the fabric side.
      - the slice leaves the occasion, ``WINDOW_MISS`` set
    * - a Gram product while the previous occasion's taps are still leaving
      - the new occasion's taps are discarded, ``TAP_OVERRUN`` set. The top
-       decides in the cycle in which its command register takes ``GRAM``,
-       12 cycles before the Gram product starts (T_g - 12). The previous
-       taps count as leaving up to and including the cycle in which their
-       last beat is accepted.
+       decides in the ``GRAM``'s slot at its command register, 12 cycles
+       before the Gram product starts (T_g - 12), also when a ``CORRECT``
+       takes that slot. The previous taps count as leaving up to and
+       including the cycle in which their last beat is accepted.
    * - an ``ERROR`` clear and a new error of the same bit in one cycle
      - the bit stays set
    * - an error raised in the core while an ``ERROR`` clear is on its way
@@ -374,9 +374,11 @@ and the table gives what the slice does if they do.
    * - case
      - outcome
    * - ``GRAM``, ``CORRECT`` and ``FIT`` due in the same cycle at the top
-     - ``GRAM`` keeps its slot. ``CORRECT`` follows in the next cycle, so
-       that hop's alignment loop is one cycle longer. ``FIT`` waits for a
-       cycle in which neither is due.
+     - ``CORRECT`` keeps its slot, so the alignment loop is not lengthened.
+       ``GRAM`` follows in the next cycle and is at the ``adj_`` port in
+       T_g - 7, which the slice takes in time (the engine first reads its
+       discard flag in T_g - 1). ``FIT`` waits for a cycle in which
+       neither is due.
    * - a sample other than a start sample after hop h >= 1 has ended and
        before its correction pass has finished (the pass waits for
        ``CORRECT`` or runs)

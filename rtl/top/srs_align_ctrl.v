@@ -103,11 +103,30 @@ module srs_align_ctrl #(
   assign window_clear = begin_occasion;
 
   // COMMAND ARBITRATION
-  wire gram_now = fit_active & (engine_count == gram_at);
-  wire correct_now = correct_pending & ~gram_now;
+  // A CORRECT takes the slot of a GRAM due in the same cycle, and the GRAM follows in the next cycle
+  // with the discard decision of its own slot. The slice first reads that flag at T_g - 1.
+  reg  gram_waiting;
+  reg  gram_waiting_discard;
+
+  wire gram_due = fit_active & (engine_count == gram_at);
+  wire gram_now = (gram_due & ~correct_pending) | gram_waiting;
+  wire correct_now = correct_pending & ~gram_waiting;
+  wire gram_discard = gram_waiting ? gram_waiting_discard : merge_active;
   wire engine_free = ~fit_active | (engine_count == free_at);
   wire fit_now = ready_valid & engine_free & ~gram_now & ~correct_now;
   wire move_ready = rec_active & rec_complete & (ready_timer == 5'd0) & ~ready_valid;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      gram_waiting <= 1'b0;
+    else if (gram_due | gram_waiting)
+      gram_waiting <= gram_due & correct_pending;
+  end
+
+  always @(posedge clk) begin
+    if (gram_due)
+      gram_waiting_discard <= merge_active;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -121,7 +140,7 @@ module srs_align_ctrl #(
     if (gram_now) begin
       adj_mask <= fit_set;
       adj_cmd <= CMD_GRAM;
-      adj_data <= {31'd0, merge_active};
+      adj_data <= {31'd0, gram_discard};
     end else if (correct_now) begin
       adj_mask <= rec_set;
       adj_cmd <= CMD_CORRECT;
@@ -258,7 +277,7 @@ module srs_align_ctrl #(
   end
 
   // TAP MERGE RECORD
-  wire merge_take = gram_now & ~merge_active;
+  wire merge_take = gram_due & ~merge_active;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -291,7 +310,7 @@ module srs_align_ctrl #(
       core_idle <= ~(rec_active | ready_valid | fit_active | merge_active);
       abandon_event <= abandon;
       window_miss_event <= (window_close & ~begin_occasion) ? window_missed : 8'd0;
-      discard_event <= gram_now & merge_active;
+      discard_event <= gram_due & merge_active;
     end
   end
 
