@@ -274,8 +274,11 @@ are kept on the fabric side.
        occasion that has been fully received but has not moved on to the
        ready record (it moves once it is ready and the ready record is
        free)
-     - the occasion is ignored. No stream is forwarded to any slice, and no
-       flag or count is raised.
+     - the new occasion is not received and no stream is forwarded. Up to
+       the next start sample, each of its samples on the stream of a
+       slice that was ready at its start is dropped, sets that slice's
+       ``OVERRUN`` and raises the drop count by one. The received
+       occasion goes on to its fit.
    * - a start sample on the lowest slice's stream of the occasion in
        reception, in the cycle in which a hop's correlation window closes
      - the new occasion takes the reception record with every ready slice.

@@ -1798,10 +1798,18 @@ module srs_chest_tb;
       $display("CORNER start_ready_wait FAIL: occasion 3 left no taps, no OVERRUN, ABANDON or drop count");
     end
 
+    // Exactly as specified: not received, every sample of every ready slice an overrun, occasion 2 kept
+    if (processed) fail("occasion 3 was processed although the reception record was held");
+    if (errors != 32'hFF) fail($sformatf("ERROR after the refused occasion expected 000000ff got %08h", errors));
+    if (drops != 32'(8 * samples_per_occasion)) begin
+      fail($sformatf("DROPS after the refused occasion expected %08h got %08h", 32'(8 * samples_per_occasion), drops));
+    end
+    if (completed[15:0] != 16'd3) fail($sformatf("OCCASIONS after the refused occasion expected 3 got %0d", completed[15:0]));
+
     // Next occasion on a quiet block is taken and exact
     clear_errors();
     queue_occasion(0, 8'hFF, core_cycle + occasion_span() + 200);
-    wait_taps(2 * engine_period + 4000, "occasion after the ignored start");
+    wait_taps(2 * engine_period + 4000, "occasion after the refused start");
     ahb_poll(ADDR_STATUS, 32'h3_FFFF, 32'h1_00FF, 2000, "STATUS after the recovery occasion");
     ahb_expect(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after the recovery occasion");
     ahb_expect(ADDR_OCCASIONS, 32'hFFFF, (completed + 1) & 32'hFFFF, "OCCASIONS after the recovery occasion");

@@ -13,6 +13,7 @@ module srs_align_ctrl #(
   input  wire [7:0]  start_seen,
   input  wire [7:0]  slice_ready,
   output wire [7:0]  forward_mask,
+  output reg  [7:0]  refused_set,
 
   // Correlation window and sums
   output wire [7:0]  member_set,
@@ -101,6 +102,19 @@ module srs_align_ctrl #(
   assign member_set = receiving ? rec_set : 8'd0;
   assign sum_enable = (rec_hop != 3'd0);
   assign window_clear = begin_occasion;
+
+  // REFUSED OCCASION
+  // A start while the reception record holds a received occasion finds both bank pairs of its slices
+  // held, by that occasion and the one in the ready record. The ingress drops the new occasion's samples
+  // on the streams of the ready slices up to the next start and counts them as overruns.
+  wire refuse = (|start_seen) & rec_active & rec_complete;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      refused_set <= 8'd0;
+    else if (refuse | begin_occasion)
+      refused_set <= refuse ? slice_ready : 8'd0;
+  end
 
   // COMMAND ARBITRATION
   // A CORRECT takes the slot of a GRAM due in the same cycle, and the GRAM follows in the next cycle

@@ -116,6 +116,8 @@ module srs_chest #(
   wire [7:0]   slice_ready;
   wire [7:0]   held_mask;
   wire [7:0]   forward_mask;
+  wire [7:0]   refused_set;
+  wire [7:0]   refused_drop;
   wire         core_idle;
 
   srs_reg_mirror u_reg_mirror (
@@ -187,6 +189,7 @@ module srs_chest #(
     .slice_sts_overrun   (slice_sts_overrun),
     .slice_sts_tag_error (slice_sts_tag_error),
     .slice_sts_busy      (slice_sts_busy),
+    .refused_drop        (refused_drop),
     .overrun             (overrun),
     .tag_error           (tag_error),
     .busy                (slice_busy)
@@ -210,6 +213,8 @@ module srs_chest #(
     .fft_comb          (fft_comb),
     .start_seen        (start_seen),
     .forward_mask      (forward_mask),
+    .refused_set       (refused_set),
+    .refused_drop      (refused_drop),
     .slice_fft_valid   (slice_fft_valid),
     .slice_fft_iq      (slice_fft_iq),
     .slice_fft_antenna (slice_fft_antenna),
@@ -286,6 +291,7 @@ module srs_chest #(
     .start_seen        (start_seen),
     .slice_ready       (slice_ready),
     .forward_mask      (forward_mask),
+    .refused_set       (refused_set),
     .member_set        (member_set),
     .sum_enable        (sum_enable),
     .window_clear      (window_clear),

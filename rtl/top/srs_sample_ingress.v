@@ -13,6 +13,8 @@ module srs_sample_ingress (
   // Occasion start and forwarding
   output reg  [7:0]   start_seen,
   input  wire [7:0]   forward_mask,
+  input  wire [7:0]   refused_set,
+  output wire [7:0]   refused_drop,
 
   // Slice streams
   output reg  [7:0]   slice_fft_valid,
@@ -51,6 +53,21 @@ module srs_sample_ingress (
   end
 
   wire [7:0]  forward = hold_valid & mask_local;
+
+  // REFUSED SAMPLES
+  // A refused sample is counted as an overrun at the depth of a slice's own overrun pulse (gate, leaf,
+  // slice input, slice status, first status stage), so that no two samples of a stream meet in one count.
+  wire [7:0]  refused = hold_valid & refused_set;
+  reg  [39:0] refused_pipe;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      refused_pipe <= 40'd0;
+    else if ((|refused) | (|refused_pipe))
+      refused_pipe <= {refused_pipe[31:0], refused};
+  end
+
+  assign refused_drop = refused_pipe[39:32];
 
   genvar s;
   generate

@@ -26,6 +26,7 @@ module srs_slice_ctrl (
   input  wire [7:0]   slice_sts_overrun,
   input  wire [7:0]   slice_sts_tag_error,
   input  wire [7:0]   slice_sts_busy,
+  input  wire [7:0]   refused_drop,
   output reg  [7:0]   overrun,
   output reg  [7:0]   tag_error,
   output reg  [7:0]   busy
@@ -281,7 +282,7 @@ module srs_slice_ctrl (
       // The first stage loads every cycle: an enable shared by the eight slices' status bits would
       // bring each slice's output to one clock gate in the corridor in the same cycle.
       overrun_1 <= slice_sts_overrun & output_enable;
-      overrun <= overrun_1;
+      overrun <= overrun_1 | refused_drop;
       tag_error_1 <= slice_sts_tag_error & output_enable;
       tag_error <= tag_error_1;
       busy_1 <= slice_sts_busy & output_enable;
