@@ -66,3 +66,62 @@ With ``LOOP_BINARY=/bin/false`` both runs failed as not run to their
 end. A failed build was not provoked. The existing ``make check-loop``
 still passes (hop_offsets 72 loops of 25 cycles, bad_tag 63 of 25 and 7
 of 28).
+
+Fix in the top
+--------------
+
+Both corners were fixed in the top's RTL (``srs_align_ctrl``,
+``srs_sample_ingress``, ``srs_slice_ctrl`` and ``srs_chest``). The slice
+is unchanged, so its hardened layout stands. The top's layout has not
+been rebuilt on this RTL.
+
+In ``loop_gram_miss`` trial 5, beat 0 is in slice 0's output register in
+cycle 377060. ``correct_pending`` rises in 377083, the cycle in which
+the lead occasion's GRAM slot comes due (``engine_count == gram_at``).
+The command arbitration gave GRAM the command register, so CORRECT took
+it in 377085 and reached ``adj_valid_q`` in 377089, 29 cycles after beat
+0. CORRECT now takes the register and GRAM waits one cycle
+(``gram_waiting``), carrying the discard decision of its own slot, so
+the tap-overrun decision stays at T_g - 12. The probe shows CORRECT in
+``adj_valid_q`` in 377088, GRAM at the slice port in 377088 (T_g - 7)
+and the engine's ``taps_clear`` reading the flag in 377094 (T_g - 1).
+
+In ``start_ready_wait`` the start sample of occasion 3 is at the notch
+edge register in cycle 51030 (``start_seen`` ff) while the reception
+record holds occasion 2 (``rec_active`` and ``rec_complete`` set) and
+occasion 1 waits in the ready record. Nothing was in reception, so
+``begin_occasion`` and ``abandon`` stayed low, ``forward_mask`` was 0 and
+the occasion left no trace. The hub now latches the ready slices into
+``refused_set``, and the ingress counts every sample of those streams up
+to the next start sample as an overrun, five stages after the decision
+wait so that it lands beside the slices' own overrun pulses::
+
+   CORNER start_ready_wait note: occasion 3 started in cycle 51029, taps none, ERROR 000000ff, DROPS 00001300, OCCASIONS 3
+   CORNER start_ready_wait PASS: occasion 3   was flagged
+
+The test now checks that outcome exactly: 8 slices times 608 samples
+dropped, only the eight ``OVERRUN`` bits, and three occasions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - RTL of 9a41cd6
+     - RTL of 69c074d
+   * - ``make check-loop-corner``
+     - FAIL, loops 25 x 213, 28 x 70, 29 x 7; occasion 3 dropped silently
+     - PASS, loops 25 x 213, 28 x 77; occasion 3 counted as overruns
+   * - ``make check-loop``
+     - PASS, longest loop 28
+     - PASS, longest loop 28 (hop_offsets 25 x 72, bad_tag 25 x 63 and 28 x 7)
+   * - ``make sim``, the 12 runs of the bench
+     - not run again
+     - PASS, 32.0 s of runs
+   * - ``make check-reset-x`` from RTL
+     - not run again
+     - PASS, 0 unknown control values at both levels
+
+The combination of a slipped GRAM with its discard flag set (a tap
+overrun in the same cycle as a late CORRECT) is not run by any test. The
+clock probe (``make sim-clock``), sign-off and the layout were not run on
+this RTL.
