@@ -81,7 +81,7 @@ release-step-%:
 # SIGN-OFF AND OWN CHECKS
 RELEASE_SLICE_CHECKS := phys-slice scan-flush-slice flat-timing-slice reset-x-slice reset-x-slice-netlist
 RELEASE_CHEST_CHECKS := phys-chest scan-flush-chest flat-timing reset-x-chest reset-x-chest-netlist loop \
-  power-ratios sram-idle ir-125
+  loop-corner power-ratios sram-idle ir-125
 
 RELEASE_RUN_phys-slice            = check-phys-slice
 RELEASE_RUN_scan-flush-slice      = check-scan-flush LEVEL=slice
@@ -95,6 +95,7 @@ RELEASE_RUN_reset-x-chest         = check-reset-x RESET_X_LEVEL=chest
 RELEASE_RUN_reset-x-chest-netlist = check-reset-x RESET_X_LEVEL=chest \
   RESET_X_NETLIST="$(CHEST_RESULTS)/6_final.v $(RELEASE_SLICE_RESULTS)/6_final.v"
 RELEASE_RUN_loop                  = check-loop BENCH_CHECK_THREADS=$(THREADS)
+RELEASE_RUN_loop-corner           = check-loop-corner BENCH_CHECK_THREADS=$(THREADS)
 RELEASE_RUN_power-ratios          = check-power-ratios POWER_THREADS=$(THREADS)
 RELEASE_RUN_sram-idle             = check-sram-idle POWER_THREADS=$(THREADS)
 RELEASE_RUN_ir-125                = check-ir-125 POWER_THREADS=$(THREADS)
