@@ -440,11 +440,12 @@ list with its figure. The list as it stands:
        53.6 ps ahead of the top registers facing it at SS against 50 ps;
        each slice's latest register 650.8 to 710.8 ps at SS against
        500 ps
-   * - alignment-control corners
-     - a 29-cycle loop against 28 when a correction meets a Gram
-       command after a missed window; an occasion that starts while a
-       received occasion waits for the ready record is dropped without a
-       flag
+
+The alignment-control corners (a 29-cycle loop when a correction met a
+Gram command after a missed window, and an occasion dropped without a
+flag when it started while a received one waited for the ready record)
+are fixed in the top's RTL of d82d461. The layout of afa8e40 predates
+that change, and the release run rebuilds the top on it.
 
 The flat sessions print 7 pins
 inside the slices over the 320 ps slew limit (up to 658.6 ps at SS) that

@@ -109,7 +109,7 @@ line and not checked.
 
    * - check
      - RTL of 9a41cd6
-     - RTL of 69c074d (and of its merge)
+     - RTL of 69c074d
    * - ``make check-loop-corner``
      - FAIL, loops 25 x 213, 28 x 70, 29 x 7; occasion 3 dropped silently
      - PASS, loops 25 x 213, 28 x 77; occasion 3 counted as overruns
@@ -122,6 +122,12 @@ line and not checked.
    * - ``make check-reset-x`` from RTL
      - not run again
      - PASS, 0 unknown control values at both levels
+
+On the merge (d82d461, the bench as it was before the branch),
+``make check-loop-corner BENCH_CHECK_THREADS=3`` and ``make check-loop``
+gave the same loops and the same note line (``ERROR 000000ff, DROPS
+00001300, OCCASIONS 3``), both PASS. ``make sim`` and
+``make check-reset-x`` ran on 69c074d only.
 
 The combination of a slipped GRAM with its discard flag set (a tap
 overrun in the same cycle as a late CORRECT) is not run by any test. The

@@ -747,3 +747,12 @@ folder.
      - 
      - 
      - loop 29 cycles against 28 when a correction meets GRAM after a missed window; a start while an occasion waits for the ready record is dropped with no flag
+   * - alignment control corners fixed (``bench_corners``)
+     - d82d461 (top RTL)
+     - bench runs under the loop probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - check-loop-corner PASS: longest loop 28 cycles (25 x 213, 28 x 77); the refused occasion counted as 4,864 overruns; the top's layout not rebuilt on this RTL

@@ -33,13 +33,15 @@ both matrix SRAMs R0 at its east end, and the notch left to the FFT.*
 RTL of 9a41cd6). `srs_chest` passes on the fourth build (RTL 9a41cd6,
 route e105bb1) with both hold rounds of its ECO (afa8e40): 28 checks,
 setup +3.2 ps and hold +4.6 ps at their worst corners, run at fd1aecc.
-The design is not signed off as a whole. The release run (`make
-signoff`, about 8 hours here) has not been run, and three of our own
-checks fail: the top's clock skew and insertion at SS, flat timing
-(two `scan_in` paths into slice scan inputs in func, slice 6's lead and
-each slice's insertion at SS) and the alignment-control corners (a
-29-cycle loop against 28, and an occasion dropped without a flag).
-Each stands in `signoff/pending` with its figure.** The idle and
+The design is not signed off as a whole. Two of our own checks fail
+on that layout: the top's clock skew and insertion at SS, and flat
+timing (two `scan_in` paths into slice scan inputs in func, slice 6's
+lead and each slice's insertion at SS). Each stands in
+`signoff/pending` with its figure. The top's RTL has changed since
+(d82d461, both alignment-control corners fixed, the slice's RTL
+unchanged), so that layout is no longer the design's; the release run
+(`make signoff`, about 8 hours here, longer than a working session)
+rebuilds both levels on it and has not ended.** The idle and
 partial-load power ratios pass on the final netlists, and the top's
 scan chains flush on its final netlist. The RTL, reference model and
 testbench are complete at full size; sign-off's bench group passes on
@@ -83,7 +85,7 @@ estimates.
 | top clock distribution | port registers within 50.9 ps of the mean; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | sign-off: port-register skew clk_core 18.0 / 25.1 / 38.9 ps at SS / TT / FF, clock-pin slew 58.78 ps at TT (limit 60): pass; own check on 6_final: clk_core skew 148.1 ps SS (fails), 87.8 ps FF (passes), insertion 754.4 ps SS (fails), 459.5 ps FF; every slice within 50 ps of the registers facing it on the view's figures, slice 6 53.6 ps ahead at SS in flat timing | `closure`, afa8e40 |
 | fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]` | `full_pass`, 90b67bd |
 | fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles; N = 512: 295,138 of 296,912 | bench `full_load` and `n512`, f38ac5a |
-| alignment loop | at most 28 cycles | 25 cycles, 28 when a slice misses its window; 29 when that correction meets a Gram command (fails) | `bench_completion`; `bench_corners`, cd34f2f |
+| alignment loop | at most 28 cycles | 25 cycles, 28 when a slice misses its window, also when that correction meets a Gram command (29 before d82d461) | `bench_completion`; `bench_corners`, d82d461 |
 | slice cells | about 28,000 (estimate) | 56,838 logic cells at sign-off; 66,833 placed | `full_pass`, 29c61da |
 | top cells of its own | about 14,000 (estimate) | 37,187 at synthesis; at the clock stage 9,479 hold buffers, then 434 hold pads at global route, 925 in the ECO's first round and 542 in its second, with 24 clock pads, 13 repeaters and 2 balance pads taken out (10,500 and 352 on 9d21812, 18,514 hold buffers in the first pass) | `closure`, afa8e40 |
 | all placed cells | about 238,000 | 597,944 (8 x 66,833 and the top's 63,280 at the tree) | `full_pass`, 112f48b |
@@ -159,13 +161,11 @@ Open (each with its figure in `signoff/pending` or `runs/`):
 - own clock check: clk_core skew 148.1 ps and insertion 754.4 ps at SS
   (bars 101.7 and 500), set by the slice lead and the estimate errors of
   the trunk
-- alignment-control corners (`make check-loop-corner`, `runs/bench_corners.rst`):
-  the loop takes 29 cycles (limit 28) when a correction meets a Gram
-  command after a missed window, and an occasion that starts while a
-  received occasion waits for the ready record is dropped without a flag
-  or count. The interface describes that drop and the specification does
-  not, so the two documents disagree; the fix is an RTL change, not made
-  on the signed-off layout
+- the top's layout on the RTL of d82d461: the alignment-control corners
+  (`make check-loop-corner`, `runs/bench_corners.rst`) pass on the RTL
+  (longest loop 28 cycles; an occasion that starts while a received one
+  waits for the ready record is counted as overruns), and the top is
+  rebuilt on it by the release run
 - global route overflow 279 before the detailed route (DR-2 asks for
   none), on the slices' M6 strap rows; the detailed route reached 0
 - the design is about 2.5 times its planned size, which the
@@ -207,7 +207,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make chest-grt-probe PROBE_STAGE=4_cts PROBE_ADJ=0.25` | one global route of a saved top stage, not written back, for its overflow |
 | `signoff run signoff/srs_slice.toml --record`, `signoff run signoff/srs_chest.toml -D slice_variant=eco --record` | each level's whole sign-off, its figures into `runs/signoff.csv` |
 | `make chest-cts-trial CTS_TRIAL_NAME=name` | the top's clock stage up to its repair, on the placed database, with the trunk and balance figures and a skew and hold report; not written back |
-| `make check-phys-slice`, `make check-scan-flush`, `make check-flat-timing`, `make check-power-ratios`, `make check-ir-125`, `make check-loop`, `make check-loop-corner` | the project's own checks (`checks/`); `check-loop-corner` runs the alignment-control corners, which fail on the current RTL |
+| `make check-phys-slice`, `make check-scan-flush`, `make check-flat-timing`, `make check-power-ratios`, `make check-ir-125`, `make check-loop`, `make check-loop-corner` | the project's own checks (`checks/`); `check-loop-corner` runs the alignment-control corners |
 | `make signoff` | clears both levels' flow results, rebuilds both to GDS with the slice ECO, runs `signoff run` at each level and every own check, and prints one line a level; about 8 hours on this machine, longer than a working session |
 | `make signoff-resume` | takes a stopped `make signoff` up again on the same commit and build folder: build steps stamped with the commit's tree are passed over, the rest and every sign-off and own check run |
 | `make handoff HANDOFF_SIGNOFF=dir` | the hand-off views from the sign-off runs in `dir` (one folder a level) instead of the release run's, without its summary |
