@@ -756,3 +756,12 @@ folder.
      - 
      - 
      - check-loop-corner PASS: longest loop 28 cycles (25 x 213, 28 x 77); the refused occasion counted as 4,864 overruns; the top's layout not rebuilt on this RTL
+   * - release run, first part (``release``)
+     - d82d461
+     - slice to its views (the same layout as before), top through its detailed route
+     - -63.9 (top GR, estimate); -30.6 (top routed, before the ECO)
+     - 
+     - +7.1 (top GR); -25.8 (top routed, before the ECO)
+     - 235
+     - 0 router (top route)
+     - slice eco layout equal to the signed-off one (6_final.def and 6_final.v); top ECO stopped in its first round at the end of the session

@@ -39,9 +39,11 @@ timing (two `scan_in` paths into slice scan inputs in func, slice 6's
 lead and each slice's insertion at SS). Each stands in
 `signoff/pending` with its figure. The top's RTL has changed since
 (d82d461, both alignment-control corners fixed, the slice's RTL
-unchanged), so that layout is no longer the design's; the release run
-(`make signoff`, about 8 hours here, longer than a working session)
-rebuilds both levels on it and has not ended.** The idle and
+unchanged), so that layout is no longer the design's. The release run (`make
+signoff` on d82d461, `runs/release.rst`) rebuilt the slice to exactly its
+signed-off eco layout and the top through a detailed route with 0
+violations; the top's ECO, both sign-offs' verdicts and the own checks
+are still to run (`make signoff-resume`).** The idle and
 partial-load power ratios pass on the final netlists, and the top's
 scan chains flush on its final netlist. The RTL, reference model and
 testbench are complete at full size; sign-off's bench group passes on
@@ -143,12 +145,12 @@ Closed:
 
 Open (each with its figure in `signoff/pending` or `runs/`):
 
-- the release run: `make signoff` from an empty build folder takes about
-  8 hours on this machine by its stages' times (slice to its views 2.4
-  h, top through both ECO rounds 3.8 h, the top's sign-off 1.5 h), more
-  than a working session, and has not been run. `make signoff-resume`
-  takes a stopped run up again on the same commit; the figures here come
-  from the runs named in each row
+- the release run: `make signoff` from an empty build folder takes
+  about 8 hours on this machine, more than a working session. Its run on
+  d82d461 has built the slice (1 h 46 min, the same layout as the signed-off
+  one) and the top through its detailed route (1 h 13 min); the top's ECO,
+  sign-off and own checks are still to run with `make signoff-resume`.
+  The figures here come from the runs named in each row
 - own flat timing: func setup -9.4 ps at SS from `scan_in[25]` into
   slice 6's scan input, 313 ps of it on the slice's own wire from its pin,
   and func hold -5.3 ps at FF from `scan_in[19]` into slice 4's scan
