@@ -764,4 +764,4 @@ folder.
      - +7.1 (top GR); -25.8 (top routed, before the ECO)
      - 235
      - 0 router (top route)
-     - slice eco layout equal to the signed-off one (6_final.def and 6_final.v); top ECO stopped in its first round at the end of the session
+     - slice eco layout equal to the signed-off one (6_final.def and 6_final.v), SIGNOFF PASS with 29 checks and every own slice check passing; top ECO stopped in its first round at the end of the session

@@ -52,8 +52,33 @@ the rebuild gave the same files at every stage that we compared:
 
 The slice's sign-off and its own checks ran beside the top's build, at
 three threads, with the release's own targets (``make
-release-signoff-srs_slice`` and ``release-check-*``), on the same commit
-and build folder.
+release-signoff-srs_slice THREADS=3`` and ``release-check-*``), on the
+same commit and build folder, and took 2 h 24 min::
+
+   SIGNOFF PASS srs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Lock passed against the locked limits, and the record check found every
+figure equal to the committed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func, scan_capture
+     - +8.9 / +256.3 / +306.1
+     - +24.3 / +17.2 / +6.6
+   * - scan_shift
+     - +5,548.7 / +5,646.0 / +5,695.8
+     - +24.3 / +17.2 / +6.6
+
+Power 25.39 mW at TT (16.06 mW of it in the SRAMs' abstract views) and
+IR drop 0.239% are estimates. Our own slice checks all passed: SLVT
+2.13% and gated flops 90.24% (``phys-slice``), clk_core skew 69.6 ps and
+insertion 351.0 ps at SS (50.4 and 223.5 ps at FF), the scan flush, the
+slice's flat timing, and the four-state reset check from RTL and from
+the final netlist (1,400 cycles, no unknown control value).
 
 Top
 ---
@@ -103,6 +128,7 @@ Not run yet
 
 The top's ECO (both rounds, about 2.5 h here), its bump-fed drop, the
 top's sign-off and the top's own checks, ``make release-summary``, and
-``signoff run --release`` at either level. The figures in the README's
+``signoff run --release`` at either level. ``make signoff-resume`` runs
+the slice's sign-off and checks again as well. The figures in the README's
 table for the top are still those of the afa8e40 layout on the RTL of
 9a41cd6.

@@ -41,9 +41,10 @@ lead and each slice's insertion at SS). Each stands in
 (d82d461, both alignment-control corners fixed, the slice's RTL
 unchanged), so that layout is no longer the design's. The release run (`make
 signoff` on d82d461, `runs/release.rst`) rebuilt the slice to exactly its
-signed-off eco layout and the top through a detailed route with 0
-violations; the top's ECO, both sign-offs' verdicts and the own checks
-are still to run (`make signoff-resume`).** The idle and
+signed-off eco layout, which passes sign-off there (SIGNOFF PASS, 29
+checks, lock included) and every own slice check, and the top through a
+detailed route with 0 violations; the top's ECO, sign-off and own
+checks are still to run (`make signoff-resume`).** The idle and
 partial-load power ratios pass on the final netlists, and the top's
 scan chains flush on its final netlist. The RTL, reference model and
 testbench are complete at full size; sign-off's bench group passes on
