@@ -170,7 +170,9 @@ Open (each with its figure in `signoff/pending` or `runs/`):
   waits for the ready record is counted as overruns), and the top is
   rebuilt on it by the release run
 - global route overflow 279 before the detailed route (DR-2 asks for
-  none), on the slices' M6 strap rows; the detailed route reached 0
+  none), on the slices' M6 strap rows; the detailed route reached 0.
+  The release run's top on the RTL of d82d461 had 235 (222 on M7) and
+  also routed to 0 (`release`)
 - the design is about 2.5 times its planned size, which the
   specification records and leaves as built
 
