@@ -9,7 +9,7 @@ RELEASE_SLICE_RESULTS = $(SLICE_WORK)/results/asap7/srs_slice/$(RELEASE_SLICE_LA
 # design to the committed figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-resume release-clean release-build release-checks release-summary handoff
+.PHONY: signoff signoff-resume release-clean release-build release-restamp release-checks release-summary handoff
 
 # Checks run with -k, and their failures are ignored here so that every check runs. The summary then
 # fails unless every level has SIGNOFF PASS and every own check passed.
@@ -39,10 +39,14 @@ release-clean:
 
 # BUILD
 # Each step after a level's first runs on the saved database of the step before (SLICE_STAGE and
-# CHEST_STAGE do-), and leaves a stamp with the tree of the commit that it ran on; a checkout with
-# changes to tracked files stamps nothing. A step whose stamp matches is passed over.
+# CHEST_STAGE do-), and leaves a stamp with the key of its inputs on the commit that it ran on
+# (flow/release_key.sh: the content of the files that the build reads and the targets of the steps up
+# to it); a checkout with changes to tracked files stamps nothing. A step whose stamp matches is
+# passed over, so a commit that changes only a later step's inputs, or only text and records, keeps
+# the earlier steps' results.
 RELEASE_STAMPS := $(RELEASE_DIR)/stamps
-RELEASE_TREE = $(shell git rev-parse HEAD^{tree})
+RELEASE_STEP_LINES = printf '%s\t%s\n' $(foreach step,$(RELEASE_STEPS),'$(step)' '$(RELEASE_STEP_$(step))')
+RELEASE_KEY = $$($(RELEASE_STEP_LINES) | bash flow/release_key.sh $(1) $(2))
 RELEASE_CLEAN = $(if $(shell git status --porcelain --untracked-files=no),,1)
 RELEASE_STEPS := slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
   slice-eco slice-views chest-place chest-cts chest-grt chest-route chest-eco chest-bumps
@@ -69,14 +73,30 @@ release-build:
 
 release-step-%:
 	$(if $(RELEASE_STEP_$*),,$(error no release step named $*))
-	@if [ -n "$(RELEASE_CLEAN)" ] && [ "$$(cat $(RELEASE_STAMPS)/$* 2>/dev/null)" = "$(RELEASE_TREE)" ]; then \
-	  echo "release: $* already built on this commit, passed over"; \
+	@key=$(call RELEASE_KEY,HEAD,$*) || exit 1; \
+	if [ -n "$(RELEASE_CLEAN)" ] && [ "$$(cat $(RELEASE_STAMPS)/$* 2>/dev/null)" = "$$key" ]; then \
+	  echo "release: $* already built on these inputs, passed over"; \
 	else \
 	  rm -f $(RELEASE_STAMPS)/$* && \
 	  $(MAKE) --no-print-directory $(RELEASE_STEP_$*) && \
 	  mkdir -p $(RELEASE_STAMPS) && \
-	  if [ -n "$(RELEASE_CLEAN)" ]; then echo "$(RELEASE_TREE)" > $(RELEASE_STAMPS)/$*; fi; \
+	  if [ -n "$(RELEASE_CLEAN)" ]; then echo "$$key" > $(RELEASE_STAMPS)/$*; fi; \
 	fi
+
+# Stamps written before the keys held the tree of their commit. make release-restamp RESTAMP_FROM=commit
+# gives each stamp that holds that commit's tree the step's key on that commit, so that a step whose
+# inputs are the same on HEAD is passed over; the others keep a stamp that matches no key.
+release-restamp:
+	@test -n "$(RESTAMP_FROM)" || { echo "release-restamp: give RESTAMP_FROM=commit"; exit 1; }
+	@tree=$$(git rev-parse $(RESTAMP_FROM)^{tree}) || exit 1; \
+	for step in $(RELEASE_STEPS); do \
+	  if [ "$$(cat $(RELEASE_STAMPS)/$$step 2>/dev/null)" = "$$tree" ]; then \
+	    key=$(call RELEASE_KEY,$(RESTAMP_FROM),$$step) || exit 1; \
+	    echo "$$key" > $(RELEASE_STAMPS)/$$step; \
+	    if [ "$$key" = "$(call RELEASE_KEY,HEAD,$$step)" ]; then same="the same on HEAD"; else same="changed on HEAD"; fi; \
+	    echo "release-restamp: $$step from the tree of $(RESTAMP_FROM), inputs $$same"; \
+	  fi; \
+	done
 
 # SIGN-OFF AND OWN CHECKS
 RELEASE_SLICE_CHECKS := phys-slice scan-flush-slice flat-timing-slice reset-x-slice reset-x-slice-netlist

@@ -18,8 +18,8 @@
 # pin's setup slack under 10 ps at SS), the pads are legalized with every other cell locked, the wires
 # of the nets that they split are removed, and the top is routed again on its remaining wires: a new
 # global route for the guides, then the detailed router, which keeps every net that still has its
-# wire. Should the router stop on a pin without an access point, that pin's net loses its wire and the
-# route runs again, as in the slice's ECO (slice_eco.tcl).
+# wire. The route runs in a session of its own (top_eco_route.tcl): should the router stop on a pin
+# without an access point, that pin's net loses its wire and a new session routes again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] top_hold_pads.tcl]
 source [file join [file dirname [info script]] top_skew_pads.tcl]
@@ -100,26 +100,47 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# ROUTE AGAIN
+# ROUTE AGAIN, IN SESSIONS OF THEIR OWN
+# The wires of the split nets are removed and the database written for top_eco_route.tcl, which
+# routes it in a new session and writes the output. Should that session stop on a pin without an
+# access point (DRT-1231), the pin's net loses its wire here too and a new session routes again, up
+# to three sessions in all; a session that stops for any other reason stops this one.
 source [file join [file dirname [info script]] eco_route.tcl]
+set route_script [file join [file dirname [info script]] top_eco_route.tcl]
 dict for {name net} $touched {
   eco_route::destroy_wire $net
 }
-global_connect
-source_step_tcl PRE GLOBAL_ROUTE
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$eco_output.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-source_step_tcl PRE DETAIL_ROUTE
-eco_route::detailed_route_retry $block "top eco hold" 3 -output_drc $::env(REPORTS_DIR)/5_route_drc_$eco_output.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-if { ![design_is_routed] } {
-  error "top_eco_hold.tcl: nets left unrouted"
+set route_db ${eco_output}_unrouted
+set no_access $::env(RESULTS_DIR)/${eco_output}_no_access.txt
+set ::env(ECO_ROUTE_DB) $route_db
+set ::env(ECO_ROUTE_SDC) $eco_input
+set ::env(ECO_ROUTE_NO_ACCESS) $no_access
+set ::env(ECO_OUTPUT) $eco_output
+file delete -force $::env(RESULTS_DIR)/$eco_output.odb
+for { set attempt 1 } { 1 } { incr attempt } {
+  file delete -force $no_access
+  write_db $::env(RESULTS_DIR)/$route_db.odb
+  flush stdout
+  set failed [catch { exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $route_script >@ stdout 2>@ stderr } message]
+  if { !$failed } {
+    break
+  }
+  if { $attempt >= 3 || ![file exists $no_access] } {
+    error "top eco hold: route session $attempt stopped: $message"
+  }
+  set channel [open $no_access]
+  set net_name [string trim [read $channel]]
+  close $channel
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    error "top eco hold: route session $attempt named net $net_name, which is not found"
+  }
+  puts "top eco hold: route session $attempt stopped on DRT-1231; route again without the wire of $net_name"
+  eco_route::destroy_wire $net
 }
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb
-file copy -force $::env(RESULTS_DIR)/$eco_input.sdc $::env(RESULTS_DIR)/$eco_output.sdc
-puts "top eco hold: wrote $eco_output with $pads pads"
+if { ![file exists $::env(RESULTS_DIR)/$eco_output.odb] } {
+  error "top eco hold: the route session wrote no $eco_output.odb"
+}
+file delete -force $::env(RESULTS_DIR)/$route_db.odb
+puts "top eco hold: wrote $eco_output with $pads pads, routed in $attempt sessions"
