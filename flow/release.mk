@@ -17,9 +17,9 @@ SIGNOFF_ARGS ?=
 # The whole run takes longer than one working session on this machine (its stages' times in the
 # records: about 2.4 h for the slice to its views, 3.8 h for the top through both ECO rounds, 1.5 h
 # for the top's sign-off). signoff-resume takes a stopped run up again: each build step that ended
-# leaves a stamp with the commit's tree, and a step whose stamp matches the checkout is not run
-# again, so the run goes on from the step that was stopped, on the same commit and build folder.
-# The sign-off runs and own checks all run again.
+# leaves a stamp with the key of its inputs (BUILD below), and a step whose stamp matches the
+# checkout is not run again, so the run goes on from the step that was stopped, in the same build
+# folder. The sign-off runs and own checks all run again.
 signoff:
 	rm -rf $(RELEASE_DIR)
 	$(MAKE) --no-print-directory release-clean
@@ -133,7 +133,7 @@ release-signoff-srs_slice: | $(RELEASE_STATUS)
 
 release-signoff-srs_chest: | $(RELEASE_STATUS)
 	set -o pipefail; signoff run signoff/srs_chest.toml -D slice_variant=$(RELEASE_SLICE_LAYOUT) \
-	  --out $(RELEASE_SIGNOFF)/srs_chest -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(RELEASE_DIR)/srs_chest.signoff.log
+	  -D slice_run=$(RELEASE_SIGNOFF)/srs_slice --out $(RELEASE_SIGNOFF)/srs_chest -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(RELEASE_DIR)/srs_chest.signoff.log
 
 release-check-%: | $(RELEASE_STATUS)
 	$(if $(RELEASE_RUN_$*),,$(error no own check named $*))

@@ -3,9 +3,12 @@ design = "designs/srs_chest.json"
 
 # The early run in CI has no slice views: -D slice_views=rtl takes the slice by its RTL ports alone.
 # make chest-signoff sets slice_variant to eco once the slice's metal ECO has a layout.
+# slice_run is the folder of the slice's own sign-off run on the same GDS, which the levels check
+# reads: signoff run's default folder, or the release run's (flow/release.mk).
 [vars]
 slice_views = "built"
 slice_variant = "base"
+slice_run = "build/signoff/srs_slice"
 
 [files]
 synth = "build/flow_top/results/asap7/srs_chest/base/1_2_yosys.v"
