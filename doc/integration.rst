@@ -13,11 +13,11 @@ These notes give what chip integration needs at the block's boundary. The
 behaviour at the ports and registers is specified in the Interface
 document, and the processing in the SRS channel estimator specification.
 
-**The block is not signed off as a whole.** Each level passes sign-off on
-its current layout (the top on the layout of afa8e40, run at fd1aecc),
-but the release run that rebuilds both from a clean checkout has not
-been run, and three of our own checks fail (see Known limits). The
-pending list holds no row for the slice.
+**The block is not signed off as a whole.** Release 1.0 (Release 1.0
+note) is the layout of the release run on e2c72f2. The slice passes
+sign-off there; the top misses setup by 5.8 ps at SS on one path and
+the slew limit on one pin, and two of our own checks fail on it (see
+Known limits). The pending list holds no row for the slice.
 
 Outline and the FFT notch
 -------------------------
@@ -190,9 +190,11 @@ weight block's capture clock must therefore be built against the block's
 internal arrival and not against its pin. On the first routed top
 ``clk_core`` reached its latest register 1,109.4 ps after the pin at SS,
 with 351.4 ps of skew. The scripted distribution that replaces that tree
-puts the top's registers at about 690 to 740 ps after the pin at SS in
-its first clock stage (placement parasitics, not yet routed). The spread
-of the top's port registers is still open (see Known limits).
+puts the top's registers at 606.8 to 742.8 ps after the pin at SS on the
+release run's routed top (369.4 to 456.6 ps at FF), with the port
+registers within 39.4 ps of their mean at SS and 44.6 ps at FF (sign-off's
+bar is 50.9 ps). The own check's bars on skew and insertion at SS are
+still open (see Known limits).
 
 Streams and host
 ----------------
@@ -421,9 +423,9 @@ the same netlists: 774 MB, none of it committed. They are not a release.
 Known limits
 ------------
 
-Both levels pass sign-off on their current layouts: the slice on its
-eco layout and the top with the second hold round of its ECO
-(afa8e40). Each open item of the block stands in the sign-off pending
+Release 1.0 is the layout of the release run on e2c72f2. The slice
+passes sign-off (SIGNOFF PASS, 29 checks) and every own slice check. The
+top does not, and each of its open items stands in the sign-off pending
 list with its figure. The list as it stands:
 
 .. list-table::
@@ -431,25 +433,36 @@ list with its figure. The list as it stands:
 
    * - item
      - figure
+   * - setup at SS, func and scan_capture
+     - -5.8 ps on one endpoint, from the input port ``tap_tready`` to
+       ``u_align_ctrl/merge_active`` in the hub; the tap merge's
+       ``merge_done`` is combinational from ``tap_tready``. A weight block
+       that drives ``tap_tready`` later than the port budget's 510 ps
+       after the reference register's clock widens the miss
+   * - slew
+     - one pin, ``u_tap_merge/place18666/A``, 375.4 ps at SS against
+       320 ps, in every mode
    * - own clock check
-     - ``clk_core`` skew 148.1 ps at SS against 101.7 ps, insertion
-       754.4 ps at SS against 500 ps
+     - ``clk_core`` skew 136.1 ps at SS against 101.7 ps, insertion
+       742.8 ps at SS against 500 ps, ``clk_fabric`` insertion 608.3 ps at
+       SS, each slice's latest register 686.3 to 725.2 ps at SS; all pass
+       at FF
    * - own flat timing
-     - func setup -9.4 ps at SS and hold -5.3 ps at FF on two ``scan_in``
-       paths into slice scan inputs (both pass in scan_capture); slice 6
-       53.6 ps ahead of the top registers facing it at SS against 50 ps;
-       each slice's latest register 650.8 to 710.8 ps at SS against
-       500 ps
+     - func setup -7.3 ps at SS on the ``tap_tready`` path, scan_capture
+       -5.6 ps; func hold -11.1 ps at FF from
+       ``u_coef_broadcast/slice_coef_data[206]`` into slice 6, which the
+       slice's view passes; each slice's latest register 669.7 to
+       708.7 ps at SS against 500 ps
 
 The alignment-control corners (a 29-cycle loop when a correction met a
 Gram command after a missed window, and an occasion dropped without a
 flag when it started while a received one waited for the ready record)
-are fixed in the top's RTL of d82d461. The layout of afa8e40 predates
-that change, and the release run rebuilds the top on it.
+are fixed in the top's RTL of d82d461, on which the release was built.
 
-The flat sessions print 7 pins
-inside the slices over the 320 ps slew limit (up to 658.6 ps at SS) that
-neither level's sign-off sees: the slice's timing view gives an input
+On the release run's top the flat session in func at SS prints 9 pins
+inside the slices over the 320 ps slew limit (up to 692.8 ps, at
+``g_slice[1].u_slice/wire2624/A``) that neither level's sign-off sees
+(7 pins, up to 658.6 ps, on the layout of afa8e40): the slice's timing view gives an input
 pin's capacitance without the slice's own wire behind it, and the slice
 is signed off with a BUFx4 on its ports. A top that drives a slice input
 through a long wire of its own should be timed flat as well.

@@ -765,3 +765,21 @@ folder.
      - 235
      - 0 router (top route)
      - slice eco layout equal to the signed-off one (6_final.def and 6_final.v), SIGNOFF PASS with 29 checks and every own slice check passing; top ECO stopped in its first round at the end of the session
+   * - release run, top ECO on d82d461 (``release``)
+     - d82d461
+     - first ECO hold round's route, stopped
+     - -30.6 (before the round)
+     - 
+     - -25.8 (before the round)
+     - 
+     - 983 router markers held from round 3 to 64 after the in-session retry
+     - DRT-1231 on u_ingress/gate_iq[242]/SE; no result
+   * - release run, release 1.0 (``release``)
+     - e2c72f2
+     - both levels routed, ECO, sign-off and own checks
+     - slice +8.9; top -5.8 (sign-off, one endpoint)
+     - top -5.8
+     - slice +6.6, top +3.7 (FF)
+     - 235 (top GR)
+     - 0 router, 0 DRC, LVS pass at both levels
+     - slice SIGNOFF PASS (29); top not signed off: slack, electrical (one slew pin)

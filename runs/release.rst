@@ -123,12 +123,182 @@ registers).
        9a41cd6); stopped in its hold session at the end of the working
        session, so the step left no stamp and runs again whole
 
-Not run yet
------------
+ECO on d82d461: the route's retry
+---------------------------------
 
-The top's ECO (both rounds, about 2.5 h here), its bump-fed drop, the
-top's sign-off and the top's own checks, ``make release-summary``, and
-``signoff run --release`` at either level. ``make signoff-resume`` runs
-the slice's sign-off and checks again as well. The figures in the README's
-table for the top are still those of the afa8e40 layout on the RTL of
-9a41cd6.
+``make release-build THREADS=12`` took the run up again on d82d461 and
+passed over every stamped step. The ECO's first hold round gave 708 cells (17
+repeaters, 21 clock pads, and 670 hold buffers on 452 endpoints) and
+1,182 nets to route again. The detailed route stopped 4.5 minutes into its
+round 0 on a pin that no new cell touches::
+
+   [ERROR DRT-1231] Pin u_ingress/gate_iq\[242\]$_DFFE_PP_/SE does not have access point
+
+The script removed the wire of that pin's net (``net20645``, a branch of
+``scan_en``) and routed again in the same session, as the slice's ECO
+had done (``slice_eco``). That second attempt read 2,871, 1,087, 1,073
+and then 983 violations in every round from round 3 to round 46, each
+round taking a few seconds: it had taken over the stopped attempt's
+marker list, as in the slice's ECO, and could not clear it. The route
+check of the script stops a route that ends above 0, so the step failed
+(``rc=2``) at round 64 and wrote nothing.
+
+The fix, in e2c72f2, changes only the top ECO's scripts and the release
+targets:
+
+- each hold round's route runs in a session of its own
+  (``top_eco_route.tcl``) on a database that the hold round writes with
+  its pads legalized and the split nets' wires removed. A route that
+  stops on DRT-1231 names the pin's net; the hold round removes that
+  net's wire too and starts a new session, up to three in all
+- release stamps hold a key of each step's inputs in place of the
+  commit's tree (``flow/release_key.sh``): the content of every file that
+  the build reads, less text and records, and less the top ECO's scripts
+  for the steps ahead of ``chest-eco``, with the targets of the steps up
+  to it. ``make release-restamp RESTAMP_FROM=d82d461`` gave each stamp of
+  d82d461 its key, and every step up to ``chest-route`` has the same key
+  on e2c72f2, since the two commits differ only in ``flow/release.mk``,
+  ``flow/release_key.sh``, ``top_eco_hold.tcl`` and ``top_eco_route.tcl``
+
+The release commit is e2c72f2. The slice's sign-off and every own check
+ran again on it, beside the top's ECO.
+
+ECO on e2c72f2
+--------------
+
+``make release-build THREADS=12`` on e2c72f2, after the restamp, passed
+over every step up to ``chest-route`` and ran ``chest-eco`` (75 minutes)
+and ``chest-bumps``. Each figure below is from the ECO's own sessions on
+the route's own extraction at SS (hold at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - figures
+   * - first hold round
+     - before: setup -30.6 ps, hold -25.8 ps on 153 endpoints; 17
+       repeaters, 21 clock pads for useful skew (13 registers left), 670
+       hold buffers on 452 endpoints, 1,182 nets split or added. Route
+       session 1 stopped on DRT-1231 at the same pin as on d82d461; session
+       2, without the wire of ``net20645``, routed to 0 violations in 4
+       rounds (1,875, 116, 82, 0; 23 minutes, 19.4 GB peak)
+   * - second hold round
+     - before: setup -30.2 ps, hold +4.4 ps; 1 clock pad taken out
+       (``clk_pad_426``), 1 repeater, 1 clock pad, 92 hold buffers on 66
+       endpoints (43 fed by a slice), 158 nets; routed to 0 in one session
+       (509, 19, 12, 0; 22 minutes, 18.5 GB)
+   * - timing round
+     - before: setup -30.1 ps (TNS -65.8 ps), hold +6.8 ps; 129 cells to
+       SLVT in its first round and none in its second; 3 slew drivers and
+       1 clock-pin driver to SLVT; after: setup -5.1 ps on one endpoint,
+       hold +4.4 ps, one pin over the slew limit
+   * - final report
+     - 72,205 cells (fill and taps not counted: 143,903 fill cells,
+       14,853 taps), 9,148 registers, design area 251,776 um2 with the
+       slices and SRAMs, setup -5.14 ps, hold +4.44 ps, one slew
+       violation
+
+Two misses are left, both at the west arm's tap output:
+
+- setup -5.1 ps at SS from the input port ``tap_tready`` to
+  ``u_align_ctrl/merge_active`` in the hub (and -18.3 ps to
+  ``u_reg_mirror/occasion_done_q`` before the swaps). The tap merge's
+  ``merge_done`` is ``pop & head_end``, so the stream's ready goes
+  through the tap merge at the west edge and a 62 ps wire into the hub
+  in the same cycle. The capture register's clock arrives 98 ps before
+  that of the register that sets the port's input delay, and its hold
+  slack at FF (21.1 ps) left room for one clock pad where three were
+  needed, so the ECO left it to the swaps. A probe session on
+  ``5_4_eco_hold`` with its extraction read the path (not written back).
+- slew 375.4 ps against 320 ps at ``u_tap_merge/place18666/A``: the
+  repeater pass of both hold rounds found no free site in the box
+  between driver and loads (net ``u_tap_merge/net18666``), and after the
+  timing round's SLVT swaps of 3 slew drivers this pin stayed over.
+
+Sign-off and own checks on e2c72f2
+----------------------------------
+
+Beside the ECO, ``make release-signoff-srs_slice THREADS=3`` ran the
+slice's sign-off again on e2c72f2 (2 h 29 min)::
+
+   SIGNOFF PASS srs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the run on d82d461 and the committed record (setup
++8.9 ps SS, hold +6.6 ps FF, power 25.39 mW, IR 0.239%). Then every own
+check of both levels ran at two or three threads (``make
+release-check-*``); the results are in the release note.
+
+The top's sign-off, ``make release-signoff-srs_chest THREADS=10
+SIGNOFF_ARGS=--record``, ran twice. The first run (85 minutes) ended::
+
+   SIGNOFF FAIL srs_chest (not signed off): 26 passed; failed: slack, electrical, levels
+
+Its levels check looks for the slice's own run under
+``build/signoff/srs_slice``, the slice's [[macro]] naming no report,
+while the release targets of e2c72f2 write that run under
+``build/signoff_release``. Without it the top's power left out the
+slices (12.85 mW, against 216.2 mW on the afa8e40 layout). A link
+``build/signoff/srs_slice`` to the release's slice run, made by hand in
+the release's build folder, gave ``--only levels`` a PASS, and the whole
+sign-off ran again on it. d65a8b4, after the release commit, names that
+run in the slice's [[macro]] (``report``, with the folder in
+``slice_run``) and the release targets pass it. The second run:
+
+::
+
+   SIGNOFF FAIL srs_chest (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+in 98 minutes, with the lock passed against the locked limits and the
+levels check passed on the slice's run. ``--record`` wrote its 25
+figures to ``runs/signoff.csv`` (setup -5.808 ps, hold +3.733 ps, power
+215.95 mW, 10,390 excepted of 61,300 timed endpoints; 10,198 of 61,003
+on the afa8e40 layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func, scan_capture
+     - -5.8 / +82.2 / +130.5
+     - +8.3 / +8.5 / +3.7
+   * - scan_shift
+     - +6,457.5 / +6,552.4 / +6,607.6
+     - +8.3 / +8.5 / +3.7
+
+- slack: the one setup miss at SS is ``tap_tready`` to
+  ``u_align_ctrl/merge_active``, 1 of 20,228 endpoints
+- electrical: one pin over the slew limit in each mode and corner,
+  ``u_tap_merge/place18666/A`` at 375.4 / 346.4 / 330.6 ps
+- clocks: port-register skew of clk_core 39.4 / 37.0 / 44.6 ps (at most
+  50.9), clk_fabric 88.9 / 78.0 / 73.3 ps (at most 125), clock-pin slew
+  52.06 ps at TT (at most 60)
+- routing 0 router violations, DRC 0 violations (450,193 markers in 19
+  rules that stock blocks break too; 818 of 4,088 windows drawn), LVS
+  pass
+- power 215.95 mW at TT, each slice counted with the 25.39 mW of its own
+  run; IR 1.114% VDD and 1.349% VSS at full load against 2%, both at
+  ``clk_pad_270`` (estimates)
+- bench 16 items, gate-level simulation 24, coverage 99.35% of lines
+  and 98.17% of branches, mutants 93.3% (control 90%), equivalence, RTL
+  comparison, structure, crossings, constraints and exceptions pass
+
+Own checks of the top: ``phys-chest`` and ``flat-timing`` fail (figures
+in the pending list and the release note), the other eight pass.
+``make release-summary``::
+
+   srs_slice: SIGNOFF PASS srs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; own checks: phys-slice pass, scan-flush-slice pass, flat-timing-slice pass, reset-x-slice pass, reset-x-slice-netlist pass
+   srs_chest: SIGNOFF FAIL srs_chest (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record; own checks: phys-chest FAIL, scan-flush-chest pass, flat-timing FAIL, reset-x-chest pass, reset-x-chest-netlist pass, loop pass, loop-corner pass, power-ratios pass, sram-idle pass, ir-125 pass
+
+``signoff run signoff/srs_slice.toml -D layout=eco --release --out
+build/signoff_release/srs_slice_release -j 4`` started beside the top's
+second sign-off run and was still running when this record was written;
+its verdict is not recorded here. ``signoff run --release`` does not
+apply to the top, which has open items. ``make handoff THREADS=4`` wrote
+the release's hand-off views (52 files, 767 MB, not committed).
+
+Times on this machine: ``chest-eco`` 75 minutes at 12 threads, the
+slice's sign-off 2 h 29 min at 3 threads, the top's 85 and 98 minutes at
+10 threads, ``check-power-ratios`` about two hours at 2 threads.

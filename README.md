@@ -21,36 +21,22 @@ the ports on the north edge.*
 
 ![Routed top](doc/images/srs_chest.png)
 
-*The routed top (6_final of the fourth build: RTL 9a41cd6, floorplan
-5781a61, route e105bb1, ECO of afa8e40 in two hold rounds, drawn by
-`make chest-image CHEST_IMAGE_STAGE=6_final`): the west arm of six slices and the south arm
-of two as abstracts, the 10 um channels with the tap merge's first stages
-in front of each slice, the corridor and the hub with the top's logic,
-both matrix SRAMs R0 at its east end, and the notch left to the FFT.*
+*The routed top of release 1.0 (6_final of the release run on e2c72f2:
+RTL of d82d461, both ECO hold rounds and the timing round; drawn by
+`flow/scripts/slice_image.tcl` as in `make chest-image
+CHEST_IMAGE_STAGE=6_final`): the west arm of six slices and the south
+arm of two as abstracts, the 10 um channels with the tap merge's first
+stages in front of each slice, the corridor and the hub with the top's
+logic, both matrix SRAMs R0 at its east end, and the notch left to the
+FFT.*
 
-**Status: each level has SIGNOFF PASS on its current layout.
-`srs_slice` passes on its eco layout (28 checks, run again on the top
-RTL of 9a41cd6). `srs_chest` passes on the fourth build (RTL 9a41cd6,
-route e105bb1) with both hold rounds of its ECO (afa8e40): 28 checks,
-setup +3.2 ps and hold +4.6 ps at their worst corners, run at fd1aecc.
-The design is not signed off as a whole. Two of our own checks fail
-on that layout: the top's clock skew and insertion at SS, and flat
-timing (two `scan_in` paths into slice scan inputs in func, slice 6's
-lead and each slice's insertion at SS). Each stands in
-`signoff/pending` with its figure. The top's RTL has changed since
-(d82d461, both alignment-control corners fixed, the slice's RTL
-unchanged), so that layout is no longer the design's. The release run (`make
-signoff` on d82d461, `runs/release.rst`) rebuilt the slice to exactly its
-signed-off eco layout, which passes sign-off there (SIGNOFF PASS, 29
-checks, lock included) and every own slice check, and the top through a
-detailed route with 0 violations; the top's ECO, sign-off and own
-checks are still to run (`make signoff-resume`).** The idle and
-partial-load power ratios pass on the final netlists, and the top's
-scan chains flush on its final netlist. The RTL, reference model and
-testbench are complete at full size; sign-off's bench group passes on
-the RTL of 9a41cd6. Hand-off views of these layouts are built from
-their sign-off runs; release 1.0 has not been made. The top's figures
-here come from the layout of afa8e40 and its runs.
+**Status: release 1.0 (`doc/release.rst`) is the release run's layout
+on e2c72f2 (`runs/release.rst`), built by `make signoff` from an empty
+build folder and taken up across working sessions by its stamps. `srs_slice` is signed off: SIGNOFF PASS, 29 checks with
+the lock and record, and every own slice check passes. `srs_chest` is
+not signed off: its sign-off ends SIGNOFF FAIL with 27 checks passed, failing slack (setup -5.8 ps at SS in func and scan_capture on one path from the port `tap_tready` into the hub) and electrical (one pin at 375.4 ps against the 320 ps slew limit), and two of our own checks fail on it (the clock tree at SS and flat timing). Each miss stands in `signoff/pending` with its cause. The design is therefore not signed off as a
+whole.** The figures below come from the release run unless a row names
+another record.
 
 ## RTL freeze
 
@@ -63,8 +49,11 @@ these outlines:
 | `srs_chest` | L in 552.96 x 720.90 um, notch x 281.35 to 552.96, y 341.65 to 720.90 um (295,600 um2) | 1.08 to 551.88, 1.08 to 719.82 um, less the notch |
 
 An RTL change now needs a reason from a report, a review or a failing
-test. Five have landed since the freeze, four in 77c3d66 and one in
-9a41cd6, each with its reason. In 9a41cd6 the occasion count takes the
+test. Six have landed since the freeze, four in 77c3d66, one in 9a41cd6
+and one in d82d461, each with its reason. In d82d461 a CORRECT takes the
+command register ahead of a GRAM due in the same cycle (a 29-cycle loop
+before), and an occasion that starts while a received one waits for the
+ready record is refused and counted as overruns (a silent drop before). In 9a41cd6 the occasion count takes the
 last tap's acceptance from a register (`tap_tready` reached its clock
 gate in the hub 26.3 ps late at SS). In 77c3d66:
 a ready slice with no occasion sleeps at its top gate (idle power 26.1%
@@ -76,33 +65,36 @@ comparison).
 
 ## Targets and measured results
 
-Each figure names its record in `runs/` and the commit it was made on.
-Timing before routing is from estimated parasitics at SS, so it is an
+Each figure names its record in `runs/` and the commit it was made on;
+`release` is the release run on e2c72f2 (`runs/release.rst`). Timing
+before routing is from estimated parasitics at SS, so it is an
 estimate. Power and IR drop rest on the fakerams' abstract views and are
-estimates.
+estimates, and so are the paths that touch the SRAMs, whose timing views
+are typical only.
 
 | target | specification | measured | record, commit |
 |---|---|---|---|
-| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off on the rebuilt eco layout, func and scan_capture: setup +8.9 ps SS, +256.3 ps TT, +306.1 ps FF; hold in every mode +24.3 ps SS, +17.2 ps TT, +6.6 ps FF | `closure`, d5e7b11 (layout), 61ba887 (run) |
-| core clock, top | as above | routed top of the fourth build with both hold rounds of the ECO, sign-off: setup func and scan_capture +3.2 ps SS, +92.7 ps TT, +141.9 ps FF; hold in every mode +10.4 ps SS, +6.1 ps TT, +4.6 ps FF; scan_shift setup +6,356.9 ps SS. With the first round only (1cf0878): setup -19.3 ps SS, hold -5.9 ps FF | `closure`, afa8e40 (layout), fd1aecc (run) |
-| top clock distribution | port registers within 50.9 ps of the mean; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | sign-off: port-register skew clk_core 18.0 / 25.1 / 38.9 ps at SS / TT / FF, clock-pin slew 58.78 ps at TT (limit 60): pass; own check on 6_final: clk_core skew 148.1 ps SS (fails), 87.8 ps FF (passes), insertion 754.4 ps SS (fails), 459.5 ps FF; every slice within 50 ps of the registers facing it on the view's figures, slice 6 53.6 ps ahead at SS in flat timing | `closure`, afa8e40 |
-| fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]` | `full_pass`, 90b67bd |
-| fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles; N = 512: 295,138 of 296,912 | bench `full_load` and `n512`, f38ac5a |
-| alignment loop | at most 28 cycles | 25 cycles, 28 when a slice misses its window, also when that correction meets a Gram command (29 before d82d461) | `bench_completion`; `bench_corners`, d82d461 |
-| slice cells | about 28,000 (estimate) | 56,838 logic cells at sign-off; 66,833 placed | `full_pass`, 29c61da |
-| top cells of its own | about 14,000 (estimate) | 37,187 at synthesis; at the clock stage 9,479 hold buffers, then 434 hold pads at global route, 925 in the ECO's first round and 542 in its second, with 24 clock pads, 13 repeaters and 2 balance pads taken out (10,500 and 352 on 9d21812, 18,514 hold buffers in the first pass) | `closure`, afa8e40 |
-| all placed cells | about 238,000 | 597,944 (8 x 66,833 and the top's 63,280 at the tree) | `full_pass`, 112f48b |
-| slice utilization | 53% | 53.41% | `closure`, d5e7b11 |
-| slice routing | clean, M1 to M6 | base route 0 violations (2 in the first pass), eco layout 0 router and 0 DRC violations, signals on M2 to M5 | `closure`, d5e7b11 |
-| top routing | clean, M1 to M7 | global route overflow 279 (272 on M7, the slices' M6 strap rows as before); detailed route 0 violations after round 8 (40 minutes); the ECO's routes of 1,662 and 826 nets 0 after rounds 6 and 4; sign-off: routing, DRC and LVS pass | `closure`, e105bb1, 1cf0878, afa8e40 |
-| channels between slices | at most 10 um | 9.984 to 9.990 um | `full_pass`, d916fa0 |
-| flops behind clock gates | at least 90% per level | slice 90.24%, top 92.30% (routed top) | `closure`, d5e7b11 (slice), afa8e40 (top) |
-| SLVT share | at most 32% of cells | slice 2.13% (eco layout), top 3.54% (routed top after its ECO) | `closure`, d5e7b11 (slice), afa8e40 (top) |
-| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | sign-off: slice 0.239% (eco layout), routed top 0.917% VDD, 1.033% VSS (estimates); own check at 1.25 times full load on the final grids: top 0.843% / 0.814%, slice 0.311% / 0.324%, together 1.154% VDD, 1.139% VSS (estimates) | `closure`, 61ba887 (slice), afa8e40 (top) |
-| idle and partial-load power | at most 15% and 60% of full load | standard cells on the final netlists of both levels: idle 9.6%, partial 54.8% of 86.3 mW (estimate; the slices 1.3% and 50.7%, the top's own cells 97.0% and 98.3% of 7.5 mW); sign-off's full-load power on the routed top 216.2 mW at TT (estimate) | `closure`, afa8e40; `power_ratios`, e105bb1 |
-| no SRAM enable in idle | none asserted | none of 50 asserted, final netlists of both levels | `closure`, afa8e40 |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass on the eco layout, outline goal included, again on the top RTL of 9a41cd6 | `closure`, 61ba887, fc24700 (run) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (lock not applicable in the clean worktree where it ran; it passed in a first run from the main checkout on the same layout) | `closure`, afa8e40 (layout), fd1aecc (run) |
+| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off, func and scan_capture: setup +8.9 ps SS, +256.3 ps TT, +306.1 ps FF; scan_shift +5,548.7 / +5,646.0 / +5,695.8 ps; hold in every mode +24.3 ps SS, +17.2 ps TT, +6.6 ps FF: pass | `release`, e2c72f2 |
+| core clock, top | as above | sign-off, func and scan_capture: setup **-5.8 ps SS** on one endpoint (input port `tap_tready` to `u_align_ctrl/merge_active`), +82.2 ps TT, +130.5 ps FF; scan_shift +6,457.5 / +6,552.4 / +6,607.6 ps; hold in every mode +8.3 ps SS, +8.5 ps TT, +3.7 ps FF. Fails at SS | `release`, e2c72f2 |
+| top clock distribution | port registers within 50.9 ps of the mean; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | sign-off: port-register skew clk_core 39.4 / 37.0 / 44.6 ps at SS / TT / FF, clock-pin slew 52.06 ps at TT (limit 60): pass. Own check on 6_final: clk_core skew 136.1 ps SS (fails), 87.2 ps FF; insertion 742.8 ps SS (fails), 456.6 ps FF; clk_fabric insertion 608.3 ps SS (fails); every slice's registers -4.6 to +23.5 ps from the top registers facing them at SS, -6.9 to +33.9 ps at FF (pass); each slice's latest register 686.3 to 725.2 ps at SS (fails, bar 500) | `release`, e2c72f2 |
+| fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]`; met at sign-off in the top's timing above | `full_pass`, 90b67bd; `release` |
+| fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles; N = 512: 295,138 of 296,912 (sign-off's bench on the RTL of d82d461) | `release`, e2c72f2 |
+| alignment loop | at most 28 cycles | 25 cycles, 28 when a slice misses its window, also when that correction meets a Gram command (`make check-loop`, `make check-loop-corner`: pass) | `bench_corners`, d82d461; `release` |
+| slice cells | about 28,000 (estimate) | 56,838 logic cells at sign-off; 66,759 placed | `release`, e2c72f2 |
+| top cells of its own | about 14,000 (estimate) | 37,393 at synthesis, 57,342 placed at sign-off; 10,570 hold buffers (9,334 at the clock stage, 330 and 144 at global route, 670 and 92 in the ECO's hold rounds), 18.4% of the placed cells (18,514 in the first pass) | `release`, e2c72f2 |
+| all placed cells | about 238,000 | 591,414 (8 x 66,759 and the top's 57,342) | `release`, e2c72f2 |
+| slice utilization | 53% | 53.41% | `release`, e2c72f2 |
+| slice routing | clean, M1 to M6 | 0 router violations, 0 DRC violations (18,159 markers in 14 rules that stock blocks break too, not judged), LVS pass, signals on M2 to M5 | `release`, e2c72f2 |
+| top routing | clean, M1 to M7 | global route overflow 235 (222 on M7; DR-2 asks for none); detailed route 0 violations after round 6; the ECO's routes of 1,182 and 158 nets 0 after rounds 3 and 3; sign-off: 0 router violations, 0 DRC violations (450,193 markers in 19 rules that stock blocks break too, not judged), LVS pass | `release`, e2c72f2 |
+| channels between slices | at most 10 um | 9.984 to 9.990 um | `release`, e2c72f2 |
+| flops behind clock gates | at least 90% per level | slice 90.24%, top 91.80% | `release`, e2c72f2 |
+| SLVT share | at most 32% of cells | slice 2.13%, top 3.30% | `release`, e2c72f2 |
+| electrical, top | slew at most 320 ps, clock pins 60 ps | **one pin over**: `u_tap_merge/place18666/A` 375.4 ps SS, 346.4 ps TT, 330.6 ps FF, in every mode; clock pins pass | `release`, e2c72f2 |
+| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | sign-off at full load: slice 0.239%, top 1.114% VDD and 1.349% VSS (estimates); own check at 1.25 times full load on the final grids: top 1.221% VDD / 1.333% VSS, slice 0.311% / 0.324%, together 1.533% VDD and 1.657% VSS, within 3% (estimates) | `release`, e2c72f2 |
+| idle and partial-load power | at most 15% and 60% of full load | standard cells on the final netlists of both levels: idle 9.4%, partial 54.6% of 86.0 mW (estimate; the slices 1.3% and 50.7% of 78.8 mW, the top's own cells 96.9% and 98.2% of 7.2 mW): pass | `release`, e2c72f2 |
+| no SRAM enable in idle | none asserted | none of 50 asserted in the idle window, on the final netlists of both levels: pass | `release`, e2c72f2 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 29 checks, lock and record included; `signoff run --release` on it was still running when these figures were written, so the release bars are not yet recorded | `release`, e2c72f2 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (LVS, DRC, routing, clocks, levels, power 215.95 mW at TT and IR 1.114% / 1.349%, estimates); slack and electrical fail, as above; the lock passed | `release`, e2c72f2 |
 
 ## What is closed and what is open
 
@@ -111,74 +103,70 @@ Closed:
 - specification (`doc/spec.rst`), interface and register map
   (`doc/interface.rst`), design review with DR-1 to DR-30
   (`doc/design_review.rst`), floorplans (`doc/floorplan.rst`,
-  `doc/floorplan_slice.rst`), integration notes (`doc/integration.rst`)
+  `doc/floorplan_slice.rst`), integration notes (`doc/integration.rst`),
+  release note (`doc/release.rst`)
 - bit-accurate reference model and generated cases (`model/`,
   `tests/cases/`)
-- RTL of both levels, with one fit lane (`rtl/`), and its five changes
-  after the freeze
-- self-checking testbench of 12 runs, all passing on the RTL of 77c3d66
-  (`tb/`), and the clock probe around it (`make sim-clock`, 12 of 12);
-  sign-off's bench group (16 items), coverage and mutants pass on the RTL
-  of 9a41cd6 at the top; coverage 99.26% of lines and 97.00% of branches
-  at the slice, mutants 90%
+- RTL of both levels, with one fit lane (`rtl/`), and its changes after
+  the freeze
+- self-checking testbench (`tb/`) and the clock probe around it (`make
+  sim-clock`); in the release run, sign-off's bench group (16 items at
+  the top, 4 at the slice), gate-level simulation of every workload on
+  the final netlists (24 and 2 items), coverage (top 99.35% of lines and
+  98.17% of branches, slice 99.26% and 97.00%) and mutants (top 93.3%,
+  control 90%; slice 90%) pass
 - constraints for `func`, `scan_shift` and `scan_capture` at both levels
-- `srs_slice`: rebuilt from committed scripts with the banks lifted in its
-  floorplan, through its ECO, SIGNOFF PASS with 28 checks (run at
-  61ba887, and again on the top RTL of 9a41cd6); own checks on that layout pass (utilization, SLVT share,
-  gated flops, layers, clock skew and insertion)
-- `srs_chest`: rebuilt from synthesis with committed scripts (route of
-  e105bb1, ECO of afa8e40 in two hold rounds), SIGNOFF PASS with 28
-  checks (run at fd1aecc): setup and hold in every mode at SS, TT and FF,
-  clocks (port-register skew and clock-pin slew), electrical, routing (0
-  router violations), DRC, LVS, macros, levels, the final netlist on
-  every bench workload (gatesim, power 216.2 mW at TT and IR 0.917% /
-  1.033%, estimates), equivalence, the RTL comparison, structure,
-  crossings and constraints; every slice's registers within 50 ps of
-  the top registers facing them on the views' figures (our clock
-  check); idle and partial-load power within their bars on the final
-  netlists, no SRAM enable in idle, IR drop at 1.25 times full load
-  within 3%, and the scan chains flush on the final netlist;
-  utilization, SLVT share, gated flops, layers and channels pass our own
-  check
-- every path from a slice into the top meets its hold in flat timing:
-  the ECO pads endpoints fed by a slice to 35 ps more, since the slice's
-  views read its clock-to-output late (`doc/integration.rst`)
+- `srs_slice`: the release run rebuilt it from committed scripts to the
+  same eco layout as before (equal `6_final.def` and netlist), SIGNOFF
+  PASS with 29 checks, and every own slice check passes (utilization,
+  SLVT share, gated flops, layers, clock skew and insertion, scan flush,
+  the slice's flat timing, the four-state reset check from RTL and from
+  the final netlist)
+- `srs_chest`, in the release run: equivalence, the RTL comparison (every
+  register paired), structure, crossings, constraints and exceptions,
+  the sign-off clocks check (port-register skew and clock-pin slew at
+  every corner), hold in every mode at SS, TT and FF, setup at TT and FF,
+  routing, DRC and LVS, macros, grid, IR drop and power pass; of our own
+  checks the scan flush and the four-state reset check (RTL and final
+  netlist), the alignment loops, the physical checks (utilization, SLVT
+  share, gated flops, layers, channels) and the slices' clock offsets
+  against the top registers facing them pass
+- `make signoff` from an empty build folder, taken up with `make
+  signoff-resume` or `make release-build` across sessions by the stamps of
+  each step's inputs
 
-Open (each with its figure in `signoff/pending` or `runs/`):
+Open (each with its figure in `signoff/pending` or `runs/release.rst`):
 
-- the release run: `make signoff` from an empty build folder takes
-  about 8 hours on this machine, more than a working session. Its run on
-  d82d461 has built the slice (1 h 46 min, the same layout as the signed-off
-  one) and the top through its detailed route (1 h 13 min); the top's ECO,
-  sign-off and own checks are still to run with `make signoff-resume`.
-  The figures here come from the runs named in each row
-- own flat timing: func setup -9.4 ps at SS from `scan_in[25]` into
-  slice 6's scan input, 313 ps of it on the slice's own wire from its pin,
-  and func hold -5.3 ps at FF from `scan_in[19]` into slice 4's scan
-  input (both pass in scan_capture); slice 6's registers 53.6 ps ahead of
-  the top registers facing them at SS (bar 50); each slice's latest
-  register at 650.8 to 710.8 ps at SS (bar 500). The flat sessions also
-  print 7 pins inside the slices over the slew limit (up to 658.6 ps at
-  SS): the slice's view leaves out the slice's wire behind its input
-  pins, and no check judges them yet
-- own clock check: clk_core skew 148.1 ps and insertion 754.4 ps at SS
-  (bars 101.7 and 500), set by the slice lead and the estimate errors of
-  the trunk
-- the top's layout on the RTL of d82d461: the alignment-control corners
-  (`make check-loop-corner`, `runs/bench_corners.rst`) pass on the RTL
-  (longest loop 28 cycles; an occasion that starts while a received one
-  waits for the ready record is counted as overruns), and the top is
-  rebuilt on it by the release run
-- global route overflow 279 before the detailed route (DR-2 asks for
-  none), on the slices' M6 strap rows; the detailed route reached 0.
-  The release run's top on the RTL of d82d461 had 235 (222 on M7) and
-  also routed to 0 (`release`)
+- the top's setup at SS: -5.8 ps in func and scan_capture on one path,
+  from the input port `tap_tready` to `u_align_ctrl/merge_active` in the
+  hub. The tap merge's `merge_done` is `pop & head_end`, so the stream's
+  ready crosses from the west edge into the hub in the same cycle; our
+  flat timing reads -7.3 ps on the same path. The fix is in the RTL: take
+  `merge_done` from a register in the tap merge. `merge_active` then
+  holds one cycle longer, and a Gram command due in that cycle would be
+  discarded, so a test of that case comes first
+- the top's slew: one pin, `u_tap_merge/place18666/A`, 375.4 ps at SS
+  against 320 ps, on a 182 um net whose box between driver and load has
+  no free site for a repeater
+- own clock check at SS: clk_core skew 136.1 ps (bar 101.7) and
+  insertion 742.8 ps (bar 500), clk_fabric insertion 608.3 ps, each
+  slice's latest register 686.3 to 725.2 ps; all pass at FF
+- own flat timing: func setup -7.3 ps at SS (the `tap_tready` path
+  above), scan_capture -5.6 ps, and func hold -11.1 ps at FF from
+  `u_coef_broadcast/slice_coef_data[206]` into slice 6's
+  `coef_data_q[14]` (the slice's view passes it); each slice's latest
+  register 669.7 to 708.7 ps at SS (bar 500). The flat session in func at
+  SS also prints 9 pins inside the slices over the slew limit (up to
+  692.8 ps): the slice's view leaves out the slice's wire behind its
+  input pins, and no check judges them yet
+- global route overflow 235 before the detailed route (DR-2 asks for
+  none), on the slices' M6 strap rows and M7; the detailed route reached 0
 - the design is about 2.5 times its planned size, which the
   specification records and leaves as built
 
 ## Hand-off views
 
-`make handoff` writes into `build/handoff/`, from the signed-off
+`make handoff` writes into `build/handoff/`, from the release run's
 databases and sign-off runs: the merged GDS of the top (`gds/`), the
 slice's LEF and its Liberty views at SS, TT and FF (`lef/`, `lib/`), the
 final netlists of both levels (`netlist/`), sign-off's SPEF of each level
@@ -186,10 +174,8 @@ at SS, TT and FF (`spef/`), each mode's SDC at both levels written as
 plain SDC from the final databases (`sdc/`), the power reports of the
 three workloads for the top and each slice with the ratio table and the
 drop analyses at 1.25 times full load (`power/`), and each level's
-sign-off report (`signoff/`). None of it is committed. The views of the
-current layouts were built with `make handoff
-HANDOFF_SIGNOFF=build/signoff_full` from the runs named above; a release
-run's hand-off also carries its summary.
+sign-off report with the release summary (`signoff/`). None of it is
+committed. The release run's hand-off was built with `make handoff THREADS=4` in its build folder: 52 files, 767 MB (1 GDS, 1 LEF, 3 Liberty views, 2 netlists, 6 SPEF, 6 SDC, 30 power and drop files, 3 sign-off files with the summary). They hand over a top that is not signed off.
 
 ## Using it
 
@@ -214,7 +200,8 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make chest-cts-trial CTS_TRIAL_NAME=name` | the top's clock stage up to its repair, on the placed database, with the trunk and balance figures and a skew and hold report; not written back |
 | `make check-phys-slice`, `make check-scan-flush`, `make check-flat-timing`, `make check-power-ratios`, `make check-ir-125`, `make check-loop`, `make check-loop-corner` | the project's own checks (`checks/`); `check-loop-corner` runs the alignment-control corners |
 | `make signoff` | clears both levels' flow results, rebuilds both to GDS with the slice ECO, runs `signoff run` at each level and every own check, and prints one line a level; about 8 hours on this machine, longer than a working session |
-| `make signoff-resume` | takes a stopped `make signoff` up again on the same commit and build folder: build steps stamped with the commit's tree are passed over, the rest and every sign-off and own check run |
+| `make signoff-resume` | takes a stopped `make signoff` up again in the same build folder: a build step whose stamp holds the key of its inputs on this commit (`flow/release_key.sh`) is passed over, the rest and every sign-off and own check run; `make release-build` runs the build steps alone |
+| `make release-restamp RESTAMP_FROM=commit` | gives each stamp that holds that commit's tree (stamps written before the keys) the step's key on that commit, so that steps whose inputs are unchanged are passed over |
 | `make handoff HANDOFF_SIGNOFF=dir` | the hand-off views from the sign-off runs in `dir` (one folder a level) instead of the release run's, without its summary |
 | `make handoff` | copies the hand-off views from the signed-off databases into `build/handoff/`, and fails naming each missing input |
 
