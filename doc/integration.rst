@@ -389,11 +389,10 @@ Hand-off
 ``make signoff`` has rebuilt both levels and run sign-off and our own
 checks. It stops and names every input that is missing. With
 ``HANDOFF_SIGNOFF`` it takes the sign-off runs of another folder and
-writes ``signoff/source.txt`` in place of the release summary. The views
-of the current layouts were built that way, from the runs in
-``build/signoff_full`` (the top's SIGNOFF PASS on the layout of afa8e40
-and the slice's on its eco layout), with the power and drop reports of
-the same netlists: 774 MB, none of it committed. They are not a release.
+writes ``signoff/source.txt`` in place of the release summary. Release
+1.0's views were built from the release run on e2c72f2 (52 files,
+767 MB, none of it committed); the top among them is not signed off
+(see Known limits).
 
 .. list-table::
    :header-rows: 1
