@@ -13,7 +13,8 @@ that touch the SRAMs rest on their abstract, typical-only views and are
 estimates.
 
 **State.** ``srs_slice`` is signed off: SIGNOFF PASS with 29 checks,
-and ``signoff run --release`` on it, started at four threads beside the top's sign-off, was still running when this note was written; its verdict is not recorded here. ``srs_chest`` is not signed off: its sign-off ends
+and ``signoff run --release`` on the same layout also ends SIGNOFF
+PASS with 29 checks. ``srs_chest`` is not signed off: its sign-off ends
 SIGNOFF FAIL with 27 checks passed, failing slack (setup -5.8 ps at SS
 on one path) and electrical (one pin over the slew limit). Release 1.0
 therefore hands the top over as a layout that is not signed off, with its misses and
@@ -70,7 +71,8 @@ Per level
      - 66,759 placed (56,838 logic); 53.41%; 2.13%; 90.24%
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks, lock and record included; ``signoff run --release`` on it, started at four threads beside the top's sign-off, was still running when this note was written; its verdict is not recorded here
+     - SIGNOFF PASS, 29 checks, lock and record included; with
+       ``--release`` also SIGNOFF PASS, 29 checks
 
 .. list-table:: srs_chest, sign-off on the release run
    :header-rows: 1

@@ -293,9 +293,12 @@ in the pending list and the release note), the other eight pass.
    srs_chest: SIGNOFF FAIL srs_chest (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record; own checks: phys-chest FAIL, scan-flush-chest pass, flat-timing FAIL, reset-x-chest pass, reset-x-chest-netlist pass, loop pass, loop-corner pass, power-ratios pass, sram-idle pass, ir-125 pass
 
 ``signoff run signoff/srs_slice.toml -D layout=eco --release --out
-build/signoff_release/srs_slice_release -j 4`` started beside the top's
-second sign-off run and was still running when this record was written;
-its verdict is not recorded here. ``signoff run --release`` does not
+build/signoff_release/srs_slice_release -j 4`` ran beside the top's
+second sign-off run (2 h 14 min)::
+
+   SIGNOFF PASS srs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``release`` true in its report and no check left out. ``signoff run --release`` does not
 apply to the top, which has open items. ``make handoff THREADS=4`` wrote
 the release's hand-off views (52 files, 767 MB, not committed).
 

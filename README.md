@@ -93,7 +93,7 @@ are typical only.
 | static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | sign-off at full load: slice 0.239%, top 1.114% VDD and 1.349% VSS (estimates); own check at 1.25 times full load on the final grids: top 1.221% VDD / 1.333% VSS, slice 0.311% / 0.324%, together 1.533% VDD and 1.657% VSS, within 3% (estimates) | `release`, e2c72f2 |
 | idle and partial-load power | at most 15% and 60% of full load | standard cells on the final netlists of both levels: idle 9.4%, partial 54.6% of 86.0 mW (estimate; the slices 1.3% and 50.7% of 78.8 mW, the top's own cells 96.9% and 98.2% of 7.2 mW): pass | `release`, e2c72f2 |
 | no SRAM enable in idle | none asserted | none of 50 asserted in the idle window, on the final netlists of both levels: pass | `release`, e2c72f2 |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 29 checks, lock and record included; `signoff run --release` on it was still running when these figures were written, so the release bars are not yet recorded | `release`, e2c72f2 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 29 checks, lock and record included; `signoff run --release` on the same layout: SIGNOFF PASS, 29 checks, with the release bars (report.json: release true, nothing left out) | `release`, e2c72f2 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (LVS, DRC, routing, clocks, levels, power 215.95 mW at TT and IR 1.114% / 1.349%, estimates); slack and electrical fail, as above; the lock passed | `release`, e2c72f2 |
 
 ## What is closed and what is open
