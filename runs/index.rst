@@ -774,6 +774,15 @@ folder.
      - 
      - 983 router markers held from round 3 to 64 after the in-session retry
      - DRT-1231 on u_ingress/gate_iq[242]/SE; no result
+   * - release run, the top's first sign-off (``release``)
+     - e2c72f2
+     - sign-off of the release top, levels without the slice's run
+     - -5.8
+     - -5.8
+     - +3.7 (FF)
+     - 
+     - 0 router, 0 DRC, LVS pass
+     - SIGNOFF FAIL: slack, electrical, levels (no slice run under build/signoff; power 12.85 mW without the slices); led to d65a8b4 and a second run
    * - release run, release 1.0 (``release``)
      - e2c72f2
      - both levels routed, ECO, sign-off and own checks
