@@ -211,11 +211,13 @@ document gives the full port and register behaviour.
 - When occasions arrive faster than one an engine period, some are lost.
   Samples for a busy bank pair are dropped and counted as overruns, and an
   occasion that starts while a received occasion still waits for the
-  engine is ignored with no flag (Interface, "Outcomes where requests
-  meet").
+  engine is refused, and its samples on the streams of the ready slices
+  are dropped and counted as overruns (Interface, "Outcomes where
+  requests meet").
 - ``tap_tready`` may be held low for any time. The taps then wait in the
-  slices. If they have not all left when the next occasion's Gram product
-  is due, that occasion's taps are discarded and ``TAP_OVERRUN`` is set.
+  slices. If the taps of any earlier occasion have not all left when an
+  occasion's Gram product is due, that occasion's taps are discarded and
+  ``TAP_OVERRUN`` is set.
 - The AHB slave takes 32-bit word transfers of any burst type as single
   transfers, takes SEQ as NONSEQ and BUSY as IDLE, ignores ``hprot``, and
   answers every transfer ``OKAY``. It inserts wait states only on a
@@ -226,8 +228,8 @@ Resets
 
 Both resets are asserted asynchronously and released through two-flop
 synchronizers in the top. All other flops reset synchronously. A reset
-ends for the logic on the second rising edge of its clock after the port
-rises.
+ends for the logic on the second or third rising edge of its clock after
+the port rises.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +242,8 @@ rises.
      - every occasion, the core's mirror of the registers, status, errors,
        counts and every slice. The mirror then restores the registers from
        the fabric side within one sweep, and enabled slices start again.
+       The matrix store keeps its words. A word on its way at the reset
+       takes effect or is lost.
    * - ``rst_fabric_n``
      - 8 ``clk_fabric`` cycles
      - the register file, so ``RUN`` falls and the slices drain and stop as

@@ -102,9 +102,9 @@ AHB-Lite slave
 
 The slave supports 32-bit word transfers (``hsize`` 2) of any burst type.
 Other sizes and unmapped addresses give an ``OKAY`` response, reads return
-zero and writes are ignored. ``hprot`` is not used. The slave inserts wait
-states only on a ``MAT_ADDR`` write while the previous matrix word is still
-on its way to the core (at most 40 fabric cycles).
+zero and writes are ignored and set no flag. ``hprot`` is not used. The
+slave inserts wait states only on a ``MAT_ADDR`` write while the previous
+matrix word is still on its way to the core (at most 40 fabric cycles).
 
 Registers
 ---------
@@ -138,8 +138,9 @@ All registers are 32 bits at word addresses. Fields not listed read zero.
      - ``STATUS``
      - RO
      - 0
-     - [7:0] slice ready, [15:8] slice busy, [16] core idle,
-       [17] matrix word pending
+     - [7:0] slice ready, [15:8] slice busy (the slice holds an occasion,
+       or an occasion record of the top holds the slice), [16] core idle
+       (no occasion record of the top in use), [17] matrix word pending
    * - 0x010
      - ``ERROR``
      - W1C
@@ -216,9 +217,11 @@ Outcomes where requests meet
 ``CTRL``, ``SLICE_EN``, the configuration registers, ``MAT_DATA`` and
 ``MAT_ADDR`` are held on the fabric side. ``STATUS``, ``ERROR``, ``DROPS``
 and ``OCCASIONS`` are copies that the status channel brings from the core,
-so they show the core's values as of the last status transfer. The
-matrix pending bit (``STATUS`` [17], ``MAT_ADDR`` [31]) and ``CFG_LOCKED``
-are kept on the fabric side.
+so they show the core's values as of the last status transfer. A change in
+the core reaches them within 9 ``clk_fabric`` plus 6 ``clk_core`` cycles
+(28.6 ns), except as the ``ERROR`` rows below give. The matrix pending bit
+(``STATUS`` [17], ``MAT_ADDR`` [31]) and ``CFG_LOCKED`` are kept on the
+fabric side.
 
 .. list-table::
    :header-rows: 1
@@ -286,11 +289,12 @@ are kept on the fabric side.
        ``CORRECT`` is dropped. ``ABANDON`` is set.
    * - a slice's correlation burst outside the window
      - the slice leaves the occasion, ``WINDOW_MISS`` set
-   * - a Gram product while the previous occasion's taps are still leaving
+   * - a Gram product while the taps of any earlier occasion are still
+       leaving
      - the new occasion's taps are discarded, ``TAP_OVERRUN`` set. The top
        decides in the ``GRAM``'s slot at its command register, 12 cycles
        before the Gram product starts (T_g - 12), also when a ``CORRECT``
-       takes that slot. The previous taps count as leaving up to and
+       takes that slot. The earlier taps count as leaving up to and
        including the cycle in which their last beat is accepted.
    * - an ``ERROR`` clear and a new error of the same bit in one cycle
      - the bit stays set
@@ -299,24 +303,24 @@ are kept on the fabric side.
      - an error raised before the clear reaches the core is cleared with
        it. One raised in that cycle or later stays set.
    * - a read of ``ERROR`` after a W1C write to it
-     - a read in the very next transfer still returns the bits that the
-       write clears, except ``CFG_LOCKED``, which clears at once. From the
-       transfer after that the bits read cleared. Errors raised in the
+     - a read whose address phase is the write's data phase still returns
+       the bits that the write clears, except ``CFG_LOCKED``, which clears
+       at once. Any later read returns them cleared. Errors raised in the
        core after the clear show only from the third status transfer
        received after the clear has completed, because the first two may
        carry a status taken before the clear.
    * - a W1C write to ``ERROR`` while an earlier clear is still crossing
      - both take effect, in order. Clears written while one waits for the
        channel are merged into one.
-   * - an AHB access during a fabric reset, or in the two ``clk_fabric``
-       cycles after ``rst_fabric_n`` rises
+   * - an AHB access during a fabric reset, or in the two or three
+       ``clk_fabric`` cycles after ``rst_fabric_n`` rises
      - ignored, ``hreadyout`` high, ``OKAY``; the slave leaves reset on the
-       second rising edge after ``rst_fabric_n`` rises, and the first
-       transfer whose address phase follows that edge is served
-   * - samples during a core reset, or in the two ``clk_core`` cycles after
-       ``rst_core_n`` rises
-     - ignored; the core leaves reset on the second rising edge after
-       ``rst_core_n`` rises
+       second or third rising edge after ``rst_fabric_n`` rises, and the
+       first transfer whose address phase follows the third edge is served
+   * - samples during a core reset, or in the two or three ``clk_core``
+       cycles after ``rst_core_n`` rises
+     - ignored; the core leaves reset on the second or third rising edge
+       after ``rst_core_n`` rises
    * - a register write in flight across a core or fabric reset
      - takes effect with its data or is lost
 
@@ -359,7 +363,10 @@ All slice ports are registered inside the slice and are on ``clk_core``.
      - request for the oldest waiting row
    * - ``sts_overrun``, ``sts_tag_error``, ``sts_busy``
      - out
-     - one-cycle pulses a dropped sample; busy while any occasion is held
+     - one-cycle pulses a dropped sample. ``sts_busy`` is high from the
+       third cycle after a start sample that the slice takes is at its
+       ``fft_`` port, until the cycle after the slice holds no occasion
+       (its engine finished and its last row's eighth word sent).
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
      - scan
@@ -404,8 +411,10 @@ and the table gives what the slice does if they do.
      - the engine starts again on the new occasion and the one in progress
        is lost. The top sends ``FIT`` no closer than ``P_e``, so this does
        not arise.
-   * - ``tap_pull`` while a row is being sent, or with no row waiting
-     - ignored
+   * - ``tap_pull`` up to the sixth word of a row being sent, or with no
+       row waiting
+     - ignored. A pull in the seventh or eighth word requests the next
+       row.
    * - two or more slices reaching their configuration replay together
      - slices that ask in the same cycle share one replay of the 14
        registers. A slice that asks while a replay runs gets the next one.
