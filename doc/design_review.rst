@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began,
 by working concrete cases through it. A second reading of the plan added
-DR-12 to DR-16. Each finding below was shown with a failing case. The
+DR-12 to DR-16. The change that ends every occasion record, drops a
+slice's occasion at a window and isolates the register channels from a
+core reset was reviewed the same way (DR-31 to DR-36). Each finding below was shown with a failing case. The
 table gives the fix now in the specification and the test or run that
 covers it. Bench runs are named as in ``tb/runs.txt``.
 
@@ -268,3 +270,46 @@ through them. Findings that a run or test has not yet answered say so.
      - low
      - None yet.
      - open
+   * - DR-31
+     - A watchdog end or a window removal sends ``END`` drop, and a start
+       sample taken in that cycle or the next reaches the slice first. The
+       slice then drops the new occasion while the top keeps its record.
+     - medium
+     - Slices with ``END`` drop pending or in the command register count
+       as having no free pair, so that start refuses them.
+     - reasoning by cycle count and a reduced simulation in the review;
+       no bench run places a start in those cycles
+   * - DR-32
+     - The record watchdog abandons an occasion whose hops are 2^20
+       cycles or more apart, which the stream rules did not forbid.
+     - medium
+     - The sample stream rules limit idle time within an occasion to
+       less than 2^20 cycles, which every slot's hops meet.
+     - ``record_timeout`` (the limit itself), ``full_load``
+   * - DR-33
+     - Two ``MAT_ADDR`` writes in a row during a core reset still gave
+       one wait state from the first write's commit pulse.
+     - low
+     - The commit's busy flag is masked while the fabric sees the core
+       in reset.
+     - ``mat_addr_core_reset``
+   * - DR-34
+     - A ``MAT_ADDR`` write in the two or three fabric cycles after
+       ``rst_core_n`` rises is dropped although the core already runs.
+     - low
+     - None in the design. The interface gives that window.
+     - interface outcome table
+   * - DR-35
+     - A core reset that asserts inside the setup window of a core edge
+       could raise the status request while only part of the word loads.
+     - low
+     - The status word is loaded and requested from a registered copy of
+       the core reset.
+     - ``status_core_reset``; ``make check-reset-x`` failed on a first
+       version that raised the request a cycle before the first load
+   * - DR-36
+     - The watchdog counter loaded in every cycle, outside any clock
+       gate.
+     - low
+     - It loads only while it counts or to clear a count.
+     - gated-flop share of the top in the physical check

@@ -208,6 +208,10 @@ document gives the full port and register behaviour.
 - Between the last sample of hop h and the first sample of the next hop,
   of the same or the next occasion, the streams stay idle for at least
   ``G(h) = 8 (HOP_END[h] - HOP_START[h] + 1) + 96`` cycles.
+- Within an occasion the streams are never idle for 2^20 cycles (1.07 ms)
+  or more. An occasion that stops is abandoned after that time with
+  ``ABANDON`` set, and the block then rests without a further start
+  sample.
 - When occasions arrive faster than one an engine period, some are lost.
   Samples for a busy bank pair are dropped and counted as overruns, and an
   occasion that starts while a received occasion still waits for the
@@ -221,7 +225,9 @@ document gives the full port and register behaviour.
 - The AHB slave takes 32-bit word transfers of any burst type as single
   transfers, takes SEQ as NONSEQ and BUSY as IDLE, ignores ``hprot``, and
   answers every transfer ``OKAY``. It inserts wait states only on a
-  ``MAT_ADDR`` write while the previous matrix word is still crossing.
+  ``MAT_ADDR`` write while the previous matrix word is still crossing,
+  at most 20 fabric cycles at the rated clocks, and none during a core
+  reset.
 
 Resets
 ------
@@ -243,7 +249,9 @@ the port rises.
        counts and every slice. The mirror then restores the registers from
        the fabric side within one sweep, and enabled slices start again.
        The matrix store keeps its words. A word on its way at the reset
-       takes effect or is lost.
+       takes effect or is lost, and words written while ``rst_core_n`` is
+       low, or in the three ``clk_fabric`` cycles after it rises, are
+       lost, so the host loads the matrix after that.
    * - ``rst_fabric_n``
      - 8 ``clk_fabric`` cycles
      - the register file, so ``RUN`` falls and the slices drain and stop as

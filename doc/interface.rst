@@ -104,7 +104,9 @@ The slave supports 32-bit word transfers (``hsize`` 2) of any burst type.
 Other sizes and unmapped addresses give an ``OKAY`` response, reads return
 zero and writes are ignored and set no flag. ``hprot`` is not used. The
 slave inserts wait states only on a ``MAT_ADDR`` write while the previous
-matrix word is still on its way to the core (at most 40 fabric cycles).
+matrix word is still on its way to the core: at most 14 ``clk_fabric``
+plus 14 ``clk_core`` cycles (20 fabric cycles at the rated clocks). It
+inserts none while the fabric sees ``rst_core_n`` low.
 
 Registers
 ---------
@@ -261,6 +263,16 @@ fabric side.
    * - two ``MAT_ADDR`` writes in a row
      - the second waits (``hreadyout`` low) until the first has reached the
        core
+   * - a ``MAT_ADDR`` write while ``rst_core_n`` is low, or in the two or
+       three ``clk_fabric`` cycles after it rises
+     - taken without wait states, and its word is lost. A word waiting or
+       on its way when the fabric sees the reset is lost too, and the
+       pending bit clears. Words written before the reset stay in the
+       matrix store.
+   * - a ``MAT_ADDR`` write after another while ``clk_core`` is stopped
+       and ``rst_core_n`` is high
+     - waits until ``clk_core`` runs, so the host writes the matrix only
+       with the core clock running or the core in reset
    * - a ``MAT_DATA`` write while the previous matrix word is pending
      - changes only the staged word. The word in flight was copied when its
        ``MAT_ADDR`` write was taken and is not affected.
@@ -282,13 +294,23 @@ fabric side.
        slice that was ready at its start is dropped, sets that slice's
        ``OVERRUN`` and raises the drop count by one. The received
        occasion goes on to its fit.
+   * - an occasion start while a ready slice has no free bank pair (its
+       two pairs held by the ready and fit records, or one with N > 256)
+     - the occasion is received by the other ready slices, and the
+       slice's samples are dropped and counted as above. With no slice
+       left the top keeps no record.
+   * - an occasion whose streams stop, or whose hops can't all arrive
+     - after 2^20 cycles with no forwarded sample and no correlation
+       burst the occasion is abandoned, ``ABANDON`` set, and its slices
+       drop what they received of it
    * - a start sample on the lowest slice's stream of the occasion in
        reception, in the cycle in which a hop's correlation window closes
      - the new occasion takes the reception record with every ready slice.
        No ``WINDOW_MISS`` is raised for the abandoned hop, and its pending
        ``CORRECT`` is dropped. ``ABANDON`` is set.
    * - a slice's correlation burst outside the window
-     - the slice leaves the occasion, ``WINDOW_MISS`` set
+     - the slice leaves the occasion and drops what it received of it,
+       ``WINDOW_MISS`` set
    * - a Gram product while the taps of any earlier occasion are still
        leaving
      - the new occasion's taps are discarded, ``TAP_OVERRUN`` set. The top
@@ -321,6 +343,12 @@ fabric side.
        cycles after ``rst_core_n`` rises
      - ignored; the core leaves reset on the second or third rising edge
        after ``rst_core_n`` rises
+   * - a read of ``STATUS``, ``ERROR``, ``DROPS`` or ``OCCASIONS`` while
+       the fabric sees ``rst_core_n`` low, or after that before the first
+       status transfer
+     - reads zero but for the bits kept on the fabric side, as after a
+       fabric reset, so no read after a core reset returns a status taken
+       before it
    * - a register write in flight across a core or fabric reset
      - takes effect with its data or is lost
 
@@ -348,7 +376,7 @@ All slice ports are registered inside the slice and are on ``clk_core``.
    * - ``adj_valid``, ``adj_cmd[1:0]``, ``adj_data[31:0]``
      - in
      - commands: 0 ``CORRECT`` (``{a1, a0}``), 1 ``FIT``, 2 ``GRAM``
-       ([0] discard), 3 ignored
+       ([0] discard), 3 ``END`` ([0] keep)
    * - ``coef_valid``, ``coef_data[31:0]``
      - in
      - matrix coefficient for the Gram product, ``{Q, I}``
@@ -407,6 +435,13 @@ and the table gives what the slice does if they do.
    * - ``CORRECT`` while the slice awaits no pass, or in the cycle in which
        it takes a start sample
      - ignored
+   * - ``END`` keep while no one-hop occasion waits for it, or ``END`` drop
+       while no occasion is in reception or in the cycle in which the
+       slice takes a start sample
+     - ignored
+   * - a sample other than a start sample while a one-hop occasion waits
+       for ``END`` keep
+     - dropped, ``sts_tag_error`` pulse
    * - ``FIT`` while the engine runs
      - the engine starts again on the new occasion and the one in progress
        is lost. The top sends ``FIT`` no closer than ``P_e``, so this does

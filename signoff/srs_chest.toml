@@ -87,6 +87,13 @@ modes = ["func"]
 reason = "asynchronous fabric reset into its two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_reg_mirror.u_core_reset_sync.first"]
+modes = ["func"]
+reason = "the core reset as a level into a sync_2ff on clk_fabric: while the fabric sees it low the mirror channel starts no transfer and drops a waiting matrix word, so MAT_ADDR never waits for a core reset"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["scan_capture"]

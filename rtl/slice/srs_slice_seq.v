@@ -112,6 +112,7 @@ module srs_slice_seq (
     reg [1:0] state;
     reg [1:0] hop_expected;
     reg       awaiting_pass;
+    reg       awaiting_keep;                  // one-hop occasion received, waiting for its window
     reg       pass_is_last;
     reg       occasion_pair;
     reg       next_pair;
@@ -143,7 +144,7 @@ module srs_slice_seq (
     wire accept_start = fft_valid & ~pass_busy & start & can_start;
     wire drop_for_pair = fft_valid & ~pass_busy & start & ~can_start;
     wire drop_blocked = fft_valid & ~pass_busy & ~start & ((state == BLOCKED) | (holding & awaiting_pass));
-    wire accept_sample = fft_valid & ~pass_busy & ~start & holding & ~awaiting_pass & tag_match & in_hop;
+    wire accept_sample = fft_valid & ~pass_busy & ~start & holding & ~awaiting_pass & ~awaiting_keep & tag_match & in_hop;
     wire drop_tag = fft_valid & ~pass_busy & ~start & ~drop_blocked & ~accept_sample;
 
     wire accept = accept_start | accept_sample;
@@ -154,6 +155,7 @@ module srs_slice_seq (
     wire command_correct = adj_valid & (adj_cmd == 2'd0);
     wire command_fit = adj_valid & (adj_cmd == 2'd1);
     wire command_gram = adj_valid & (adj_cmd == 2'd2);
+    wire command_end = adj_valid & (adj_cmd == 2'd3);
 
     assign pass_start = command_correct & awaiting_pass & ~pass_busy & ~accept_start;
     assign pass_angle0 = adj_data[15:0];
@@ -162,12 +164,17 @@ module srs_slice_seq (
     assign gram_start = command_gram;
     assign gram_discard = adj_data[0];
 
+    // A one-hop occasion is kept only once the top has judged its window, so a slice that the window
+    // removes never queues it. END with data bit 0 set keeps it, and END with the bit clear drops
+    // whatever occasion the slice is receiving.
+    wire keep_single = command_end & adj_data[0] & awaiting_keep;
+    wire drop_occasion = command_end & ~adj_data[0] & holding & ~accept_start;
+
     // The ready queue holds occasions whose last pass has started, oldest first.
-    wire ready_push_single = hop_complete & occasion_last & (hop_now == 2'd0);
     wire ready_push_pass = pass_start & pass_is_last;
-    wire ready_push = ready_push_single | ready_push_pass;
+    wire ready_push = keep_single | ready_push_pass;
     wire ready_pop = fit_start & (ready_count != 2'd0);
-    wire push_pair = ready_push_single ? sample_pair : occasion_pair;
+    wire push_pair = occasion_pair;
 
     // OCCASION AND HOP STATE
     always @(posedge clk) begin
@@ -175,12 +182,14 @@ module srs_slice_seq (
             state <= IDLE;
             hop_expected <= 2'd0;
             awaiting_pass <= 1'b0;
+            awaiting_keep <= 1'b0;
             next_pair <= 1'b0;
         end else begin
             if (accept_start) begin
                 state <= RECEIVING;
                 hop_expected <= 2'd0;
                 awaiting_pass <= 1'b0;
+                awaiting_keep <= 1'b0;
                 if (!holding)
                     next_pair <= ~start_pair;
             end else if (drop_for_pair) begin
@@ -192,13 +201,24 @@ module srs_slice_seq (
                 if (hop_now != 2'd0)
                     awaiting_pass <= 1'b1;
                 else if (occasion_last)
-                    state <= IDLE;
+                    awaiting_keep <= 1'b1;
             end
 
             if (pass_start) begin
                 awaiting_pass <= 1'b0;
                 if (pass_is_last)
                     state <= IDLE;
+            end
+
+            if (keep_single) begin
+                awaiting_keep <= 1'b0;
+                state <= IDLE;
+            end
+
+            if (drop_occasion) begin
+                awaiting_pass <= 1'b0;
+                awaiting_keep <= 1'b0;
+                state <= IDLE;
             end
         end
     end
@@ -219,7 +239,9 @@ module srs_slice_seq (
     reg fit_valid;
 
     wire [1:0] pair_taken = (accept_start & ~holding) ? (wide ? 2'b11 : (2'b01 << start_pair)) : 2'b00;
-    wire [1:0] pair_freed = (projection_done & fit_valid) ? (wide ? 2'b11 : (2'b01 << fit_pair)) : 2'b00;
+    wire [1:0] pair_projected = (projection_done & fit_valid) ? (wide ? 2'b11 : (2'b01 << fit_pair)) : 2'b00;
+    wire [1:0] pair_dropped = drop_occasion ? (wide ? 2'b11 : (2'b01 << occasion_pair)) : 2'b00;
+    wire [1:0] pair_freed = pair_projected | pair_dropped;
 
     always @(posedge clk) begin
         if (!rst_n)

@@ -26,6 +26,7 @@ module srs_ahb_regs (
 
   // Copies from the core
   input  wire         matrix_pending,
+  input  wire         core_down,
   input  wire [16:0]  status_copy,
   input  wire [26:0]  error_copy,
   input  wire [31:0]  drops_copy,
@@ -74,7 +75,8 @@ module srs_ahb_regs (
   wire [3:0] config_index = phase_word[3:0] - 4'd8;
 
   // A matrix commit waits here while the previous word is still crossing, counting the cycle before the mirror raises its pending flag
-  wire commit_busy = matrix_pending | matrix_commit;
+  // A word committed while the fabric sees the core in reset is dropped, so it holds no later write
+  wire commit_busy = (matrix_pending | matrix_commit) & ~core_down;
   wire hold_wait = phase_valid & phase_write & is_matrix_addr & commit_busy;
   wire write_now = phase_valid & phase_write & ~hold_wait;
 

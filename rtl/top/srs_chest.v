@@ -65,6 +65,7 @@ module srs_chest #(
   wire         error_clear;
   wire [26:0]  error_clear_mask;
   wire         matrix_pending;
+  wire         core_down;
   wire [16:0]  status_copy;
   wire [26:0]  error_copy;
   wire [31:0]  drops_copy;
@@ -91,6 +92,7 @@ module srs_chest #(
     .error_clear      (error_clear),
     .error_clear_mask (error_clear_mask),
     .matrix_pending   (matrix_pending),
+    .core_down        (core_down),
     .status_copy      (status_copy),
     .error_copy       (error_copy),
     .drops_copy       (drops_copy),
@@ -118,11 +120,13 @@ module srs_chest #(
   wire [7:0]   forward_mask;
   wire [7:0]   refused_set;
   wire [7:0]   refused_drop;
+  wire         stream_active;
   wire         core_idle;
 
   srs_reg_mirror u_reg_mirror (
     .clk_fabric       (clk_fabric),
     .fabric_rst_n     (fabric_reset_n),
+    .core_reset_port_n (rst_core_n),
     .mirror_values    (mirror_values),
     .register_written (register_written),
     .matrix_commit    (matrix_commit),
@@ -131,6 +135,7 @@ module srs_chest #(
     .error_clear      (error_clear),
     .error_clear_mask (error_clear_mask),
     .matrix_pending   (matrix_pending),
+    .core_down        (core_down),
     .status_copy      (status_copy),
     .error_copy       (error_copy),
     .drops_copy       (drops_copy),
@@ -215,6 +220,7 @@ module srs_chest #(
     .forward_mask      (forward_mask),
     .refused_set       (refused_set),
     .refused_drop      (refused_drop),
+    .stream_active     (stream_active),
     .slice_fft_valid   (slice_fft_valid),
     .slice_fft_iq      (slice_fft_iq),
     .slice_fft_antenna (slice_fft_antenna),
@@ -290,6 +296,7 @@ module srs_chest #(
     .num_hops          (core_config[18:16]),
     .start_seen        (start_seen),
     .slice_ready       (slice_ready),
+    .stream_active     (stream_active),
     .forward_mask      (forward_mask),
     .refused_set       (refused_set),
     .member_set        (member_set),

@@ -3,6 +3,7 @@ module srs_reg_mirror (
   // FABRIC SIDE
   input  wire         clk_fabric,
   input  wire         fabric_rst_n,
+  input  wire         core_reset_port_n,
   input  wire [255:0] mirror_values,
   input  wire [15:0]  register_written,
   input  wire         matrix_commit,
@@ -11,6 +12,7 @@ module srs_reg_mirror (
   input  wire         error_clear,
   input  wire [26:0]  error_clear_mask,
   output reg          matrix_pending,
+  output wire         core_down,
   output reg  [16:0]  status_copy,
   output reg  [26:0]  error_copy,
   output reg  [31:0]  drops_copy,
@@ -57,9 +59,23 @@ module srs_reg_mirror (
   reg [1:0]  clear_skip;
   wire       acknowledge_seen;
   wire       status_take;
+  wire       core_running;
 
+  // CORE RESET SEEN FROM THE FABRIC
+  // The core's side of the channel is held in reset with the core, so nothing crosses while the
+  // fabric sees rst_core_n low. A transfer in flight is given up and a matrix word is dropped, so a
+  // MAT_ADDR write never waits for a core reset.
+  sync_2ff u_core_reset_sync (
+    .clk   (clk_fabric),
+    .rst_n (fabric_rst_n),
+    .d     (core_reset_port_n),
+    .q     (core_running)
+  );
+
+  assign     core_down = ~core_running;
   wire       run_value = mirror_values[240];
-  wire       can_start = ~request & ~releasing & ~acknowledge_seen;
+  wire       can_start = ~request & ~releasing & ~acknowledge_seen & ~core_down;
+  wire       give_up = request & ~acknowledge_seen & core_down;
 
   function [3:0] lowest_dirty;
     input [14:0] flags;
@@ -98,10 +114,15 @@ module srs_reg_mirror (
       else if (request && acknowledge_seen) begin
         request <= 1'b0;
         releasing <= 1'b1;
-      end else if (releasing && !acknowledge_seen)
+      end else if (give_up)
+        request <= 1'b0;
+      else if (releasing && !acknowledge_seen)
         releasing <= 1'b0;
 
-      if (matrix_commit) begin
+      if (core_down) begin
+        matrix_waiting <= 1'b0;
+        matrix_pending <= 1'b0;
+      end else if (matrix_commit) begin
         matrix_waiting <= 1'b1;
         matrix_pending <= 1'b1;
       end else begin
@@ -121,7 +142,7 @@ module srs_reg_mirror (
 
       if (send_clear)
         clear_flight <= 1'b1;
-      else if (request && acknowledge_seen && channel_kind == KIND_CLEAR) begin
+      else if ((request && acknowledge_seen || give_up) && channel_kind == KIND_CLEAR) begin
         clear_flight <= 1'b0;
         clear_skip <= 2'd2;
       end else if (status_take && clear_skip != 2'd0 && !clear_flight)
@@ -267,11 +288,19 @@ module srs_reg_mirror (
   end
 
   // STATUS CHANNEL, CORE SENDER
+  // A word is loaded and requested only out of reset, because during a core reset the fabric may still be
+  // copying the word of the last request. The send takes the reset from a register, since the reset
+  // asserts at any time within the cycle.
   reg        status_request;
   reg [91:0] status_data;
+  reg        core_running_q;
   wire       status_acknowledge_seen;
 
-  wire       status_start = ~status_request & ~status_acknowledge_seen;
+  wire       status_start = ~status_request & ~status_acknowledge_seen & core_running_q;
+
+  always @(posedge clk_core) begin
+    core_running_q <= core_rst_n;
+  end
 
   always @(posedge clk_core) begin
     if (!core_rst_n)
@@ -318,17 +347,19 @@ module srs_reg_mirror (
       status_acknowledge <= 1'b0;
   end
 
+  // While the fabric sees the core in reset the copies read zero, as after a fabric reset, so that no
+  // read after the reset returns a status taken before it
   always @(posedge clk_fabric) begin
-    if (!fabric_rst_n || status_take) begin
-      status_copy <= fabric_rst_n ? status_data[91:75] : 17'd0;
-      drops_copy <= fabric_rst_n ? status_data[47:16] : 32'd0;
-      occasions_copy <= fabric_rst_n ? status_data[15:0] : 16'd0;
+    if (!fabric_rst_n || core_down || status_take) begin
+      status_copy <= (fabric_rst_n && !core_down) ? status_data[91:75] : 17'd0;
+      drops_copy <= (fabric_rst_n && !core_down) ? status_data[47:16] : 32'd0;
+      occasions_copy <= (fabric_rst_n && !core_down) ? status_data[15:0] : 16'd0;
     end
   end
 
   always @(posedge clk_fabric) begin
-    if (!fabric_rst_n || error_clear || (status_take && !error_hold)) begin
-      if (!fabric_rst_n)
+    if (!fabric_rst_n || core_down || error_clear || (status_take && !error_hold)) begin
+      if (!fabric_rst_n || core_down)
         error_copy <= 27'd0;
       else if (error_clear)
         error_copy <= error_copy & ~error_clear_mask;

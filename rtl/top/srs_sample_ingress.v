@@ -15,6 +15,7 @@ module srs_sample_ingress (
   input  wire [7:0]   forward_mask,
   input  wire [7:0]   refused_set,
   output wire [7:0]   refused_drop,
+  output wire         stream_active,
 
   // Slice streams
   output reg  [7:0]   slice_fft_valid,
@@ -53,6 +54,8 @@ module srs_sample_ingress (
   end
 
   wire [7:0]  forward = hold_valid & mask_local;
+
+  assign stream_active = |forward;
 
   // REFUSED SAMPLES
   // A refused sample is counted as an overrun at the depth of a slice's own overrun pulse (gate, leaf,
