@@ -9,9 +9,12 @@
 #   - README.md, doc/ and runs/: text and records
 #   - flow/release.mk and this script: the stamps and the sign-off and hand-off targets; the steps'
 #     targets enter the key themselves
+#   - the bench's sources and run list, its models and probes, the test cases, the reference model's
+#     Python and the sign-off's design files (tb/ but tb/bench.mk, tests/, model/*.py, designs/):
+#     only simulations and sign-off read them
 # and, for every step ahead of chest-eco, less the top ECO's own scripts (flow/scripts/top_eco_*.tcl),
-# which only chest-eco reads (flow/srs_chest.mk). Every other file counts, the bench, checks and
-# model included, since the Makefile includes their make files.
+# which only chest-eco reads (flow/srs_chest.mk). Every other file counts, the make files of the
+# bench, checks and model included, since the Makefile includes them.
 set -euo pipefail
 commit=$1
 step=$2
@@ -32,8 +35,10 @@ while IFS=$'\t' read -r name target; do
 done
 [ $found = 1 ] || { echo "release_key.sh: no release step named $step" >&2; exit 1; }
 
-exclude='	(README\.md|doc/.*|runs/.*|flow/release\.mk|flow/release_key\.sh)$'
-[ $before_eco = 0 ] || exclude='	(README\.md|doc/.*|runs/.*|flow/release\.mk|flow/release_key\.sh|flow/scripts/top_eco_[^/]*\.tcl)$'
+text='README\.md|doc/.*|runs/.*|flow/release\.mk|flow/release_key\.sh'
+simulation='tb/.*\.(sv|v|txt)|tests/.*|model/[^/]*\.py|designs/.*'
+exclude="	($text|$simulation)\$"
+[ $before_eco = 0 ] || exclude="	($text|$simulation|flow/scripts/top_eco_[^/]*\.tcl)\$"
 files=$(printf '%s\n' "$tree" | grep -Ev "$exclude")
 test -n "$files" || { echo "release_key.sh: no input files left on $commit" >&2; exit 1; }
 { printf '%s' "$targets"; printf '%s\n' "$files"; } | sha1sum | cut -d' ' -f1
