@@ -47,6 +47,7 @@ module srs_chest_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int MATRIX_WAIT_LIMIT = 40;
+  localparam int MATRIX_RESET_WAIT_LIMIT = 3;  // fabric cycles a MAT_ADDR write may wait once the fabric sees a core reset
   localparam int RESET_REACH_CYCLES = 3;     // cycles a reset may take to reach the port logic
 
   // SLICE CLOCK TIMING
@@ -121,6 +122,13 @@ module srs_chest_tb;
     port_comb[9 * LATE_STREAM +: 9] = late_port[8:0];
   end
 
+  // HELD LAST SAMPLE
+  // The last sample of one hop on one stream can be held back and sent alone, so that its slice misses the
+  // correlation window. It applies to the next occasion sent and is then cleared.
+  int            held_stream = -1;
+  int            held_hop = 0;
+  int            held_delay = 0;
+
   // DESIGN
   srs_chest dut (
     .clk_core      (clk_core),
@@ -160,6 +168,7 @@ module srs_chest_tb;
 
   // RUN SETTINGS
   string     test_name = "";
+  string     test_variant = "";
   string     case_name = "";
   string     case_root = "tests/cases";
   real       core_period = 1.0172;
@@ -197,6 +206,7 @@ module srs_chest_tb;
   longint        fabric_cycle = 0;
   logic [7:0]    stream_mask = 8'hFF;
   longint        first_sample_cycle = -1;
+  longint        sent_cycle = -1;                     // cycle of the latest sample at the ports
   real           first_sample_ns = 0.0;
   real           last_tap_ns = 0.0;
 
@@ -267,10 +277,12 @@ module srs_chest_tb;
 
   // CLOCKS
 
+  bit core_clock_held = 1'b0;                         // clk_core stays low while set
+
   task automatic run_core_clock();
     forever begin
       #(core_low);
-      clk_core = 1'b1;
+      if (!core_clock_held) clk_core = 1'b1;
       #(core_high);
       clk_core = 1'b0;
     end
@@ -429,6 +441,19 @@ module srs_chest_tb;
     note($sformatf("case %s: N %0d, H %0d, K %0d, slices %02h, engine period %0d", name, positions, hops, occasions, case_mask, engine_period));
   endtask
 
+  // One hop of count positions in place of the case's layout. The case's samples serve as plain data, which
+  // the model's taps don't describe.
+  task automatic own_one_hop(input int count);
+    positions = count;
+    hops = 1;
+    hop_start[0] = 0;
+    hop_end[0] = count - 1;
+    hop_offset[0] = 0;
+    samples_per_occasion = 8 * count;
+    engine_period = (512 / lanes) * (count + 64) + 64;
+    note($sformatf("own layout: N %0d, H 1, engine period %0d", count, engine_period));
+  endtask
+
   // AHB-LITE MASTER
 
   logic [15:0]  transfer_address [0:15];
@@ -450,12 +475,15 @@ module srs_chest_tb;
 
   // Runs transfers 0 to count-1 back to back, with each address phase overlapping the previous data phase.
   int sequence_waits = 0;
+  int longest_wait = 0;
+  int wait_limit = MATRIX_WAIT_LIMIT;
 
   task automatic ahb_sequence(input int count);
     int address_index = 0;
     int data_index = -1;
     int waits = 0;
     sequence_waits = 0;
+    longest_wait = 0;
     while (address_index < count || data_index >= 0) begin
       fabric_step();
 
@@ -489,13 +517,14 @@ module srs_chest_tb;
       end else begin
         waits++;
         sequence_waits++;
+        if (waits > longest_wait) longest_wait = waits;
         if (data_index < 0) begin
           fail("ahb_hreadyout low with no transfer in its data phase");
         end else if (!(transfer_write[data_index] && transfer_address[data_index] == ADDR_MAT_ADDR)) begin
           fail($sformatf("wait state on a transfer to %03h, only MAT_ADDR writes may wait", transfer_address[data_index]));
         end
-        if (waits > MATRIX_WAIT_LIMIT) begin
-          fail($sformatf("MAT_ADDR write held for more than %0d fabric cycles", MATRIX_WAIT_LIMIT));
+        if (waits > wait_limit) begin
+          fail($sformatf("MAT_ADDR write held for more than %0d fabric cycles", wait_limit));
           data_index = -1;
           address_index = count;
         end
@@ -546,6 +575,41 @@ module srs_chest_tb;
     transfer_burst[8] = HBURST_INCR;
     transfer_trans[8] = HTRANS_SEQ;
     ahb_sequence(9);
+  endtask
+
+  // Reads one address back to back and keeps each value with the time it was sampled.
+  localparam int WATCH_READS = 64;
+  logic [31:0]  watch_value [0:WATCH_READS-1];
+  real          watch_ns [0:WATCH_READS-1];
+
+  task automatic ahb_watch(input logic [15:0] address);
+    int issued = 0;
+    int data_index = -1;
+    while (issued < WATCH_READS || data_index >= 0) begin
+      fabric_step();
+      if (issued < WATCH_READS) begin
+        ahb_hsel = 1'b1;
+        ahb_haddr = address;
+        ahb_htrans = HTRANS_NONSEQ;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = HSIZE_WORD;
+        ahb_hburst = HBURST_SINGLE;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = HTRANS_IDLE;
+      end
+      #(fabric_half);
+      if (!ahb_hreadyout) begin
+        fail("wait state on a read");
+      end else begin
+        if (data_index >= 0) begin
+          watch_value[data_index] = ahb_hrdata;
+          watch_ns[data_index] = $realtime;
+        end
+        data_index = (issued < WATCH_READS) ? issued : -1;
+        if (issued < WATCH_READS) issued++;
+      end
+    end
   endtask
 
   // FABRIC PORT CHECKS
@@ -677,6 +741,7 @@ module srs_chest_tb;
 
   // Sends samples 0 to count-1 of hop h of occasion k, starting in cycle start.
   task automatic send_hop(input int k, input int h, input int count, input longint start, input int queue_index);
+    bit held = (held_stream >= 0) && (h == held_hop) && (count == 8 * hop_length(h));
     core_wait_until(start);
     if (first_sample_cycle < 0) begin
       first_sample_cycle = core_cycle;
@@ -691,9 +756,23 @@ module srs_chest_tb;
       if (h == hops - 1 && i == 8 * hop_length(h) - 1 && queue_index >= 0) begin
         queue_last_sample[queue_index] = core_cycle;
       end
+      if (held && i == count - 1) fft_valid[held_stream] = 1'b0;
+      sent_cycle = core_cycle;
       core_step();
     end
     fft_valid = '0;
+
+    // Held sample, alone on its stream
+    if (held) begin
+      core_wait(held_delay - 1);
+      drive_sample(k, h, count - 1);
+      fft_valid = '0;
+      fft_valid[held_stream] = 1'b1;
+      sent_cycle = core_cycle;
+      core_step();
+      fft_valid = '0;
+      held_stream = -1;
+    end
   endtask
 
   // Hop starts of an occasion whose last sample falls in cycle last, hops at the minimum gap.
@@ -706,13 +785,17 @@ module srs_chest_tb;
   endfunction
 
   // Hop 0 may be moved earlier, by giving early_start, to overlap the previous projection.
+  // Hops after a held sample move by its delay, so that its stream keeps the minimum gap.
   task automatic send_occasion(input int k, input longint last, input longint early_start, input int queue_index);
+    int shift_after = (held_stream >= 0) ? held_hop : hops;
+    int shift = held_delay;
     for (int h = 0; h < hops; h++) begin
       longint start = hop_start_cycle(last, h);
       if (h == 0 && early_start >= 0) begin
         if (early_start > start) fail("early hop 0 falls after its minimum-gap slot");
         start = early_start;
       end
+      if (h > shift_after) start = start + shift;
       send_hop(k, h, 8 * hop_length(h), start, queue_index);
     end
   endtask
@@ -1807,6 +1890,446 @@ module srs_chest_tb;
     ahb_expect(ADDR_OCCASIONS, 32'hFFFF, (completed + 1) & 32'hFFFF, "OCCASIONS after the recovery occasion");
   endtask
 
+  // REFUSED OCCASIONS AND RECORD WATCHDOG
+
+  // Occasions A, B and C of one hop at the minimum hop gap. C starts while A is projected and B waits for
+  // the engine, so no slice has a free bank pair and C is refused whole, leaving no record.
+  task automatic test_pair_refused();
+    longint last [0:2];
+    int q [0:1];
+    bit own = (test_variant == "n24");
+    load_case("one_hop");
+    if (own) begin
+      own_one_hop(24);
+    end else if (test_variant != "") begin
+      fail($sformatf("pair_refused has no variant %s", test_variant));
+      finish_run();
+    end
+    setup(8'hFF, 1'b1);
+    watchdog_extend(3 * engine_period + 40000);
+
+    last[0] = core_cycle + occasion_span() + 200;
+    for (int k = 1; k < 3; k++) begin
+      last[k] = last[k - 1] + hop_gap(0) + 8 * hop_length(0);
+    end
+    if (hop_start_cycle(last[2], 0) >= last[0] + (512 / lanes) * positions) fail("C starts after A's projection");
+    for (int k = 0; k < 2; k++) begin
+      q[k] = expect_occasion(own ? -1 : k, 8'hFF, 8'hFF);
+    end
+    queue_sleep_set[q[1]] = 8'hFF;
+    fork
+      begin
+        send_occasion(0, last[0], -1, q[0]);
+        send_occasion(1, last[1], -1, q[1]);
+        send_occasion(0, last[2], -1, -1);
+      end
+    join_none
+    wait_taps(3 * engine_period + 4000, "A and B, C refused");
+    check_registers(32'hFF, 32'(8 * samples_per_occasion), 2, 8'hFF);
+
+    // Every slice off once RUN is cleared, and ready again when it is set
+    expect_free(core_cycle + 1, 8'hFF);
+    ahb_write(ADDR_CTRL, 32'h0);
+    ahb_poll(ADDR_STATUS, 32'h3_FFFF, 32'h1 << CORE_IDLE_BIT, 2000, "every slice off after RUN cleared");
+    expect_asleep(core_cycle + OFF_STOP_LIMIT, 8'hFF);
+    core_wait(2 * OFF_STOP_LIMIT);
+    expect_free(core_cycle + 1, 8'hFF);
+    ahb_write(ADDR_CTRL, 32'h1);
+    check_registers(32'hFF, 32'(8 * samples_per_occasion), 2, 8'hFF);
+    expect_asleep(core_cycle + STOP_EDGES + 1, 8'hFF);
+    core_wait(2 * STOP_EDGES);
+  endtask
+
+  localparam longint RECORD_WATCHDOG = 64'd1 << 20;   // core cycles with no forwarded sample and no burst
+  localparam int WATCHDOG_EARLY = 4096;               // the record must still hold this long before it
+  localparam int WATCHDOG_LATE = 1000;                // last burst, slice drop and status crossing after it
+
+  // An occasion whose record can never end by its hops. It must be abandoned by the watchdog, after which the
+  // block rests, drains and takes the next occasion.
+  task automatic test_record_timeout();
+    longint last;
+    longint deadline;
+    logic [7:0] enable = 8'hFF;
+    logic [31:0] rest_status;
+    logic [31:0] status;
+    logic [31:0] errors;
+    logic [31:0] expected_errors = 32'h1 << ABANDON_BIT;
+    logic [31:0] error_mask = 32'hFFFF_FFFF;
+    bit legal;
+    string variant;
+    variant = (test_variant == "") ? "mid_hop" : test_variant;
+    legal = (variant == "mid_hop" || variant == "no_burst");
+    if (!legal && variant != "num_hops_0" && variant != "num_hops_5" && variant != "hop_end_low") begin
+      fail($sformatf("record_timeout has no variant %s", variant));
+      finish_run();
+    end
+    load_case("full_load");
+    if (variant == "no_burst") enable = 8'h01;
+    program_configuration();
+    check_configuration();
+    load_matrix();
+
+    // Configurations whose hops can't all arrive
+    if (variant == "num_hops_0") ahb_write(ADDR_NUM_HOPS, 32'd0);
+    if (variant == "num_hops_5") ahb_write(ADDR_NUM_HOPS, 32'd5);
+    if (variant == "hop_end_low") ahb_write(ADDR_HOP_END0 + 16'd4, 32'(hop_start[1] - 1));
+    start_slices(enable);
+    watchdog_extend(RECORD_WATCHDOG + 3 * engine_period + 100000);
+
+    // Occasion that never ends
+    last = core_cycle + occasion_span() + 200;
+    if (variant == "mid_hop") begin
+      // Streams stop after five positions of hop 2
+      for (int h = 0; h < 2; h++) begin
+        send_hop(0, h, 8 * hop_length(h), hop_start_cycle(last, h), -1);
+      end
+      send_hop(0, 2, 40, hop_start_cycle(last, 2), -1);
+    end else if (variant == "no_burst") begin
+      // The set's only slice gets no hop 2, so hop 3 comes as tag errors
+      for (int h = 0; h < hops; h++) begin
+        if (h != 2) send_hop(0, h, 8 * hop_length(h), hop_start_cycle(last, h), -1);
+      end
+      expected_errors |= 32'h1 << TAG_ERROR_BASE;
+    end else begin
+      // Whole occasion, which the configuration doesn't describe, so only the flags below are specified
+      send_occasion(0, last, -1, -1);
+      error_mask = (32'h1 << ABANDON_BIT) | (32'h1 << TAP_OVERRUN_BIT) | (32'hFF << WINDOW_MISS_BASE);
+    end
+    last = sent_cycle;
+    note($sformatf("variant %s: last sample in cycle %0d", variant, last));
+
+    // Still held shortly before the watchdog
+    if (legal) begin
+      core_wait_until(last + RECORD_WATCHDOG - WATCHDOG_EARLY);
+      ahb_read(ADDR_STATUS, status);
+      ahb_read(ADDR_ERROR, errors);
+      if (status[CORE_IDLE_BIT] || errors[ABANDON_BIT]) begin
+        fail($sformatf("record ended before its watchdog: %0d cycles after the last sample STATUS %08h ERROR %08h",
+                       core_cycle - last, status, errors));
+      end
+    end
+
+    // At rest after it
+    core_wait_until(last + RECORD_WATCHDOG);
+    rest_status = 32'(enable) | (32'h1 << CORE_IDLE_BIT);
+    deadline = last + RECORD_WATCHDOG + WATCHDOG_LATE;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+    end while (status[17:0] != rest_status[17:0] && core_cycle < deadline);
+    if (status[17:0] != rest_status[17:0]) begin
+      fail($sformatf("STATUS %0d cycles after the occasion's last sample expected %08h got %08h", core_cycle - last,
+                     rest_status, status));
+    end else begin
+      note($sformatf("STATUS at rest %0d cycles after the occasion's last sample", core_cycle - last));
+      expect_asleep(core_cycle + STOP_EDGES + 1, enable);
+    end
+    ahb_expect(ADDR_ERROR, error_mask, expected_errors, "ERROR after the record's watchdog");
+    if (legal) ahb_expect(ADDR_DROPS, 32'hFFFF_FFFF, 32'h0, "DROPS after the record's watchdog");
+    ahb_expect(ADDR_OCCASIONS, 32'hFFFF, 32'h0, "OCCASIONS after the record's watchdog");
+    core_wait(2 * STOP_EDGES);
+
+    // Drain, then an occasion on every slice
+    expect_free(core_cycle + 1, enable);
+    ahb_write(ADDR_CTRL, 32'h0);
+    ahb_poll(ADDR_STATUS, 32'h3_FFFF, 32'h1 << CORE_IDLE_BIT, 2000, "every slice off after RUN cleared");
+    if (!legal) program_configuration();
+    clear_errors();
+    start_slices(8'hFF);
+    queue_occasion(1, 8'hFF, core_cycle + occasion_span() + 200);
+    wait_taps(2 * engine_period + 4000, "occasion after the abandoned one");
+    check_registers(32'h0, 32'h0, 1, 8'hFF);
+  endtask
+
+  // WINDOW MISSES
+
+  localparam int HELD_DELAY = 10;                     // cycles from the other streams' last sample to the held one
+
+  // Occasion 0 of one hop with stream 6's last sample late, then occasions 1 and 2 one engine period apart
+  task automatic test_window_miss_one_hop();
+    longint start;
+    int late_slice = 6;
+    logic [7:0] kept;
+    int q [0:2];
+    bit own = (test_variant == "n13");
+    load_case("one_hop");
+    if (own) begin
+      own_one_hop(13);
+    end else if (test_variant != "") begin
+      fail($sformatf("window_miss_one_hop has no variant %s", test_variant));
+      finish_run();
+    end
+    kept = 8'hFF & ~(8'h1 << late_slice);
+    setup(8'hFF, 1'b1);
+    watchdog_extend(5 * engine_period + 40000);
+
+    held_stream = late_slice;
+    held_hop = 0;
+    held_delay = HELD_DELAY;
+    start = core_cycle + occasion_span() + 200;
+    q[0] = expect_occasion(own ? -1 : 0, kept, 8'hFF);
+    q[1] = expect_occasion(own ? -1 : 1, 8'hFF, 8'hFF);
+    q[2] = expect_occasion(own ? -1 : 0, 8'hFF, 8'hFF);
+    queue_sleep_set[q[2]] = 8'hFF;
+    fork
+      begin
+        send_occasion(0, start, -1, q[0]);
+        send_occasion(1, start + engine_period, -1, q[1]);
+        send_occasion(0, start + 2 * engine_period, -1, q[2]);
+      end
+    join_none
+    wait_taps(4 * engine_period + 4000, "occasions after a one-hop window miss");
+    check_registers(32'h1 << (WINDOW_MISS_BASE + late_slice), 32'h0, 3, 8'hFF);
+  endtask
+
+  // Four hops, one stream's last sample of a hop late. The bad_tag case removes the same slice from the same
+  // hop on, so its taps of occasion 0 hold for the late sample at the case's hop.
+  task automatic test_window_miss_hops();
+    longint start;
+    int late_slice;
+    int late_hop;
+    int case_hop;
+    logic [7:0] kept;
+    int q [0:2];
+    load_case("bad_tag");
+    late_slice = config_word[21];
+    case_hop = config_word[22];
+    if (config_word[19] != 1 || config_word[20] != 0 || model_set(1) != 8'hFF || model_set(2) != 8'hFF) begin
+      fail("window_miss_hops needs the bad_tag case's slice removed from occasion 0 alone");
+      finish_run();
+    end
+    if (!$value$plusargs("hop=%d", late_hop)) late_hop = case_hop;
+    if (late_hop < 0 || late_hop >= hops) begin
+      fail($sformatf("window_miss_hops: hop %0d outside the case's %0d hops", late_hop, hops));
+      finish_run();
+    end
+    config_word[19] = 0;
+    kept = 8'hFF & ~(8'h1 << late_slice);
+    setup(8'hFF, 1'b1);
+    watchdog_extend(5 * engine_period + 40000);
+
+    // Occasion 0: the late slice leaves at the hop's window and keeps nothing of the occasion
+    held_stream = late_slice;
+    held_hop = late_hop;
+    held_delay = HELD_DELAY;
+    start = core_cycle + occasion_span() + 200;
+    q[0] = expect_occasion((late_hop == case_hop) ? 0 : -1, kept, kept);
+    queue_sleep_set[q[0]] = kept;
+    fork
+      send_occasion(0, start, -1, q[0]);
+    join_none
+    wait_taps(2 * engine_period + 4000, "occasion with a window miss");
+    expect_asleep(last_stop_edge + STOP_EDGES + 1, 8'h1 << late_slice);
+    check_registers(32'h1 << (WINDOW_MISS_BASE + late_slice), 32'h0, 1, 8'hFF);
+
+    // Occasions 1 and 2 on every slice, one engine period apart
+    start = core_cycle + occasion_span() + 200;
+    q[1] = expect_occasion(1, 8'hFF, 8'hFF);
+    q[2] = expect_occasion(2, 8'hFF, 8'hFF);
+    queue_sleep_set[q[2]] = 8'hFF;
+    fork
+      begin
+        send_occasion(1, start, -1, q[1]);
+        send_occasion(2, start + engine_period, -1, q[2]);
+      end
+    join_none
+    wait_taps(3 * engine_period + 4000, "occasions after the window miss");
+    check_registers(32'h1 << (WINDOW_MISS_BASE + late_slice), 32'h0, 3, 8'hFF);
+  endtask
+
+  // CORE RESETS UNDER REGISTER TRAFFIC
+
+  // Shared with the processes that drive the resets
+  longint reset_fall_cycle = -1;
+  real    reset_fall_ns = 0.0;
+  real    reset_rise_ns = 0.0;
+  int     waits_after_fall = 0;
+
+  localparam int MATRIX_SHORT_RESET = 2000;           // core cycles
+  localparam real MATRIX_RESET_NS = 20000.0;
+  localparam real CLOCK_RESTART_NS = 1000.0;          // clk_core restarts this long before the reset ends
+
+  // Matrix words committed around and during core resets. Words 0 and 1 are altered during a reset and must
+  // be lost, word 2 is altered before it and restored after it, so the occasion's taps hold only if both hold.
+  task automatic test_mat_addr_core_reset();
+    bit clock_stopped = (test_variant == "clock_stopped");
+    logic [255:0] altered [0:2];
+    int row_waits [0:1];
+    int longest = 0;
+    load_case("full_load");
+    if (!clock_stopped && test_variant != "") begin
+      fail($sformatf("mat_addr_core_reset has no variant %s", test_variant));
+      finish_run();
+    end
+    watchdog_extend(2 * engine_period + 80000);
+    program_configuration();
+    check_configuration();
+    load_matrix();
+    for (int w = 0; w < 3; w++) begin
+      altered[w] = ~matrix_word[w];
+    end
+
+    // Word 2 altered while the core runs
+    ahb_matrix_word(2, altered[2]);
+    ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "altered word 2 committed");
+
+    // Two commits of word 3 in a row out of reset, from several points of the mirror sweep: the second waits
+    // for the first to reach the core
+    ahb_matrix_word(3, matrix_word[3]);
+    ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "word 3 committed");
+    for (int t = 0; t < 24; t++) begin
+      core_wait(t);
+      set_transfer(0, ADDR_MAT_ADDR, 1'b1, 32'd3);
+      set_transfer(1, ADDR_MAT_ADDR, 1'b1, 32'd3);
+      ahb_sequence(2);
+      if (longest_wait > longest) longest = longest_wait;
+      ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "word 3 committed twice");
+    end
+    note($sformatf("second of two MAT_ADDR writes in a row out of reset waited up to %0d fabric cycles", longest));
+
+    // The same pair with rst_core_n falling two cycles into the second one's wait
+    reset_fall_cycle = -1;
+    fork
+      begin
+        while (reset_fall_cycle < 0) core_step();
+        core_wait_past(reset_fall_cycle + MATRIX_SHORT_RESET);
+        rst_core_n = 1'b1;
+      end
+    join_none
+    wait_limit = 100000;
+    fork
+      begin
+        set_transfer(0, ADDR_MAT_ADDR, 1'b1, 32'd3);
+        set_transfer(1, ADDR_MAT_ADDR, 1'b1, 32'd3);
+        ahb_sequence(2);
+      end
+      begin
+        do fabric_step(); while (ahb_hreadyout);
+        fabric_step();
+        rst_core_n = 1'b0;
+        reset_fall_cycle = core_cycle;
+        waits_after_fall = 0;
+        while (!ahb_hreadyout) begin
+          fabric_step();
+          waits_after_fall++;
+        end
+      end
+    join
+    if (waits_after_fall > MATRIX_RESET_WAIT_LIMIT) begin
+      fail($sformatf("MAT_ADDR wait in progress when rst_core_n fell went on for %0d fabric cycles after it, at most %0d",
+                     waits_after_fall, MATRIX_RESET_WAIT_LIMIT));
+    end
+    if (!rst_core_n) ahb_expect(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, "MAT_ADDR pending bit during the core reset");
+    core_wait_past(reset_fall_cycle + MATRIX_SHORT_RESET);
+    ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "MAT_ADDR pending bit after the core reset");
+
+    // Rows 0 and 1 committed while rst_core_n is held low for 20 us, with clk_core stopped in the variant
+    if (clock_stopped) core_clock_held = 1'b1;
+    fabric_step();
+    rst_core_n = 1'b0;
+    reset_fall_ns = $realtime;
+    fork
+      begin
+        while ($realtime < reset_fall_ns + MATRIX_RESET_NS - CLOCK_RESTART_NS) fabric_step();
+        core_clock_held = 1'b0;
+        while ($realtime < reset_fall_ns + MATRIX_RESET_NS) fabric_step();
+        rst_core_n = 1'b1;
+      end
+    join_none
+    repeat (RESET_REACH_CYCLES + 1) fabric_step();
+    for (int w = 0; w < 2; w++) begin
+      ahb_matrix_word(w, altered[w]);
+      row_waits[w] = longest_wait;
+    end
+    wait_limit = MATRIX_WAIT_LIMIT;
+    for (int w = 0; w < 2; w++) begin
+      if (row_waits[w] > MATRIX_RESET_WAIT_LIMIT) begin
+        fail($sformatf("MAT_ADDR write of word %0d during the core reset held for %0d fabric cycles, at most %0d",
+                       w, row_waits[w], MATRIX_RESET_WAIT_LIMIT));
+      end
+    end
+    if (!rst_core_n) begin
+      ahb_expect(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, "MAT_ADDR pending bit during the core reset");
+      ahb_expect(ADDR_STATUS, 32'h1 << MATRIX_PENDING_BIT, 32'h0, "STATUS pending bit during the core reset");
+    end
+    while (!rst_core_n) fabric_step();
+
+    // Word 2 restored in the first transfers after the reset
+    ahb_matrix_word(2, matrix_word[2]);
+    ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "word 2 committed after the core reset");
+
+    // Taps from the matrix as loaded
+    start_slices(8'hFF);
+    queue_occasion(0, 8'hFF, core_cycle + occasion_span() + 200);
+    wait_taps(2 * engine_period + 4000, "occasion after the matrix writes");
+    check_registers(32'h0, 32'h0, 1, 8'hFF);
+  endtask
+
+  localparam int STATUS_DROPS = 20;
+  localparam int STATUS_OFFSETS = 24;
+  localparam int STATUS_ROUNDS = 4;
+  localparam int STATUS_RESET_CYCLES = 40;
+
+  // DROPS at 20, then a core reset of 40 cycles at each offset from a fixed fabric edge, while DROPS is read in
+  // every fabric cycle. The status channel runs freely, so each round moves that edge by one more fabric cycle
+  // to meet other phases of its transfers. The word copied during the reset must be the one taken before it.
+  task automatic test_status_core_reset();
+    longint start;
+    longint hop1_end;
+    int offset;
+    int cleared_at;
+    real earliest_clear = 1.0e9;
+    real latest_clear = 0.0;
+    load_case("full_load");
+    setup(8'h01, 1'b0);
+    watchdog_extend(STATUS_ROUNDS * STATUS_OFFSETS * 4000 + 20000);
+
+    for (int trial = 0; trial < STATUS_ROUNDS * STATUS_OFFSETS; trial++) begin
+      offset = trial % STATUS_OFFSETS;
+
+      // Twenty overruns in slice 0: samples of hop 2 while hop 1 is corrected
+      start = core_cycle + 200;
+      send_hop(0, 0, 8 * hop_length(0), start, -1);
+      hop1_end = start + 8 * hop_length(0) + hop_gap(0) + 8 * hop_length(1);
+      send_hop(0, 1, 8 * hop_length(1), hop1_end - 8 * hop_length(1) + 1, -1);
+      send_hop(0, 2, STATUS_DROPS, hop1_end + 100, -1);
+      ahb_poll(ADDR_DROPS, 32'hFFFF_FFFF, 32'(STATUS_DROPS), 400, "DROPS before the core reset");
+      repeat (trial / STATUS_OFFSETS) fabric_step();
+
+      // Core reset with DROPS read around it
+      fork
+        begin
+          core_wait(offset + 1);
+          rst_core_n = 1'b0;
+          reset_fall_ns = $realtime;
+          core_wait(STATUS_RESET_CYCLES);
+          rst_core_n = 1'b1;
+          reset_rise_ns = $realtime;
+        end
+        ahb_watch(ADDR_DROPS);
+      join
+      cleared_at = -1;
+      for (int i = 0; i < WATCH_READS; i++) begin
+        if (watch_value[i] != STATUS_DROPS && watch_value[i] != 0) begin
+          fail($sformatf("DROPS read %0.1f ns after rst_core_n fell (trial %0d, offset %0d) returned %08h, neither %08h nor 0",
+                         watch_ns[i] - reset_fall_ns, trial, offset, watch_value[i], STATUS_DROPS));
+        end else if (watch_value[i] != STATUS_DROPS && watch_ns[i] < reset_rise_ns) begin
+          fail($sformatf("DROPS read %0.1f ns after rst_core_n fell (trial %0d, offset %0d), with the core still in reset, returned %08h; the word before the reset held %08h",
+                         watch_ns[i] - reset_fall_ns, trial, offset, watch_value[i], STATUS_DROPS));
+          break;
+        end
+        if (cleared_at < 0 && watch_value[i] == 0) cleared_at = i;
+      end
+      if (cleared_at >= 0 && watch_ns[cleared_at] >= reset_rise_ns) begin
+        if (watch_ns[cleared_at] - reset_rise_ns < earliest_clear) earliest_clear = watch_ns[cleared_at] - reset_rise_ns;
+        if (watch_ns[cleared_at] - reset_rise_ns > latest_clear) latest_clear = watch_ns[cleared_at] - reset_rise_ns;
+      end
+      ahb_poll(ADDR_DROPS, 32'hFFFF_FFFF, 32'h0, 400, "DROPS after the core reset");
+      ahb_poll(ADDR_STATUS, 32'hFF, 32'h01, 2000, "slice 0 ready after the core reset");
+    end
+    note($sformatf("DROPS read 0 from %0.1f to %0.1f ns after rst_core_n rose", earliest_clear, latest_clear));
+    check_registers(32'h0, 32'h0, 0, 8'h01);
+  endtask
+
   // MAIN
 
   initial begin
@@ -1815,6 +2338,7 @@ module srs_chest_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0172;
     if ($value$plusargs("cases=%s", case_root)) $display("bench: cases from %s", case_root);
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if ($value$plusargs("variant=%s", test_variant)) $display("bench: variant %s", test_variant);
     core_high = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
     core_low = $rtoi(core_period * 1000.0 + 0.5) / 1000.0 - core_high;
     core_quarter = $rtoi(core_period * 250.0 + 0.5) / 1000.0;
@@ -1843,6 +2367,12 @@ module srs_chest_tb;
       "enables_resets":  test_enables_resets();
       "loop_gram_miss":  test_loop_gram_miss();
       "start_ready_wait": test_start_ready_wait();
+      "pair_refused":    test_pair_refused();
+      "record_timeout":  test_record_timeout();
+      "window_miss_one_hop": test_window_miss_one_hop();
+      "window_miss_hops": test_window_miss_hops();
+      "mat_addr_core_reset": test_mat_addr_core_reset();
+      "status_core_reset": test_status_core_reset();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
