@@ -343,12 +343,12 @@ fabric side.
        cycles after ``rst_core_n`` rises
      - ignored; the core leaves reset on the second or third rising edge
        after ``rst_core_n`` rises
-   * - a read of ``STATUS``, ``ERROR``, ``DROPS`` or ``OCCASIONS`` while
-       the fabric sees ``rst_core_n`` low, or after that before the first
-       status transfer
-     - reads zero but for the bits kept on the fabric side, as after a
-       fabric reset, so no read after a core reset returns a status taken
-       before it
+   * - a read of ``STATUS``, ``ERROR``, ``DROPS`` or ``OCCASIONS`` during a
+       core reset, or after it before the first status transfer
+     - returns the last word that the core sent before the reset, whole.
+       The first word after the reset has landed 5 ``clk_core`` plus 4
+       ``clk_fabric`` cycles after ``rst_core_n`` rises, so a host polls
+       ``STATUS`` for the slices only after that.
    * - a register write in flight across a core or fabric reset
      - takes effect with its data or is lost
 

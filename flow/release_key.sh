@@ -13,8 +13,10 @@
 #     Python and the sign-off's design files (tb/ but tb/bench.mk, tests/, model/*.py, designs/):
 #     only simulations and sign-off read them
 # and, for every step ahead of chest-eco, less the top ECO's own scripts (flow/scripts/top_eco_*.tcl),
-# which only chest-eco reads (flow/srs_chest.mk). Every other file counts, the make files of the
-# bench, checks and model included, since the Makefile includes them.
+# which only chest-eco reads (flow/srs_chest.mk), and for the slice's steps less the top's own RTL,
+# constraints, flow configuration, scripts and sign-off files, which no slice step reads. Every other
+# file counts, the make files of the bench, checks, model and both levels' flows included, since the
+# Makefile includes them.
 set -euo pipefail
 commit=$1
 step=$2
@@ -37,8 +39,10 @@ done
 
 text='README\.md|doc/.*|runs/.*|flow/release\.mk|flow/release_key\.sh'
 simulation='tb/.*\.(sv|v|txt)|tests/.*|model/[^/]*\.py|designs/.*'
+top='rtl/top/.*|constraints/srs_chest\.sdc|flow/srs_chest/.*|flow/scripts/top_[^/]*\.tcl|signoff/srs_chest[^/]*'
 exclude="	($text|$simulation)\$"
 [ $before_eco = 0 ] || exclude="	($text|$simulation|flow/scripts/top_eco_[^/]*\.tcl)\$"
+case $step in slice-*) exclude="	($text|$simulation|$top)\$" ;; esac
 files=$(printf '%s\n' "$tree" | grep -Ev "$exclude")
 test -n "$files" || { echo "release_key.sh: no input files left on $commit" >&2; exit 1; }
 { printf '%s' "$targets"; printf '%s\n' "$files"; } | sha1sum | cut -d' ' -f1

@@ -31,6 +31,9 @@ start model bash -c "make model-test && make cases"
 # OWN CHECKS ON THE RTL
 start rtl_checks bash -c "make check-reset-x && make check-loop BENCH_CHECK_THREADS=2"
 
+# EVERY BENCH RUN, THE LONG WATCHDOG RUNS INCLUDED
+start bench_runs bash -c "make sim BENCH_THREADS=2"
+
 # SLICE FLOW TO GLOBAL PLACEMENT
 start slice_flow bash -c "make slice-place-ci THREADS=$((threads - 4))"
 

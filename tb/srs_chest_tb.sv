@@ -1016,6 +1016,12 @@ module srs_chest_tb;
     rst_core_n = 1'b1;
   endtask
 
+  // STATUS keeps the core's last word of before a core reset until the first one after it has landed, 5 core
+  // plus 4 fabric cycles after the release, so a poll that follows a reset waits that long first
+  task automatic status_settle();
+    core_wait(5 + $rtoi($ceil(4.0 * fabric_period / core_period)) + 2);
+  endtask
+
   task automatic initial_reset();
     rst_core_n = 1'b0;
     rst_fabric_n = 1'b0;
@@ -1500,6 +1506,7 @@ module srs_chest_tb;
       ahb_write(ADDR_SLICE_EN, 32'(enable));
       core_wait($urandom % 400);
       core_reset_pulse(CORE_RESET_CYCLES);
+      status_settle();
       ahb_poll(ADDR_STATUS, 32'hFF, 32'(enable), 2000, "slices ready after a core reset across a SLICE_EN write");
     end
 

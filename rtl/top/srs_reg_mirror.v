@@ -347,19 +347,17 @@ module srs_reg_mirror (
       status_acknowledge <= 1'b0;
   end
 
-  // While the fabric sees the core in reset the copies read zero, as after a fabric reset, so that no
-  // read after the reset returns a status taken before it
   always @(posedge clk_fabric) begin
-    if (!fabric_rst_n || core_down || status_take) begin
-      status_copy <= (fabric_rst_n && !core_down) ? status_data[91:75] : 17'd0;
-      drops_copy <= (fabric_rst_n && !core_down) ? status_data[47:16] : 32'd0;
-      occasions_copy <= (fabric_rst_n && !core_down) ? status_data[15:0] : 16'd0;
+    if (!fabric_rst_n || status_take) begin
+      status_copy <= fabric_rst_n ? status_data[91:75] : 17'd0;
+      drops_copy <= fabric_rst_n ? status_data[47:16] : 32'd0;
+      occasions_copy <= fabric_rst_n ? status_data[15:0] : 16'd0;
     end
   end
 
   always @(posedge clk_fabric) begin
-    if (!fabric_rst_n || core_down || error_clear || (status_take && !error_hold)) begin
-      if (!fabric_rst_n || core_down)
+    if (!fabric_rst_n || error_clear || (status_take && !error_hold)) begin
+      if (!fabric_rst_n)
         error_copy <= 27'd0;
       else if (error_clear)
         error_copy <= error_copy & ~error_clear_mask;
