@@ -2128,11 +2128,12 @@ module srs_chest_tb;
     expect_asleep(last_stop_edge + STOP_EDGES + 1, 8'h1 << late_slice);
     check_registers(32'h1 << (WINDOW_MISS_BASE + late_slice), 32'h0, 1, 8'hFF);
 
-    // Occasions 1 and 2 on every slice, one engine period apart
+    // Occasions 1 and 2 on every slice, one engine period apart, the first waking every slice
     start = core_cycle + occasion_span() + 200;
     q[1] = expect_occasion(1, 8'hFF, 8'hFF);
     q[2] = expect_occasion(2, 8'hFF, 8'hFF);
     queue_sleep_set[q[2]] = 8'hFF;
+    wake_set = 8'hFF;
     fork
       begin
         send_occasion(1, start, -1, q[1]);
