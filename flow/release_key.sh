@@ -12,6 +12,7 @@
 #   - the bench's sources and run list, its models and probes, the test cases, the reference model's
 #     Python and the sign-off's design files (tb/ but tb/bench.mk, tests/, model/*.py, designs/):
 #     only simulations and sign-off read them
+#   - scripts/ci.sh: the landing checks, which start no release step
 # and, for every step ahead of chest-eco, less the top ECO's own scripts (flow/scripts/top_eco_*.tcl),
 # which only chest-eco reads (flow/srs_chest.mk), and for the slice's steps less the top's own RTL,
 # constraints, flow configuration, scripts and sign-off files, which no slice step reads. Every other
@@ -38,7 +39,7 @@ done
 [ $found = 1 ] || { echo "release_key.sh: no release step named $step" >&2; exit 1; }
 
 text='README\.md|doc/.*|runs/.*|flow/release\.mk|flow/release_key\.sh'
-simulation='tb/.*\.(sv|v|txt)|tests/.*|model/[^/]*\.py|designs/.*'
+simulation='tb/.*\.(sv|v|txt)|tests/.*|model/[^/]*\.py|designs/.*|scripts/ci\.sh'
 top='rtl/top/.*|constraints/srs_chest\.sdc|flow/srs_chest/.*|flow/scripts/top_[^/]*\.tcl|signoff/srs_chest[^/]*'
 exclude="	($text|$simulation)\$"
 [ $before_eco = 0 ] || exclude="	($text|$simulation|flow/scripts/top_eco_[^/]*\.tcl)\$"
