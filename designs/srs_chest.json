@@ -77,12 +77,7 @@
       "+test=tap_stall",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=enables_resets",
-      "+test=pair_refused +variant=n24",
-      "+test=window_miss_one_hop +variant=n13",
-      "+test=window_miss_hops",
-      "+test=mat_addr_core_reset",
-      "+test=status_core_reset"
+      "+test=enables_resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,8 +4,8 @@ Occasion records and core-reset crossings
 Four faults were shown at the block's ports on the RTL of release 1.0
 (d82d461). Each got a directed bench run first, written from the
 specification and the interface, and seen to fail on that RTL. The mend
-is d63cf02 with the status-channel revision of this record, and the
-runs pass on it. Release 1.0's layouts predate the mend, so both levels
+is d63cf02 with the status-channel revision of 761cd4b, and the runs
+pass on it. Release 1.0's layouts predate the mend, so both levels
 are laid out again (see the release record).
 
 Faults and runs
@@ -59,11 +59,13 @@ The longest ``MAT_ADDR`` wait measured out of reset was 14 fabric
 cycles in 24 tries, against the bound of 14 fabric plus 14 core cycles
 (20 fabric cycles at the rated clocks) that the specification derives.
 The record watchdog runs simulate about 1.22 million core cycles and
-take 7 to 14 s each, so they stand in ``tb/runs.txt`` (``make sim``,
-which CI now runs) and not in sign-off's bench list, which is held to 40 s
-for all runs together. The sign-off list takes ``pair_refused
-+variant=n24``, ``window_miss_one_hop +variant=n13``,
-``window_miss_hops``, ``mat_addr_core_reset`` and ``status_core_reset``.
+take 7 to 15 s each. All 14 new runs stand in ``tb/runs.txt`` (``make
+sim``, which CI now runs: 26 runs, 0 failed, 105 s in the CI run on
+761cd4b). Sign-off's bench list is not extended: its design check takes
+at most 12 runs (``fail bench/runs: 17 runs (at most 12)`` in that CI
+run, with five of the new runs added), and its 12 are the earlier runs.
+So sign-off's bench, coverage and mutants do not run the new tests, and
+that stays open until the new cases are folded into runs of that list.
 
 Review and what it changed
 --------------------------
