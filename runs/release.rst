@@ -305,3 +305,46 @@ the release's hand-off views (52 files, 767 MB, not committed).
 Times on this machine: ``chest-eco`` 75 minutes at 12 threads, the
 slice's sign-off 2 h 29 min at 3 threads, the top's 85 and 98 minutes at
 10 threads, ``check-power-ratios`` about two hours at 2 threads.
+
+Release run on the mended RTL
+-----------------------------
+
+The RTL changed in d63cf02 and 761cd4b (``runs/occasion_records.rst``),
+so both levels are built again. ``make release-build THREADS=12`` ran in
+a clean clone of abda38f with an empty build folder, beside bench builds
+and a CI run. The slice went to its views in 2 h 15 min (session
+figures, before sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.0 (e2c72f2)
+     - this run (abda38f)
+   * - slice global route, wire length
+     - 472,003 um
+     - 473,788 um
+   * - slice detailed route, violations by iteration
+     - 19,732 ... 0
+     - 20,078, 3,450, 2,916, 93, 12, 8, 8, 6, 0 (36 min 53 s, 23.6 GB)
+   * - ECO before its pads, setup / hold
+     - 
+     - +8.3 / +3.7 ps
+   * - ECO hold pads, then its route
+     - 
+     - 40 pads, hold +10.1 ps; route 19,867 ... 138, 4, 0
+   * - ECO timing round
+     - 67 SLVT swaps, +8.9 / +6.6 ps
+     - 46 SLVT swaps, setup +3.5 to +6.8 ps, hold +2.9 ps
+
+The slice's RTL is the same from abda38f to 08343d1, and the files that
+its steps read differ only in ``scripts/ci.sh``, which no step reads.
+08343d1 leaves that file and the top's own files out of the slice's step
+keys (``flow/release_key.sh``). Each slice stamp was then given its new
+key after the key on abda38f and on 08343d1 came out equal for every
+step, and ``make release-build THREADS=12`` on 08343d1 passed over the
+nine slice steps and started the top at ``chest-place``. The slice's
+sign-off (``make release-signoff-srs_slice THREADS=3
+SIGNOFF_ARGS=--record``) was started in a second clone of 08343d1 on the
+same build folder, so that ``--record`` leaves the build clone clean for
+its stamps. Neither had ended when this record was written.

@@ -30,13 +30,22 @@ stages in front of each slice, the corridor and the hub with the top's
 logic, both matrix SRAMs R0 at its east end, and the notch left to the
 FFT.*
 
-**Status: release 1.0 (`doc/release.rst`) is the release run's layout
-on e2c72f2 (`runs/release.rst`), built by `make signoff` from an empty
-build folder and taken up across working sessions by its stamps. `srs_slice` is signed off: SIGNOFF PASS, 29 checks with
-the lock and record, and every own slice check passes. `srs_chest` is
-not signed off: its sign-off ends SIGNOFF FAIL with 27 checks passed, failing slack (setup -5.8 ps at SS in func and scan_capture on one path from the port `tap_tready` into the hub) and electrical (one pin at 375.4 ps against the 320 ps slew limit), and two of our own checks fail on it (the clock tree at SS and flat timing). Each miss stands in `signoff/pending` with its cause. The design is therefore not signed off as a
-whole.** The figures below come from the release run unless a row names
-another record.
+**Status: the RTL of both levels changed after release 1.0, in d63cf02
+and 761cd4b, to mend four faults (occasion records that never ended, a
+stale one-hop occasion after `WINDOW_MISS`, `MAT_ADDR` waits during a core
+reset, and the status word during a core reset; `runs/occasion_records.rst`).
+Release 1.0 (`doc/release.rst`, the release run on e2c72f2 with the RTL of
+d82d461) predates them, and neither level is signed off on the new RTL
+yet. A new release run on the new RTL has built the slice to its views
+(the build on abda38f, whose slice inputs are those of this commit; its
+stamps carried over by key, `runs/release.rst`), and the slice's sign-off
+and the top's build were started on 08343d1 but had not ended at this
+commit. The figures below are release 1.0's on the old RTL unless a row
+names another record: there `srs_slice` had SIGNOFF PASS with 29 checks,
+and `srs_chest` SIGNOFF FAIL with 27 checks passed, failing slack (setup
+-5.8 ps at SS on one path from the port `tap_tready` into the hub) and
+electrical (one pin at 375.4 ps against 320 ps), with two of our own
+checks failing (the clock tree at SS and flat timing).**
 
 ## RTL freeze
 
@@ -49,8 +58,15 @@ these outlines:
 | `srs_chest` | L in 552.96 x 720.90 um, notch x 281.35 to 552.96, y 341.65 to 720.90 um (295,600 um2) | 1.08 to 551.88, 1.08 to 719.82 um, less the notch |
 
 An RTL change now needs a reason from a report, a review or a failing
-test. Six have landed since the freeze, four in 77c3d66, one in 9a41cd6
-and one in d82d461, each with its reason. In d82d461 a CORRECT takes the
+test. Seven have landed since the freeze, four in 77c3d66, one in
+9a41cd6, one in d82d461 and one in d63cf02 with 761cd4b, each with its
+reason. In d63cf02 the top refuses a slice whose bank pairs are held,
+a reception record ends after 2^20 quiet cycles, a new slice command
+`END` keeps a one-hop occasion only after its window and drops an
+occasion that a slice leaves, the fabric sees the core reset through its
+own synchronizer so that `MAT_ADDR` never waits for it, and the status
+word is loaded and requested only out of core reset, each from a failing
+bench run. In d82d461 a CORRECT takes the
 command register ahead of a GRAM due in the same cycle (a 29-cycle loop
 before), and an occasion that starts while a received one waits for the
 ready record is refused and counted as overruns (a silent drop before). In 9a41cd6 the occasion count takes the
@@ -101,7 +117,7 @@ are typical only.
 Closed:
 
 - specification (`doc/spec.rst`), interface and register map
-  (`doc/interface.rst`), design review with DR-1 to DR-30
+  (`doc/interface.rst`), design review with DR-1 to DR-36
   (`doc/design_review.rst`), floorplans (`doc/floorplan.rst`,
   `doc/floorplan_slice.rst`), integration notes (`doc/integration.rst`),
   release note (`doc/release.rst`)
@@ -109,8 +125,9 @@ Closed:
   `tests/cases/`)
 - RTL of both levels, with one fit lane (`rtl/`), and its changes after
   the freeze
-- self-checking testbench (`tb/`) and the clock probe around it (`make
-  sim-clock`); in the release run, sign-off's bench group (16 items at
+- self-checking testbench (`tb/`, 26 runs in `tb/runs.txt`, `make sim`
+  in CI) and the clock probe around it (`make sim-clock`: 26 runs pass on
+  4feef01); in release 1.0's run on the old RTL, sign-off's bench group (16 items at
   the top, 4 at the slice), gate-level simulation of every workload on
   the final netlists (24 and 2 items), coverage (top 99.35% of lines and
   98.17% of branches, slice 99.26% and 97.00%) and mutants (top 93.3%,
@@ -136,6 +153,16 @@ Closed:
   each step's inputs
 
 Open (each with its figure in `signoff/pending` or `runs/release.rst`):
+
+- both layouts and both sign-offs on the RTL of d63cf02 and 761cd4b: the
+  slice is built to its views, and its sign-off and the top's build were
+  started but had not ended at this commit
+- sign-off's bench, coverage and mutants do not run the 14 new bench runs,
+  because sign-off takes at most 12 bench runs and holds the earlier 12;
+  `make sim` runs them in CI. No run starts an occasion while an `END`
+  drop is in flight (DR-31) or writes `MAT_ADDR` in the fabric cycles
+  after the core reset rises (DR-34)
+- the items below are release 1.0's, on the old RTL
 
 - the top's setup at SS: -5.8 ps in func and scan_capture on one path,
   from the input port `tap_tready` to `u_align_ctrl/merge_active` in the
@@ -185,7 +212,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's lock, design, bench and mutants groups at both levels, the model's tests, the slice flow to placement with its checks, and early sign-off of both levels |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench and mutants groups at both levels, every bench run (`make sim`), the model's tests, the slice flow to placement with its checks, and early sign-off of both levels |
 | `make sim` | all bench runs on the RTL |
 | `make sim-clock` | every bench run again inside a probe that holds each slice's clock pin to the bench's expectations (sleep, wake, reset edges) |
 | `make cases` | regenerates the test cases and fails if they differ |
