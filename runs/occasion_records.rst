@@ -105,3 +105,25 @@ Not run
 - The bench cannot see a word that mixes old and new bits, since it
   copies the whole word at once. ``status_core_reset`` sees the changing
   word as ``DROPS`` reading zero during the reset.
+
+CI on the mended RTL
+--------------------
+
+``.ci/run`` on a clean clone of 790c25c with an empty ``HOME``
+(``CI_THREADS=8``, beside the release build): 9 passed, 0 failed, in
+50 minutes. Sign-off's function groups on the new RTL with the earlier 12
+bench runs: top coverage 99.04% of lines and 97.90% of branches (99.35
+and 98.17 before), mutants 90% (27 of 30) and control 90% (18 of 20);
+slice coverage 98.79% and 96.45%, mutants 90% and control 95%. Two of the
+top's survivors sit in logic that the change touched:
+
+- ``srs_slice_seq.v``: bit 0 of ``pair_busy & ~pair_freed`` stuck at 0.
+  Now that the top refuses a slice whose pairs are held, the slice's own
+  pair check is a second guard that no run of the 12 reaches.
+- ``srs_reg_mirror.v``: ``~status_request`` stuck at 1 in
+  ``status_start``, so the word reloads while its request is up. That is
+  the fault of ``status_core_reset``, which is not among the 12.
+
+Both want a better test in sign-off's list, and are open with the other
+survivors (``srs_tap_merge.v`` row_complete, a constant in
+``srs_fit_engine.v``, a replay bit in ``srs_slice_ctrl.v``).
