@@ -159,7 +159,10 @@ Open (each with its figure in `signoff/pending` or `runs/release.rst`):
   started but had not ended at this commit
 - sign-off's bench, coverage and mutants do not run the 14 new bench runs,
   because sign-off takes at most 12 bench runs and holds the earlier 12;
-  `make sim` runs them in CI. No run starts an occasion while an `END`
+  `make sim` runs them in CI. Two of the top's mutant survivors sit in
+  logic that the change touched (`runs/occasion_records.rst`; CI on
+  790c25c: mutants 90%, control 90%, coverage 99.04% of lines and 97.90%
+  of branches). No run starts an occasion while an `END`
   drop is in flight (DR-31) or writes `MAT_ADDR` in the fabric cycles
   after the core reset rises (DR-34)
 - the items below are release 1.0's, on the old RTL
