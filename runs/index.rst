@@ -792,3 +792,30 @@ folder.
      - 235 (top GR)
      - 0 router, 0 DRC, LVS pass at both levels
      - slice SIGNOFF PASS (29); top not signed off: slack, electrical (one slew pin)
+   * - bench runs of the four mends (``occasion_records``)
+     - d82d461, 790c25c
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14 new runs fail on d82d461, all 26 pass on 790c25c; CI 9 of 9
+   * - release run on the mended RTL, slice (``release``)
+     - abda38f (stamps carried to 08343d1)
+     - slice routed, ECO, views
+     - +6.8 (ECO session)
+     - 0
+     - +2.9 (ECO session)
+     - 
+     - base route 0, ECO route 0
+     - sign-off started on 08343d1, not ended at the landing
+   * - release run on the mended RTL, top (``release``)
+     - 08343d1
+     - global route done, detailed route running at the landing
+     - -38.8 (GR estimate, before repair)
+     - -2,354
+     - -18.1 (GR estimate, before pads)
+     - 348 (324 on M7)
+     - 
+     - 9,535 hold buffers at the clock stage (9,334 in release 1.0)
