@@ -347,4 +347,43 @@ nine slice steps and started the top at ``chest-place``. The slice's
 sign-off (``make release-signoff-srs_slice THREADS=3
 SIGNOFF_ARGS=--record``) was started in a second clone of 08343d1 on the
 same build folder, so that ``--record`` leaves the build clone clean for
-its stamps. Neither had ended when this record was written.
+its stamps.
+
+The top on 08343d1, to the landing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.0 (e2c72f2)
+     - this run (08343d1)
+   * - clock stage, hold buffers
+     - 9,334
+     - 9,535 (16 min 42 s)
+   * - global route, overflow
+     - 235 (222 on M7)
+     - 348 (324 on M7, 14 on M6)
+   * - global route, before its repair (estimates)
+     - setup -63.9 ps, hold +7.1 ps after pads
+     - setup -38.8 ps, TNS -2,354 ps, hold -18.1 ps on 82 endpoints
+   * - global route, hold pads
+     - 330 + 144
+     - 390 on 315 endpoints, then 178 on 166
+   * - detailed route, violations by iteration
+     - 15,217, 2,126, 1,389, 35, 6, 6, 0
+     - 16,499, 2,482, 1,423, 13, 2, 2, then 1 to the last iteration (42 min 22 s, 18.7 GB)
+
+The one violation left is an M2 spacing at (281.327, 435.114) um between
+``u_corr_sum/_02735_`` and the obstruction of the notch edge (x 281.35 um).
+The route step ends at the router's last iteration and wrote its stamp,
+so ``chest-eco`` started on it. The ECO's own routes touch only the nets
+that it splits, so the marker stays unless a later step moves that net,
+and sign-off's routing check will count it.
+
+At the landing the slice's sign-off had passed lock, placement, size,
+structure, grid, design, LVS, crossings, equivalence, coverage and bench
+(4 of 4, 84 min), and ``chest-eco`` was in its first round. Both were
+stopped with the session, so neither level has a sign-off verdict on the
+new RTL. ``make signoff-resume`` on a commit with the same build inputs
+takes the run up at ``chest-eco`` where the build folder is kept, and
+rebuilds from the start where it is not.

@@ -39,8 +39,11 @@ d82d461) predates them, and neither level is signed off on the new RTL
 yet. A new release run on the new RTL has built the slice to its views
 (the build on abda38f, whose slice inputs are those of this commit; its
 stamps carried over by key, `runs/release.rst`), and the slice's sign-off
-and the top's build were started on 08343d1 but had not ended at this
-commit. The figures below are release 1.0's on the old RTL unless a row
+and the top's build ran on 08343d1 until the landing: the slice's
+sign-off had passed 11 of its groups (bench, coverage, equivalence, LVS
+and crossings among them) with timing, power and DRC still to run, and the
+top had reached its detailed route with one M2 spacing marker left at
+the notch edge, and its ECO had started. The figures below are release 1.0's on the old RTL unless a row
 names another record: there `srs_slice` had SIGNOFF PASS with 29 checks,
 and `srs_chest` SIGNOFF FAIL with 27 checks passed, failing slack (setup
 -5.8 ps at SS on one path from the port `tap_tready` into the hub) and
@@ -155,8 +158,10 @@ Closed:
 Open (each with its figure in `signoff/pending` or `runs/release.rst`):
 
 - both layouts and both sign-offs on the RTL of d63cf02 and 761cd4b: the
-  slice is built to its views, and its sign-off and the top's build were
-  started but had not ended at this commit
+  slice is built to its views and 11 of its sign-off groups passed; the
+  top is routed with one M2 spacing marker at the notch edge
+  (`u_corr_sum/_02735_`), and its ECO, sign-off and our own checks have
+  not run (`runs/release.rst`)
 - sign-off's bench, coverage and mutants do not run the 14 new bench runs,
   because sign-off takes at most 12 bench runs and holds the earlier 12;
   `make sim` runs them in CI. Two of the top's mutant survivors sit in
