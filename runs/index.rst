@@ -819,3 +819,12 @@ folder.
      - 348 (324 on M7)
      - 
      - 9,535 hold buffers at the clock stage (9,334 in release 1.0)
+   * - CI on the mended RTL with five new runs in sign-off's list (``occasion_records``)
+     - 761cd4b
+     - sign-off's design check at the top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL: bench/runs 17 runs (at most 12); led to 790c25c, which keeps sign-off's 12

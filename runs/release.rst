@@ -373,6 +373,14 @@ The top on 08343d1, to the landing:
      - 15,217, 2,126, 1,389, 35, 6, 6, 0
      - 16,499, 2,482, 1,423, 13, 2, 2, then 1 to the last iteration (42 min 22 s, 18.7 GB)
 
+.. image:: ../doc/images/srs_chest_route_08343d1.png
+
+The routed top of this run before its ECO (5_route of 08343d1, drawn by
+``flow/scripts/slice_image.tcl`` as ``make chest-image
+CHEST_IMAGE_STAGE=5_route`` does, on the release clone's database): the
+slices as abstracts, the channels and corridor, and the hub with both
+matrix SRAMs.
+
 The one violation left is an M2 spacing at (281.327, 435.114) um between
 ``u_corr_sum/_02735_`` and the obstruction of the notch edge (x 281.35 um).
 The route step ends at the router's last iteration and wrote its stamp,
