@@ -375,9 +375,9 @@ The top on 08343d1, to the landing:
 
 .. image:: ../doc/images/srs_chest_route_08343d1.png
 
-The routed top of this run before its ECO (5_route of 08343d1, drawn by
-``flow/scripts/slice_image.tcl`` as ``make chest-image
-CHEST_IMAGE_STAGE=5_route`` does, on the release clone's database): the
+The routed top of this run before its ECO (5_route of 08343d1, drawn
+with the display settings of ``flow/scripts/slice_image.tcl`` at 0.84 um
+a pixel in place of its 0.23, on the release clone's database): the
 slices as abstracts, the channels and corridor, and the hub with both
 matrix SRAMs.
 
