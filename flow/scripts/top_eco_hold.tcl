@@ -86,6 +86,42 @@ foreach inst [$block getInsts] {
 }
 puts "top eco hold: $pads pads, [dict size $touched] nets split or added"
 
+# MARKERS LEFT BY THE DETAILED ROUTE
+# The stock detailed route returns with violations left after its last iteration. On 08343d1 it ended
+# at 1: an M2 spacing marker between u_corr_sum/_02735_, a 100 um net that runs north-south along the
+# notch's west edge, and the notch's routing obstruction at (281.33, 435.11) um, the same marker from
+# its iteration 6 to its last. The first round therefore also removes the wire of each net that a
+# marker of 5_route_drc.rpt names, so that the route below (whose own count must end at 0) lays that
+# net anew on fresh guides. A report that is missing, or a marker that names no net, stops the round.
+if { $eco_input eq "5_route" } {
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if { ![file exists $drc_report] } {
+    error "top eco hold: no 5_route_drc.rpt beside 5_route"
+  }
+  set channel [open $drc_report]
+  set drc_text [read $channel]
+  close $channel
+  set marker_nets {}
+  set markers 0
+  foreach block_text [lrange [split [string map {"violation type:" "\x01"} $drc_text] "\x01"] 1 end] {
+    incr markers
+    set names [regexp -all -inline {net:(\S+)} $block_text]
+    if { [llength $names] == 0 } {
+      error "top eco hold: a marker of 5_route_drc.rpt names no net: [string trim $block_text]"
+    }
+    foreach {match name} $names {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        error "top eco hold: 5_route_drc.rpt names net $name, which is not found"
+      }
+      dict set marker_nets $name $net
+      dict set touched $name $net
+    }
+  }
+  puts "top eco hold: $markers route markers, wires removed of [dict size $marker_nets] nets:\
+    [dict keys $marker_nets]"
+}
+
 # LEGALIZE THE PADS ONLY
 set locked {}
 foreach inst [$block getInsts] {
