@@ -245,3 +245,214 @@ Not checked
   a loop of about 27 cycles, and ``hop_offsets`` now has more loops.
 - Coverage was not rerun. The two ready occasions and the drop for a busy
   bank pair were listed as uncovered before and are now reached.
+
+Survivors of the mended RTL
+---------------------------
+
+The mutant check of the top on 790c25c left five survivors, and its bench
+still ran none of the directed runs of the mends, since its list holds
+only twelve runs. The RTL is the same up to 4195b1c, on which the figures
+below were taken. We folded short forms of those runs into four runs of
+the list and added one stimulus for mutant 4. The standalone runs in
+``tb/runs.txt`` stay as they were and share the code.
+
+- ``hop_offsets``, after its core reset: three copies of its occasion, the
+  stimulus for mutant 4 described below, ended by a core reset. Then
+  ``RUN`` is cleared, a one-hop layout of N = 24 is configured, and the
+  three occasions of ``pair_refused +variant=n24`` follow with their
+  checks, including ``RUN`` cleared and set again.
+- ``gap_violation``: a core reset clears the counts, then the one-hop
+  layout of N = 13 and the three occasions of ``window_miss_one_hop
+  +variant=n13``.
+- ``reset_core``: slice 0 alone, then the sweep of ``status_core_reset``
+  at 24 trials, offsets 0 to 22 core cycles in steps of two at two fabric
+  phases. The standalone run keeps 96.
+- ``enables_resets``, after both resets: the two ``MAT_ADDR`` writes in a
+  row with ``rst_core_n`` falling in the second one's wait, then rows 0
+  and 1 written in a 4 us core reset, once with ``clk_core`` running and
+  once with it stopped. Word 2 is altered before and restored after, and
+  the occasion that the run already sends next is judged against the
+  loaded matrix. The standalone run holds the reset for 20 us.
+
+Each folded scenario fails on d82d461, the RTL before the mends, with the
+new bench built against it::
+
+   reset_core: DROPS read 5.8 ns after rst_core_n fell (trial 4, offset 8), with the core
+      still in reset, returned 00000000; the word before the reset held 00000014
+      (4 of 24 trials fail; the standalone sweep fails 20 of 96 there)
+   hop_offsets: STATUS at rest: 00c expected 000100ff under mask 0003ffff, still 0000ffff
+      every slice off after RUN cleared: 00c expected 00010000 under mask 0003ffff, still 0000ff00
+   gap_violation: STATUS at rest: 00c expected 000100ff under mask 0003ffff, still 000140ff
+   enables_resets: MAT_ADDR wait in progress when rst_core_n fell went on for 827 fabric
+      cycles after it, at most 3
+      MAT_ADDR write of word 1 during the core reset held for 1589 fabric cycles, at most 3
+      tap_tdata at occasion 4 beat 0 (row 0, slice 0, antennas 0 to 3) expected
+      ff87ff90ff8200eb00150009fee1ff94 got 2c655d5f33828834eec1ffc67fff1a8a
+
+Mutant 4 holds pair 0 of slice 4 busy for one cycle only. The top counts
+the pairs that its ready and fit records hold and refuses a slice that is
+in both, so no input reaches a slice with both pairs busy. The fit's pair
+is counted until the engine reaches the end of the projection, three
+cycles after the slice frees it, and a slice with an ``END`` drop pending
+or in the command register is refused too. The mutant also feeds the
+slice's choice of pair, though. A slice takes the pair after its last one
+unless that pair is busy, and with the mutant it never sees pair 0 busy.
+The new stimulus reaches that choice. Copy A goes to pair 0 of every
+slice. Copy B follows at the minimum gap into pair 1, and the last sample
+of hop 1 on stream 4 comes 10 cycles late, so slice 4 leaves B at the
+window and drops it. Copy C comes while A is projected. The other slices
+hold A and B and refuse C, while slice 4 holds only A and takes C, which
+must go to pair 1. With the mutant it goes to pair 0 and overwrites A
+under its projection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - run
+     - outcome
+   * - 4
+     - ``srs_slice_seq.v:250``, bit 0 of ``pair_busy & ~pair_freed`` stuck
+       at 0 (slice 4)
+     - ``hop_offsets``
+     - caught: ``tap_tdata at occasion 1 beat 8 (row 0, slice 4, antennas
+       0 to 3) expected fed000b2ffc8ff87ffb2ff59fea8014b got
+       00fe0028ffba021401690173007ffffa``
+   * - 100
+     - ``srs_reg_mirror.v:299``, ``~status_request`` stuck at 1 in
+       ``status_start``
+     - ``reset_core``, ``status_core_reset``
+     - not caught by the folded sweep or by the standalone one, see below
+   * - 5
+     - ``srs_tap_merge.v:183``, ``row_complete`` stuck at 0 in the
+       ``2'b01`` arm
+     - none
+     - not reachable, see below
+   * - 13
+     - ``srs_fit_engine.v:252``, bit 0 of the constant in ``antenna == l +
+       1`` inverted (slice 7, lane 0)
+     - none
+     - as mutant 12 above
+   * - 99
+     - ``srs_slice_ctrl.v:165``, bit 1 of the settle count after the replay
+       stuck at 0 (slice 7)
+     - none
+     - as mutant 99 above
+
+With no mutant on, every changed run passes on the mutated design.
+
+Mutant 100 reloads the status word in every cycle from the request until
+the acknowledge is seen, rather than once at the request. Every field of
+the word comes from a register with a synchronous reset, and the send
+takes the reset from a register a cycle late. At the first edge of a core
+reset the extra load therefore takes the values of the cycle before it,
+the same values that the counters hold up to that edge, and from the next
+edge on no load starts. Out of reset the reload only makes the fabric's
+copy a few cycles younger, and the interface bounds a copy's age from
+above alone. In RTL simulation the fabric samples the word between core
+edges, or at a core edge that meets its own and then takes the value
+before that edge, so it never sees a word that changes under it. What the
+mutant removes is the hold of the data while it crosses, which a
+simulation without timing cannot show. The folded sweep stays because it
+catches the fault that ``status_core_reset`` was written for.
+
+Mutant 5 keeps the first expected row when a row completes with no pull in
+the same cycle. With one row expected the count drops to zero, and the
+next pull overwrites that entry before anything reads it. A row completes
+with two expected only if the next row is pulled before the eighth word of
+the current one. A pull takes two credits. The first credit returns when
+the row's first beat leaves the port, and counts from the fourth cycle
+after the row's fourth word. With the words of a row on consecutive
+cycles, the earliest second pull falls in the cycle of the eighth word and
+takes the ``2'b11`` arm. A display added to a copy of the RTL saw no
+second row expected in ``full_load`` or ``tap_stall``.
+
+Mutant 13 changes lane 0's capture from ``antenna == 1`` to ``antenna ==
+0``, the change of mutant 12 in the earlier draw, and the argument there
+holds. For mutant 99 we again built no sweep of the first sample across
+the cycles after an enable.
+
+Times of sign-off's twelve runs, in seconds, from two passes of ``make
+sim`` style runs of the new bench at a load average of 9 to 11, against
+the earlier ``make sim`` of the same runs before the folds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after, ``make sim``
+     - after, second pass
+   * - ``full_load``
+     - 4.8
+     - 4.9
+     - 4.5
+   * - ``idle``
+     - 2.4
+     - 2.3
+     - 1.9
+   * - ``partial``
+     - 1.3
+     - 1.3
+     - 1.2
+   * - ``n512``
+     - 3.7
+     - 3.8
+     - 3.9
+   * - ``hop_offsets``
+     - 1.0
+     - 2.8
+     - 2.9
+   * - ``bad_tag``
+     - 2.6
+     - 2.4
+     - 2.6
+   * - ``one_hop``
+     - 3.8
+     - 3.7
+     - 3.4
+   * - ``gap_violation``
+     - 1.8
+     - 3.3
+     - 3.0
+   * - ``tap_stall``
+     - 2.8
+     - 2.6
+     - 2.7
+   * - ``reset_core``
+     - 2.0
+     - 2.0
+     - 2.0
+   * - ``reset_fabric``
+     - 2.7
+     - 2.7
+     - 2.6
+   * - ``enables_resets``
+     - 5.5
+     - 5.0
+     - 4.8
+   * - total
+     - 34.4
+     - 36.8
+     - 35.5
+
+``make sim`` passes all 26 runs in 110.9 s. ``hop_offsets`` gains about
+1.8 s with the copies for mutant 4 and the refused occasion, and
+``gap_violation`` about 1.4 s, mostly in the engine periods of their
+occasions. The status sweep and the ``MAT_ADDR`` resets do not show
+against the spread from the load. The margin to the bench's 40 s is
+about 3 s at this load.
+
+Not checked
+~~~~~~~~~~~
+
+- The mutant check itself was not run again, so the verdicts above come
+  from the bench built against its mutated design with each mutant on,
+  not from the check.
+- Coverage was not rerun.
+- ``make sim-clock`` was run only for the four changed runs, from a build
+  at ``-O0``. All four pass.
+- The pass on d82d461 was built with the options of ``make sim``, and the
+  build against the mutated design with those of the mutant check, both
+  with C++ at ``-O0``.

@@ -828,3 +828,12 @@ folder.
      - 
      - 
      - FAIL: bench/runs 17 runs (at most 12); led to 790c25c, which keeps sign-off's 12
+   * - bench folds and survivors on the mended RTL (``bench_survivors``)
+     - 4195b1c (RTL)
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sign-off's 12 runs pass in 36.8 s, 26 of 26 in 110.9 s; folds fail on d82d461; mutant 4 caught, 100 not

@@ -61,11 +61,24 @@ cycles in 24 tries, against the bound of 14 fabric plus 14 core cycles
 The record watchdog runs simulate about 1.22 million core cycles and
 take 7 to 15 s each. All 14 new runs stand in ``tb/runs.txt`` (``make
 sim``, which CI now runs: 26 runs, 0 failed, 105 s in the CI run on
-761cd4b). Sign-off's bench list is not extended: its design check takes
-at most 12 runs (``fail bench/runs: 17 runs (at most 12)`` in that CI
-run, with five of the new runs added), and its 12 are the earlier runs.
-So sign-off's bench, coverage and mutants do not run the new tests, and
-that stays open until the new cases are folded into runs of that list.
+761cd4b). Sign-off's design check takes at most 12 runs (``fail
+bench/runs: 17 runs (at most 12)`` in that CI run, with five of the new
+runs added), so its list keeps the 12 earlier runs, and four of them end
+with short forms of the new cases:
+
+- ``hop_offsets``: the three occasions of ``pair_refused +variant=n24``
+- ``gap_violation``: the three occasions of ``window_miss_one_hop
+  +variant=n13``
+- ``reset_core``: the ``status_core_reset`` sweep at 24 of its 96 trials
+- ``enables_resets``: the ``MAT_ADDR`` cases of ``mat_addr_core_reset`` in
+  4 us core resets, with ``clk_core`` running and then stopped
+
+Sign-off's bench therefore lacks only ``record_timeout`` (its watchdog
+alone is 2^20 core cycles), ``window_miss_hops``, the judged taps of
+``pair_refused`` and ``window_miss_one_hop`` at the case's own layout, and
+the 24 double ``MAT_ADDR`` writes out of reset. The folds, their failures
+on d82d461 and their times are in "Bench: tests for the surviving
+mutants", section "Survivors of the mended RTL".
 
 Review and what it changed
 --------------------------
@@ -121,9 +134,8 @@ top's survivors sit in logic that the change touched:
   Now that the top refuses a slice whose pairs are held, the slice's own
   pair check is a second guard that no run of the 12 reaches.
 - ``srs_reg_mirror.v``: ``~status_request`` stuck at 1 in
-  ``status_start``, so the word reloads while its request is up. That is
-  the fault of ``status_core_reset``, which is not among the 12.
+  ``status_start``, so the word reloads while its request is up.
 
-Both want a better test in sign-off's list, and are open with the other
-survivors (``srs_tap_merge.v`` row_complete, a constant in
+"Bench: tests for the surviving mutants" gives the outcome for these two
+and the other three (``srs_tap_merge.v`` row_complete, a constant in
 ``srs_fit_engine.v``, a replay bit in ``srs_slice_ctrl.v``).
