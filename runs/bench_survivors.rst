@@ -1,5 +1,5 @@
 Bench: tests for the surviving mutants
-=====================================
+======================================
 
 The mutant check passed its bars at both levels, with thirteen survivors
 between them. We read the RTL around each one, worked out which behaviour
