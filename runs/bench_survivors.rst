@@ -252,9 +252,12 @@ Survivors of the mended RTL
 The mutant check of the top on 790c25c left five survivors, and its bench
 still ran none of the directed runs of the mends, since its list holds
 only twelve runs. The RTL is the same up to 4195b1c, on which the figures
-below were taken. We folded short forms of those runs into four runs of
-the list and added one stimulus for mutant 4. The standalone runs in
-``tb/runs.txt`` stay as they were and share the code.
+below were taken. In 1f61b85 we folded short forms of those runs into
+four runs of the list and added one stimulus for mutant 4, with the
+standalone runs in ``tb/runs.txt`` sharing the code. That bench is not in
+the current tree: its C++ build outlasts sign-off's time-out (see "Taken
+out again" at the end of this section). What follows describes the bench
+of 1f61b85.
 
 - ``hop_offsets``, after its core reset: three copies of its occasion, the
   stimulus for mutant 4 described below, ended by a core reset. Then
@@ -456,3 +459,30 @@ Not checked
 - The pass on d82d461 was built with the options of ``make sim``, and the
   build against the mutated design with those of the mutant check, both
   with C++ at ``-O0``.
+
+Taken out again
+~~~~~~~~~~~~~~~
+
+CI on fb2cf81, the first commit with the folds, failed its top sign-off
+job: sign-off's C++ build of the bench did not end within its 60-minute
+time-out in any of its three builds::
+
+   ERROR bench        0 of 1 items passed, 3614 s
+           error run: make had not finished after 60 minutes (patience = 3 triples every time-out)
+   ERROR coverage     1 of 2 items passed, 3616 s
+   ERROR mutants      0 of 1 items passed, 3672 s
+
+The slice's sign-off job failed the same way, since its bench is the
+top's. The machine was loaded (CI at four threads beside the top's
+sign-off and the release checks, load average about 20), but the earlier
+bench check already took 2,204 s of that hour in the CI run on 790c25c,
+and the folds add call sites of long test tasks to the one generated C++
+file that takes most of the build. How much of the overrun is the bench
+and how much the load was not measured. The bench went back
+to the 4195b1c version, so the folds, the stimulus for mutant 4 and
+their failures on d82d461 stand only in 1f61b85. Sign-off's bench again
+runs none of the directed runs of the mends (``make sim`` runs all 26),
+and survivors 4 and 100 stay open with the three older ones. A bench
+whose C++ build fits the time-out with the folds in (fewer inlined call
+sites, or the folded cases in runs of their own in place of a second
+pass of an existing one) is the next step.

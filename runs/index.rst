@@ -837,3 +837,12 @@ folder.
      - 
      - 
      - sign-off's 12 runs pass in 36.8 s, 26 of 26 in 110.9 s; folds fail on d82d461; mutant 4 caught, 100 not
+   * - CI with the folded bench (``bench_survivors``)
+     - fb2cf81
+     - sign-off's bench, coverage and mutants at both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ERROR: C++ build of the bench not ended in 60 minutes; the bench went back to 4195b1c's

@@ -63,22 +63,13 @@ take 7 to 15 s each. All 14 new runs stand in ``tb/runs.txt`` (``make
 sim``, which CI now runs: 26 runs, 0 failed, 105 s in the CI run on
 761cd4b). Sign-off's design check takes at most 12 runs (``fail
 bench/runs: 17 runs (at most 12)`` in that CI run, with five of the new
-runs added), so its list keeps the 12 earlier runs, and four of them end
-with short forms of the new cases:
-
-- ``hop_offsets``: the three occasions of ``pair_refused +variant=n24``
-- ``gap_violation``: the three occasions of ``window_miss_one_hop
-  +variant=n13``
-- ``reset_core``: the ``status_core_reset`` sweep at 24 of its 96 trials
-- ``enables_resets``: the ``MAT_ADDR`` cases of ``mat_addr_core_reset`` in
-  4 us core resets, with ``clk_core`` running and then stopped
-
-Sign-off's bench therefore lacks only ``record_timeout`` (its watchdog
-alone is 2^20 core cycles), ``window_miss_hops``, the judged taps of
-``pair_refused`` and ``window_miss_one_hop`` at the case's own layout, and
-the 24 double ``MAT_ADDR`` writes out of reset. The folds, their failures
-on d82d461 and their times are in "Bench: tests for the surviving
-mutants", section "Survivors of the mended RTL".
+runs added), so its list keeps the 12 earlier runs. Short forms of four
+new cases were folded into four of those runs in 1f61b85, but that
+bench's C++ build outlasted sign-off's 60-minute time-out in CI, and the
+bench went back to the earlier one ("Bench: tests for the surviving
+mutants", sections "Survivors of the mended RTL" and "Taken out again").
+Sign-off's bench, coverage and mutants therefore still run none of the
+new tests.
 
 Review and what it changed
 --------------------------
@@ -137,5 +128,5 @@ top's survivors sit in logic that the change touched:
   ``status_start``, so the word reloads while its request is up.
 
 "Bench: tests for the surviving mutants" gives the outcome for these two
-and the other three (``srs_tap_merge.v`` row_complete, a constant in
+on the folded bench of 1f61b85, which is not in the tree, and for the other three (``srs_tap_merge.v`` row_complete, a constant in
 ``srs_fit_engine.v``, a replay bit in ``srs_slice_ctrl.v``).

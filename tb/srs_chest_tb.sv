@@ -50,12 +50,6 @@ module srs_chest_tb;
   localparam int MATRIX_RESET_WAIT_LIMIT = 3;  // fabric cycles a MAT_ADDR write may wait once the fabric sees a core reset
   localparam int RESET_REACH_CYCLES = 3;     // cycles a reset may take to reach the port logic
 
-  // SHORTENED SCENARIOS
-  localparam real MATRIX_FOLDED_RESET_NS = 4000.0;
-  localparam int STATUS_FOLDED_ROUNDS = 2;
-  localparam int STATUS_FOLDED_OFFSETS = 12;
-  localparam int STATUS_FOLDED_STEP = 2;              // core cycles between offsets
-
   // SLICE CLOCK TIMING
   localparam int QUIET_CYCLES = 16;
   localparam int WAKE_EDGES = 4;                      // start sample taken at edge E0, first slice edge at E0 + 4
@@ -1323,7 +1317,6 @@ module srs_chest_tb;
 
   task automatic test_hop_offsets();
     int first;
-    int q;
     longint last [0:2];
     load_case("hop_offsets");
     setup(8'hFF, 1'b1);
@@ -1356,40 +1349,6 @@ module srs_chest_tb;
     // A core reset cuts the rest short
     core_reset_pulse(CORE_RESET_CYCLES);
     check_registers(32'h0, 32'h0, 0, 8'hFF);
-
-    // Copy A is projected from pair 0. Copy B takes pair 1, and slice 4 drops it at a window miss in hop 1.
-    // Slice 4 alone can then take copy C during the projection of A, and must put it in pair 1. The other
-    // slices hold A and B and refuse C. A core reset ends it before B is fitted.
-    watchdog_extend(2 * engine_period + 40000);
-    last[0] = core_cycle + occasion_span() + 200;
-    last[1] = last[0] + occasion_span() + hop_gap(hops - 1) + 8;
-    last[2] = last[1] + HELD_DELAY + occasion_span() + hop_gap(hops - 1) + 208;
-    if (last[2] >= last[0] + (512 / lanes) * positions) fail("copy C comes after the projection of copy A");
-    q = expect_occasion(0, 8'hFF, model_set(0));
-    fork
-      begin
-        send_occasion(0, last[0], -1, q);
-        held_stream = 4;
-        held_hop = 1;
-        held_delay = HELD_DELAY;
-        send_occasion(0, last[1], -1, -1);
-        send_occasion(0, last[2], -1, -1);
-      end
-    join_none
-    wait_taps(2 * engine_period, "copy A with pair 0 of slice 4 free for C");
-    ahb_poll(ADDR_ERROR, 32'hFFFF_FFFF, (32'h1 << (WINDOW_MISS_BASE + 4)) | 32'hEF, 400,
-             "WINDOW_MISS in slice 4 and OVERRUN in the slices that refuse copy C");
-    ahb_poll(ADDR_DROPS, 32'hFFFF_FFFF, 32'(7 * samples_per_occasion), 400, "DROPS for copy C refused by seven slices");
-    core_reset_pulse(CORE_RESET_CYCLES);
-    check_registers(32'h0, 32'h0, 0, 8'hFF);
-
-    // Occasion refused by the top on one hop of N = 24
-    random_stalls = 1'b0;
-    ahb_write(ADDR_CTRL, 32'h0);
-    ahb_poll(ADDR_STATUS, 32'h3_FFFF, 32'h1 << CORE_IDLE_BIT, 2000, "every slice off before the one-hop layout");
-    own_one_hop(24);
-    setup(8'hFF, 1'b0);
-    refused_occasion(1'b1);
   endtask
 
   task automatic test_bad_tag();
@@ -1471,15 +1430,6 @@ module srs_chest_tb;
     join_none
     wait_taps(3 * engine_period + 4000, "gap violation");
     check_registers(32'hFF | (32'h1 << ABANDON_BIT), 32'(8 * fragment), 2, 8'hFF);
-
-    // Window miss on one hop of N = 13, counts cleared by a core reset
-    core_reset_pulse(CORE_RESET_CYCLES);
-    status_settle();
-    ahb_write(ADDR_CTRL, 32'h0);
-    ahb_poll(ADDR_STATUS, 32'h3_FFFF, 32'h1 << CORE_IDLE_BIT, 2000, "every slice off before the one-hop layout");
-    own_one_hop(13);
-    setup(8'hFF, 1'b0);
-    one_hop_window_miss(1'b1);
   endtask
 
   task automatic test_tap_stall();
@@ -1574,12 +1524,6 @@ module srs_chest_tb;
     join_none
     wait_taps(2 * engine_period + 4000, "occasion after the core reset");
     check_registers(32'h0, 32'h0, 1, 8'hFF);
-
-    // Status word across short core resets, with slice 0 alone
-    ahb_write(ADDR_SLICE_EN, 32'h01);
-    ahb_poll(ADDR_STATUS, 32'h3_FFFF, 32'h1_0001, 2000, "slice 0 alone after SLICE_EN");
-    status_reset_sweep(STATUS_FOLDED_ROUNDS, STATUS_FOLDED_OFFSETS, STATUS_FOLDED_STEP);
-    check_registers(32'h0, 32'h0, 0, 8'h01);
   endtask
 
   task automatic test_reset_fabric();
@@ -1755,19 +1699,6 @@ module srs_chest_tb;
     ahb_poll(ADDR_STATUS, 32'h3_FFFF, 32'h1 << CORE_IDLE_BIT, 2000, "block stopped after both resets");
     ahb_expect(ADDR_SLICE_EN, 32'hFFFF_FFFF, 32'hFF, "SLICE_EN after both resets");
     ahb_expect(ADDR_OCCASIONS, 32'hFFFF, 32'h0, "OCCASIONS after both resets");
-
-    // MAT_ADDR across shortened core resets, with clk_core running and then stopped. Word 2 is altered before
-    // them and restored after them, so the next occasion's taps hold only if the words written in reset are lost.
-    watchdog_ns += 3.0 * MATRIX_FOLDED_RESET_NS + (MATRIX_SHORT_RESET + 10000) * core_period;
-    ahb_matrix_word(2, ~matrix_word[2]);
-    ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "altered word 2 committed");
-    ahb_matrix_word(3, matrix_word[3]);
-    ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "word 3 committed");
-    matrix_wait_reset();
-    matrix_rows_in_reset(1'b0, MATRIX_FOLDED_RESET_NS);
-    matrix_rows_in_reset(1'b1, MATRIX_FOLDED_RESET_NS);
-    ahb_matrix_word(2, matrix_word[2]);
-    ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "word 2 committed after the core resets");
     setup(case_mask, 1'b0);
     start = core_cycle + occasion_span() + 200;
     q = expect_occasion(1, case_mask, model_set(1));
@@ -1971,6 +1902,8 @@ module srs_chest_tb;
   // Occasions A, B and C of one hop at the minimum hop gap. C starts while A is projected and B waits for
   // the engine, so no slice has a free bank pair and C is refused whole, leaving no record.
   task automatic test_pair_refused();
+    longint last [0:2];
+    int q [0:1];
     bit own = (test_variant == "n24");
     load_case("one_hop");
     if (own) begin
@@ -1980,13 +1913,6 @@ module srs_chest_tb;
       finish_run();
     end
     setup(8'hFF, 1'b1);
-    refused_occasion(own);
-  endtask
-
-  // Taps are judged only on the case's own layout. Counts must start from zero.
-  task automatic refused_occasion(input bit own);
-    longint last [0:2];
-    int q [0:1];
     watchdog_extend(3 * engine_period + 40000);
 
     last[0] = core_cycle + occasion_span() + 200;
@@ -2127,6 +2053,10 @@ module srs_chest_tb;
 
   // Occasion 0 of one hop with stream 6's last sample late, then occasions 1 and 2 one engine period apart
   task automatic test_window_miss_one_hop();
+    longint start;
+    int late_slice = 6;
+    logic [7:0] kept;
+    int q [0:2];
     bit own = (test_variant == "n13");
     load_case("one_hop");
     if (own) begin
@@ -2135,17 +2065,8 @@ module srs_chest_tb;
       fail($sformatf("window_miss_one_hop has no variant %s", test_variant));
       finish_run();
     end
-    setup(8'hFF, 1'b1);
-    one_hop_window_miss(own);
-  endtask
-
-  // Taps are judged only on the case's own layout. Counts must start from zero.
-  task automatic one_hop_window_miss(input bit own);
-    longint start;
-    int late_slice = 6;
-    logic [7:0] kept;
-    int q [0:2];
     kept = 8'hFF & ~(8'h1 << late_slice);
+    setup(8'hFF, 1'b1);
     watchdog_extend(5 * engine_period + 40000);
 
     held_stream = late_slice;
@@ -2234,11 +2155,46 @@ module srs_chest_tb;
   localparam int MATRIX_SHORT_RESET = 2000;           // core cycles
   localparam real MATRIX_RESET_NS = 20000.0;
   localparam real CLOCK_RESTART_NS = 1000.0;          // clk_core restarts this long before the reset ends
-  real    matrix_reset_ns = MATRIX_RESET_NS;
 
-  // Two MAT_ADDR writes of word 3 in a row, with rst_core_n falling two cycles into the second one's wait.
-  // MAT_DATA must hold word 3 already.
-  task automatic matrix_wait_reset();
+  // Matrix words committed around and during core resets. Words 0 and 1 are altered during a reset and must
+  // be lost, word 2 is altered before it and restored after it, so the occasion's taps hold only if both hold.
+  task automatic test_mat_addr_core_reset();
+    bit clock_stopped = (test_variant == "clock_stopped");
+    logic [255:0] altered [0:2];
+    int row_waits [0:1];
+    int longest = 0;
+    load_case("full_load");
+    if (!clock_stopped && test_variant != "") begin
+      fail($sformatf("mat_addr_core_reset has no variant %s", test_variant));
+      finish_run();
+    end
+    watchdog_extend(2 * engine_period + 80000);
+    program_configuration();
+    check_configuration();
+    load_matrix();
+    for (int w = 0; w < 3; w++) begin
+      altered[w] = ~matrix_word[w];
+    end
+
+    // Word 2 altered while the core runs
+    ahb_matrix_word(2, altered[2]);
+    ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "altered word 2 committed");
+
+    // Two commits of word 3 in a row out of reset, from several points of the mirror sweep: the second waits
+    // for the first to reach the core
+    ahb_matrix_word(3, matrix_word[3]);
+    ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "word 3 committed");
+    for (int t = 0; t < 24; t++) begin
+      core_wait(t);
+      set_transfer(0, ADDR_MAT_ADDR, 1'b1, 32'd3);
+      set_transfer(1, ADDR_MAT_ADDR, 1'b1, 32'd3);
+      ahb_sequence(2);
+      if (longest_wait > longest) longest = longest_wait;
+      ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "word 3 committed twice");
+    end
+    note($sformatf("second of two MAT_ADDR writes in a row out of reset waited up to %0d fabric cycles", longest));
+
+    // The same pair with rst_core_n falling two cycles into the second one's wait
     reset_fall_cycle = -1;
     fork
       begin
@@ -2273,30 +2229,23 @@ module srs_chest_tb;
     if (!rst_core_n) ahb_expect(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, "MAT_ADDR pending bit during the core reset");
     core_wait_past(reset_fall_cycle + MATRIX_SHORT_RESET);
     ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "MAT_ADDR pending bit after the core reset");
-    wait_limit = MATRIX_WAIT_LIMIT;
-  endtask
 
-  // Rows 0 and 1 altered and committed while rst_core_n is held low, with clk_core stopped if asked. Both
-  // words must be lost.
-  task automatic matrix_rows_in_reset(input bit clock_stopped, input real reset_ns);
-    int row_waits [0:1];
-    matrix_reset_ns = reset_ns;
-    wait_limit = 100000;
+    // Rows 0 and 1 committed while rst_core_n is held low for 20 us, with clk_core stopped in the variant
     if (clock_stopped) core_clock_held = 1'b1;
     fabric_step();
     rst_core_n = 1'b0;
     reset_fall_ns = $realtime;
     fork
       begin
-        while ($realtime < reset_fall_ns + matrix_reset_ns - CLOCK_RESTART_NS) fabric_step();
+        while ($realtime < reset_fall_ns + MATRIX_RESET_NS - CLOCK_RESTART_NS) fabric_step();
         core_clock_held = 1'b0;
-        while ($realtime < reset_fall_ns + matrix_reset_ns) fabric_step();
+        while ($realtime < reset_fall_ns + MATRIX_RESET_NS) fabric_step();
         rst_core_n = 1'b1;
       end
     join_none
     repeat (RESET_REACH_CYCLES + 1) fabric_step();
     for (int w = 0; w < 2; w++) begin
-      ahb_matrix_word(w, ~matrix_word[w]);
+      ahb_matrix_word(w, altered[w]);
       row_waits[w] = longest_wait;
     end
     wait_limit = MATRIX_WAIT_LIMIT;
@@ -2311,43 +2260,6 @@ module srs_chest_tb;
       ahb_expect(ADDR_STATUS, 32'h1 << MATRIX_PENDING_BIT, 32'h0, "STATUS pending bit during the core reset");
     end
     while (!rst_core_n) fabric_step();
-  endtask
-
-  // Matrix words committed around and during core resets. Words 0 and 1 are altered during a reset and must
-  // be lost, word 2 is altered before it and restored after it, so the occasion's taps hold only if both hold.
-  task automatic test_mat_addr_core_reset();
-    bit clock_stopped = (test_variant == "clock_stopped");
-    int longest = 0;
-    load_case("full_load");
-    if (!clock_stopped && test_variant != "") begin
-      fail($sformatf("mat_addr_core_reset has no variant %s", test_variant));
-      finish_run();
-    end
-    watchdog_extend(2 * engine_period + 80000);
-    program_configuration();
-    check_configuration();
-    load_matrix();
-
-    // Word 2 altered while the core runs
-    ahb_matrix_word(2, ~matrix_word[2]);
-    ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "altered word 2 committed");
-
-    // Two commits of word 3 in a row out of reset, from several points of the mirror sweep: the second waits
-    // for the first to reach the core
-    ahb_matrix_word(3, matrix_word[3]);
-    ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "word 3 committed");
-    for (int t = 0; t < 24; t++) begin
-      core_wait(t);
-      set_transfer(0, ADDR_MAT_ADDR, 1'b1, 32'd3);
-      set_transfer(1, ADDR_MAT_ADDR, 1'b1, 32'd3);
-      ahb_sequence(2);
-      if (longest_wait > longest) longest = longest_wait;
-      ahb_poll(ADDR_MAT_ADDR, 32'h8000_0000, 32'h0, 200, "word 3 committed twice");
-    end
-    note($sformatf("second of two MAT_ADDR writes in a row out of reset waited up to %0d fabric cycles", longest));
-
-    matrix_wait_reset();
-    matrix_rows_in_reset(clock_stopped, MATRIX_RESET_NS);
 
     // Word 2 restored in the first transfers after the reset
     ahb_matrix_word(2, matrix_word[2]);
@@ -2368,18 +2280,19 @@ module srs_chest_tb;
   // DROPS at 20, then a core reset of 40 cycles at each offset from a fixed fabric edge, while DROPS is read in
   // every fabric cycle. The status channel runs freely, so each round moves that edge by one more fabric cycle
   // to meet other phases of its transfers. The word copied during the reset must be the one taken before it.
-  // Slice 0 must be the only slice enabled.
-  task automatic status_reset_sweep(input int rounds, input int offsets, input int step);
+  task automatic test_status_core_reset();
     longint start;
     longint hop1_end;
     int offset;
     int cleared_at;
     real earliest_clear = 1.0e9;
     real latest_clear = 0.0;
-    watchdog_extend(rounds * offsets * 4000 + 20000);
+    load_case("full_load");
+    setup(8'h01, 1'b0);
+    watchdog_extend(STATUS_ROUNDS * STATUS_OFFSETS * 4000 + 20000);
 
-    for (int trial = 0; trial < rounds * offsets; trial++) begin
-      offset = step * (trial % offsets);
+    for (int trial = 0; trial < STATUS_ROUNDS * STATUS_OFFSETS; trial++) begin
+      offset = trial % STATUS_OFFSETS;
 
       // Twenty overruns in slice 0: samples of hop 2 while hop 1 is corrected
       start = core_cycle + 200;
@@ -2388,7 +2301,7 @@ module srs_chest_tb;
       send_hop(0, 1, 8 * hop_length(1), hop1_end - 8 * hop_length(1) + 1, -1);
       send_hop(0, 2, STATUS_DROPS, hop1_end + 100, -1);
       ahb_poll(ADDR_DROPS, 32'hFFFF_FFFF, 32'(STATUS_DROPS), 400, "DROPS before the core reset");
-      repeat (trial / offsets) fabric_step();
+      repeat (trial / STATUS_OFFSETS) fabric_step();
 
       // Core reset with DROPS read around it
       fork
@@ -2422,12 +2335,6 @@ module srs_chest_tb;
       ahb_poll(ADDR_STATUS, 32'hFF, 32'h01, 2000, "slice 0 ready after the core reset");
     end
     note($sformatf("DROPS read 0 from %0.1f to %0.1f ns after rst_core_n rose", earliest_clear, latest_clear));
-  endtask
-
-  task automatic test_status_core_reset();
-    load_case("full_load");
-    setup(8'h01, 1'b0);
-    status_reset_sweep(STATUS_ROUNDS, STATUS_OFFSETS, 1);
     check_registers(32'h0, 32'h0, 0, 8'h01);
   endtask
 
