@@ -395,3 +395,113 @@ stopped with the session, so neither level has a sign-off verdict on the
 new RTL. ``make signoff-resume`` on a commit with the same build inputs
 takes the run up at ``chest-eco`` where the build folder is kept, and
 rebuilds from the start where it is not.
+
+The top's ECO and both sign-offs on the mended RTL
+--------------------------------------------------
+
+4195b1c lets the ECO's first hold round remove the wire of every net that
+a marker of ``5_route_drc.rpt`` names, so that its own route lays that
+net anew, and stop where a marker names no net or the report is missing
+(seen to stop on a report with a marker of obstructions alone). ``make
+release-build THREADS=8`` on 4195b1c passed over every step up to
+``chest-route`` by its stamp and ran ``chest-eco`` and ``chest-bumps``
+in 1 h 44 min, beside the slice's sign-off. Each figure below is from
+the ECO's own sessions on the route's extraction at SS (hold at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - figures
+   * - first hold round
+     - before: setup -38.5 ps, hold -35.2 ps on 274 endpoints; 9
+       repeaters, 29 clock pads on 26 registers, 1,210 hold buffers on
+       849 endpoints, 2,048 nets split or added, and the wire of
+       ``u_corr_sum/_02735_`` removed for the route's one marker. Route
+       session 1 stopped on DRT-1231 at
+       ``u_ahb_regs/matrix_hold_word[31]/SE``; session 2, without the wire
+       of ``net20472``, routed to 0 (2,333, 197, 158, 0)
+   * - second hold round
+     - before: setup -24.4 ps, hold -2.6 ps on 2 endpoints; 4 clock pads
+       taken out above launch registers, 1 repeater, 1 clock pad, 636 hold
+       buffers on 397 endpoints (298 fed by a slice), 1,033 nets; routed to
+       0 in one session (2,304, 140, 110, 0)
+   * - timing round
+     - before: setup -24.2 ps (TNS -60.5 ps), hold +2.8 ps; 116 cells to
+       SLVT in one round, 3 slew drivers to SLVT; after: setup +5.3 ps,
+       hold +2.8 ps, one pin over the slew limit
+   * - final report
+     - 73,488 instances (10 of them the slices and SRAMs; fill 142,518 and
+       taps 14,853 besides), design area 251,890 um2 (64%), setup +5.34 ps,
+       hold +2.76 ps, one slew violation: ``u_tap_merge/place18464/A``
+       398.8 ps against 320 ps
+
+The misses before the timing round were no longer at ``tap_tready``:
+on ``5_route`` the worst paths ran from ``u_corr_sum/operand_bits`` to
+``u_corr_sum/pair_low`` (-38.5 ps), whose registers stand 90 um south
+of their logic by the notch's west edge, launched at 693.5 ps and
+captured at 572.1 ps of clock insertion. The clock pads of the hold
+rounds and the swaps closed them. The slew pin is the same kind as
+release 1.0's: a 181 um path from the channel between slices 1 and 3
+down the corridor, whose box between driver and load is slice 3, so
+neither hold round found a free site for a repeater.
+
+.. image:: ../doc/images/srs_chest.png
+
+The routed top after its ECO (6_final of 4195b1c, drawn by
+``flow/scripts/slice_image.tcl`` and reduced as in ``make chest-image``).
+
+The slice's sign-off (``make release-signoff-srs_slice THREADS=6
+SIGNOFF_ARGS=--record``, in a second clone of 470f3e9 on the same build
+folder, whose slice inputs equal those of 4195b1c) took 2 h 45 min beside
+the ECO::
+
+   SIGNOFF FAIL srs_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (e2c72f2)
+     - this run
+   * - setup SS / TT / FF, func
+     - +8.9 / +256.3 / +306.1 ps
+     - +6.8 / +213.0 / +268.7 ps
+   * - hold SS / TT / FF
+     - +24.3 / +17.2 / +6.6 ps
+     - +15.3 / +13.9 / +2.9 ps
+   * - register clock-pin slew at TT (at most 60 ps)
+     - pass
+     - **73.8 ps** at ``adj_data_q[24]/CLK``, 6 of 4,907 pins over
+   * - port-register skew SS
+     - 
+     - 31.3 ps (at most 50.9)
+   * - power, IR drop
+     - 25.39 mW, 0.239%
+     - 25.38 mW, 0.249% VDD / 0.273% VSS (estimates)
+   * - coverage, mutants
+     - 99.26% / 97.00%, 90%
+     - 98.79% / 96.45%, 90% (control 95%)
+   * - DRC, routing, LVS
+     - pass
+     - 0 violations (17,827 markers in 13 stock rules), 0 router
+       violations, LVS pass
+
+The six pins over the limit hang on one tree leaf,
+``clkbuf_2_1_0__0565_`` (BUFx12, 9 loads: ``adj_data_q[17]`` to ``[27]``,
+78.4 ps at SS). A probe session on the final database read 75.7 ps with
+its SLVT twin and 72.5 ps with an SLVT BUFx16f in its place, so the wire
+and not the driver sets the slew: the leaf needs a second buffer nearer
+its far registers, in the slice's clock stage or its ECO. The slice's
+ECO has no clock-pin step (the top's timing round has one), and
+the tree of the new RTL is a new one. Mending it rebuilds the slice
+from its clock stage and the top after it. The slice's new mutant
+survivor 16 (``srs_slice_seq.v:270``, ``ready_pairs[1]`` stuck at 0 in
+``ready_pairs[0] <= push_pair``) sits in logic that d63cf02 touched.
+
+Own slice checks on the same build (``make release-check-*
+THREADS=2``): scan flush, flat timing (func setup +6.8 ps SS, hold +2.9
+ps FF), the four-state reset check from RTL and from the final netlist
+pass. ``phys-slice`` fails on the clock: clk_core skew 111.6 ps at SS
+(bar 101.7; 63.0 ps at FF), insertion 384.2 ps; utilization 53.53%,
+SLVT 3.03%, gated flops 90.22% and layers pass.
