@@ -846,3 +846,30 @@ folder.
      - 
      - 
      - ERROR: C++ build of the bench not ended in 60 minutes; the bench went back to 4195b1c's
+   * - release run on the mended RTL, top ECO (``release``)
+     - 4195b1c
+     - ECO, final report
+     - +5.3
+     - 0
+     - +2.8
+     - 348 (GR, before route)
+     - ECO routes 0, 0
+     - 73,488 instances, 251,890 um2; one slew pin
+   * - slice sign-off on the mended RTL (``release``)
+     - 470f3e9 (slice of abda38f)
+     - sign-off
+     - +6.8
+     - 0
+     - +2.9 (FF)
+     - 
+     - 0
+     - SIGNOFF FAIL: clocks, clock-pin slew 73.8 ps TT on 6 pins
+   * - top sign-off on the mended RTL (``release``)
+     - 6055fa3 (top of 4195b1c)
+     - sign-off, not ended at the landing
+     - +5.3
+     - 0
+     - +3.4 (FF)
+     - 
+     - 
+     - rtl fails (12 registers unmatched), electrical open (1 pin), DRC, mutants, levels not ended

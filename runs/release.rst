@@ -505,3 +505,100 @@ ps FF), the four-state reset check from RTL and from the final netlist
 pass. ``phys-slice`` fails on the clock: clk_core skew 111.6 ps at SS
 (bar 101.7; 63.0 ps at FF), insertion 384.2 ps; utilization 53.53%,
 SLVT 3.03%, gated flops 90.22% and layers pass.
+
+The top's sign-off (``make release-signoff-srs_chest THREADS=8
+SIGNOFF_ARGS=--record`` in the build clone, on 6055fa3, whose build
+inputs equal 4195b1c's) started at 02:00 after the slice's had ended. A
+first start on fb2cf81 was stopped after ten minutes, when that commit's
+bench proved too slow to build (``runs/bench_survivors.rst``). Its
+groups to the landing (about 2 h 50 min in, beside the own checks and
+two CI runs), with the pending list of 6055fa3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - lock, size, placement, design, structure, crossings, grid,
+       equiv, parasitics, corners, lvs, exceptions, constrained, sdc
+     - pass
+   * - slack
+     - every timing item passes; the group fails only on the two pending
+       rows of release 1.0's setup miss, under which nothing fails now
+       (the rows are gone from ``signoff/pending`` since)
+   * - electrical
+     - open: one pin over the slew limit in every mode,
+       ``u_tap_merge/place18464/A`` 398.8 / 375.2 / 362.5 ps at SS / TT /
+       FF (pending row)
+   * - clocks
+     - pass, 24 of 24
+   * - power, bench, coverage, macros, routing, IR drop, gatesim
+     - pass (bench 16 of 16, gate-level simulation 24 of 24; IR drop
+       0.92% VDD and 1.03% VSS in the tool's own reports, estimates)
+   * - rtl
+     - **fail**: 12 of 9,239 registers' next states differ from the RTL:
+       ``u_align_ctrl.rec_set[0]`` to ``[7]``, whose partners
+       ``window_kept[0]`` to ``[6]`` are among the 53 registers found only
+       in the RTL, and ``u_corr_sum.pair_low[42]``, ``[43]``,
+       ``pair_high[42]``, ``[43]``; 184 CORDIC registers and
+       ``u_reg_mirror.drops[1]`` are undecided
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - +5.3 / +112.7 / +171.0
+     - +7.3 / +7.1 / +3.4
+   * - scan_capture
+     - +5.3 / +112.7 / +169.1
+     - +7.3 / +7.1 / +3.4
+   * - scan_shift
+     - +6,550.4 / +6,607.9 / +6,638.9
+     - +7.3 / +7.1 / +3.4
+
+Slack figures are the worst slack of each corner's ``setup.rpt`` and
+``hold.rpt`` in sign-off's own timing folder. Release 1.0's miss
+(-5.8 ps from ``tap_tready`` to ``u_align_ctrl/merge_active``) does not
+show on this layout, and that path was not among the misses of its ECO
+sessions (the worst on ``5_route`` ran inside the correlation sum and
+the CORDIC). Why it is faster here was not analysed. The RTL fix (a
+registered ``merge_done``) was not made.
+
+DRC, mutants and levels were still running at the landing, so the top
+has no verdict on the mended RTL. The RTL comparison fails on its own:
+synthesis of the mended alignment control no longer keeps
+``rec_set`` and ``window_kept`` as separate registers of their own
+names (d63cf02 loads ``rec_set`` from ``window_kept`` at the window's
+close), and the two top bits of the correlation sum's pair registers
+are no longer paired. Release 1.0 passed this group after its constant
+and duplicate registers were made wires in the RTL. Whether these are
+merged duplicates or recoded state was not analysed. The mend is to keep
+the registers' names in the RTL or to list them under ``[[retimed]]``
+with a proof, then a new build. Its levels
+check reads the slice's run, which failed, so the top cannot pass until
+the slice's clock leaf is mended and both levels are signed off again.
+
+Own checks of the top on the same build (``make release-check-*
+THREADS=2`` or 3): scan flush, the four-state reset check from RTL and
+from the final netlist, ``check-loop`` (28 cycles against 28) and
+``check-loop-corner`` pass. ``phys-chest`` fails on the clock tree only
+(clk_core skew 102.0 ps SS and 103.6 ps FF against 101.7, insertion
+721.5 ps SS, clk_fabric insertion 647.4 ps SS, each slice's latest
+register 722.5 to 745.3 ps at SS); utilization, SLVT 2.97%, gated flops
+91.47%, layers, channels 9.984 to 9.990 um and the slices' offsets
+against the top registers facing them (-6.2 to +31.2 ps at SS) pass.
+``flat-timing`` fails on hold: -33.0 ps at FF from
+``u_coef_broadcast/slice_coef_data[222]`` into slice 6's
+``coef_data_q[30]`` (ten endpoints of slices 6 and 7), which the
+slice's view passes, and -1.1 ps at SS on ``scan_out_stage[17]/SI``;
+its setup passes (+5.3 ps SS, +165.6 ps FF). The ECO's extra hold margin for
+slice views (35 ps more in its second round) applies to top endpoints
+that a slice feeds, while these endpoints sit inside a slice and are fed
+by the top.
+The power checks (``power-ratios``, ``sram-idle``, ``ir-125``) were
+lost their slice build once to signal 9 while memory was short beside
+the sign-offs, were started again at two threads after the bench went
+back to 4195b1c's, and were still running at the landing.

@@ -21,9 +21,9 @@ the ports on the north edge.*
 
 ![Routed top](doc/images/srs_chest.png)
 
-*The routed top of release 1.0 (6_final of the release run on e2c72f2:
-RTL of d82d461, both ECO hold rounds and the timing round; drawn by
-`flow/scripts/slice_image.tcl` as in `make chest-image
+*The routed top on the mended RTL (6_final of the release run on
+4195b1c, RTL of d63cf02 and 761cd4b, both ECO hold rounds and the timing
+round; drawn by `flow/scripts/slice_image.tcl` as in `make chest-image
 CHEST_IMAGE_STAGE=6_final`): the west arm of six slices and the south
 arm of two as abstracts, the 10 um channels with the tap merge's first
 stages in front of each slice, the corridor and the hub with the top's
@@ -34,21 +34,21 @@ FFT.*
 and 761cd4b, to mend four faults (occasion records that never ended, a
 stale one-hop occasion after `WINDOW_MISS`, `MAT_ADDR` waits during a core
 reset, and the status word during a core reset; `runs/occasion_records.rst`).
-Release 1.0 (`doc/release.rst`, the release run on e2c72f2 with the RTL of
-d82d461) predates them, and neither level is signed off on the new RTL
-yet. A new release run on the new RTL has built the slice to its views
-(the build on abda38f, whose slice inputs are those of this commit; its
-stamps carried over by key, `runs/release.rst`), and the slice's sign-off
-and the top's build ran on 08343d1 until the landing: the slice's
-sign-off had passed 11 of its groups (bench, coverage, equivalence, LVS
-and crossings among them) with timing, power and DRC still to run, and the
-top had reached its detailed route with one M2 spacing marker left at
-the notch edge, and its ECO had started. The figures below are release 1.0's on the old RTL unless a row
-names another record: there `srs_slice` had SIGNOFF PASS with 29 checks,
-and `srs_chest` SIGNOFF FAIL with 27 checks passed, failing slack (setup
--5.8 ps at SS on one path from the port `tap_tready` into the hub) and
-electrical (one pin at 375.4 ps against 320 ps), with two of our own
-checks failing (the clock tree at SS and flat timing).**
+Both levels are laid out again on the new RTL (`runs/release.rst`,
+section "The top's ECO and both sign-offs on the mended RTL": the slice
+built on abda38f, the top's ECO on 4195b1c, whose build inputs are those
+of this commit). Neither level is signed off on it. `srs_slice` has
+SIGNOFF FAIL with 27 checks passed and one failed, clocks: 6 register
+clock pins over the 60 ps slew limit at TT (73.8 ps), all on one leaf of
+its new tree. `srs_chest` has no verdict: its sign-off was still
+running DRC, mutants and levels at the landing, and had failed the RTL
+comparison (12 registers of the mended alignment control and correlation
+sum without a matching partner in the netlist), while every timing item
+passed (setup +5.3 ps at SS) and one slew pin stood open. Its levels
+check cannot pass while the slice fails. Release 1.0's top setup miss at
+`tap_tready` is gone on this layout. The figures below name their run;
+`release` there is release 1.0 (the release run on e2c72f2, RTL of
+d82d461), `mended` the release run on the new RTL.**
 
 ## RTL freeze
 
@@ -85,7 +85,9 @@ comparison).
 ## Targets and measured results
 
 Each figure names its record in `runs/` and the commit it was made on;
-`release` is the release run on e2c72f2 (`runs/release.rst`). Timing
+`mended` is the release run on the mended RTL (`runs/release.rst`,
+section "The top's ECO and both sign-offs on the mended RTL") and
+`release` release 1.0's run on e2c72f2. Timing
 before routing is from estimated parasitics at SS, so it is an
 estimate. Power and IR drop rest on the fakerams' abstract views and are
 estimates, and so are the paths that touch the SRAMs, whose timing views
@@ -93,27 +95,27 @@ are typical only.
 
 | target | specification | measured | record, commit |
 |---|---|---|---|
-| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off, func and scan_capture: setup +8.9 ps SS, +256.3 ps TT, +306.1 ps FF; scan_shift +5,548.7 / +5,646.0 / +5,695.8 ps; hold in every mode +24.3 ps SS, +17.2 ps TT, +6.6 ps FF: pass | `release`, e2c72f2 |
-| core clock, top | as above | sign-off, func and scan_capture: setup **-5.8 ps SS** on one endpoint (input port `tap_tready` to `u_align_ctrl/merge_active`), +82.2 ps TT, +130.5 ps FF; scan_shift +6,457.5 / +6,552.4 / +6,607.6 ps; hold in every mode +8.3 ps SS, +8.5 ps TT, +3.7 ps FF. Fails at SS | `release`, e2c72f2 |
-| top clock distribution | port registers within 50.9 ps of the mean; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | sign-off: port-register skew clk_core 39.4 / 37.0 / 44.6 ps at SS / TT / FF, clock-pin slew 52.06 ps at TT (limit 60): pass. Own check on 6_final: clk_core skew 136.1 ps SS (fails), 87.2 ps FF; insertion 742.8 ps SS (fails), 456.6 ps FF; clk_fabric insertion 608.3 ps SS (fails); every slice's registers -4.6 to +23.5 ps from the top registers facing them at SS, -6.9 to +33.9 ps at FF (pass); each slice's latest register 686.3 to 725.2 ps at SS (fails, bar 500) | `release`, e2c72f2 |
-| fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]`; met at sign-off in the top's timing above | `full_pass`, 90b67bd; `release` |
-| fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles; N = 512: 295,138 of 296,912 (sign-off's bench on the RTL of d82d461) | `release`, e2c72f2 |
-| alignment loop | at most 28 cycles | 25 cycles, 28 when a slice misses its window, also when that correction meets a Gram command (`make check-loop`, `make check-loop-corner`: pass) | `bench_corners`, d82d461; `release` |
-| slice cells | about 28,000 (estimate) | 56,838 logic cells at sign-off; 66,759 placed | `release`, e2c72f2 |
-| top cells of its own | about 14,000 (estimate) | 37,393 at synthesis, 57,342 placed at sign-off; 10,570 hold buffers (9,334 at the clock stage, 330 and 144 at global route, 670 and 92 in the ECO's hold rounds), 18.4% of the placed cells (18,514 in the first pass) | `release`, e2c72f2 |
-| all placed cells | about 238,000 | 591,414 (8 x 66,759 and the top's 57,342) | `release`, e2c72f2 |
-| slice utilization | 53% | 53.41% | `release`, e2c72f2 |
-| slice routing | clean, M1 to M6 | 0 router violations, 0 DRC violations (18,159 markers in 14 rules that stock blocks break too, not judged), LVS pass, signals on M2 to M5 | `release`, e2c72f2 |
-| top routing | clean, M1 to M7 | global route overflow 235 (222 on M7; DR-2 asks for none); detailed route 0 violations after round 6; the ECO's routes of 1,182 and 158 nets 0 after rounds 3 and 3; sign-off: 0 router violations, 0 DRC violations (450,193 markers in 19 rules that stock blocks break too, not judged), LVS pass | `release`, e2c72f2 |
-| channels between slices | at most 10 um | 9.984 to 9.990 um | `release`, e2c72f2 |
-| flops behind clock gates | at least 90% per level | slice 90.24%, top 91.80% | `release`, e2c72f2 |
-| SLVT share | at most 32% of cells | slice 2.13%, top 3.30% | `release`, e2c72f2 |
-| electrical, top | slew at most 320 ps, clock pins 60 ps | **one pin over**: `u_tap_merge/place18666/A` 375.4 ps SS, 346.4 ps TT, 330.6 ps FF, in every mode; clock pins pass | `release`, e2c72f2 |
-| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | sign-off at full load: slice 0.239%, top 1.114% VDD and 1.349% VSS (estimates); own check at 1.25 times full load on the final grids: top 1.221% VDD / 1.333% VSS, slice 0.311% / 0.324%, together 1.533% VDD and 1.657% VSS, within 3% (estimates) | `release`, e2c72f2 |
-| idle and partial-load power | at most 15% and 60% of full load | standard cells on the final netlists of both levels: idle 9.4%, partial 54.6% of 86.0 mW (estimate; the slices 1.3% and 50.7% of 78.8 mW, the top's own cells 96.9% and 98.2% of 7.2 mW): pass | `release`, e2c72f2 |
-| no SRAM enable in idle | none asserted | none of 50 asserted in the idle window, on the final netlists of both levels: pass | `release`, e2c72f2 |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 29 checks, lock and record included; `signoff run --release` on the same layout: SIGNOFF PASS, 29 checks, with the release bars (report.json: release true, nothing left out) | `release`, e2c72f2 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (LVS, DRC, routing, clocks, levels, power 215.95 mW at TT and IR 1.114% / 1.349%, estimates); slack and electrical fail, as above; the lock passed | `release`, e2c72f2 |
+| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off, func and scan_capture: setup +6.8 ps SS, +213.0 ps TT, +268.7 ps FF; scan_shift +5,497.7 / +5,602.7 / +5,658.4 ps; hold in every mode +15.3 ps SS, +13.9 ps TT, +2.9 ps FF: pass (release 1.0: +8.9 ps setup, +6.6 ps hold) | `mended`, slice built on abda38f |
+| core clock, top | as above | sign-off's timing, func: setup +5.3 ps SS, +112.7 ps TT, +171.0 ps FF (scan_capture +169.1 ps FF); scan_shift +6,550.4 / +6,607.9 / +6,638.9 ps; hold in every mode +7.3 ps SS, +7.1 ps TT, +3.4 ps FF: pass (release 1.0: -5.8 ps at SS from `tap_tready`) | `mended`, top on 4195b1c |
+| clock distribution | port registers within 50.9 ps of the mean, register clock pins 60 ps at TT; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | slice sign-off: port-register skew 31.3 ps SS (pass), **clock-pin slew 73.8 ps at TT, 6 of 4,907 pins over (fails)**; top sign-off clocks: 24 of 24 items pass. Own checks: slice skew **111.6 ps SS** (63.0 ps FF), insertion 384.2 ps; top clk_core skew **102.0 ps SS, 103.6 ps FF**, insertion **721.5 ps SS** (476.8 ps FF), clk_fabric insertion **647.4 ps SS**; every slice's registers -6.2 to +31.2 ps from the top registers facing them at SS (pass); each slice's latest register 722.5 to 745.3 ps at SS (fails, bar 500) | `mended` |
+| fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]`; met at sign-off in the top's timing above | `full_pass`, 90b67bd; `mended` |
+| fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles (the slice's sign-off bench on the mended RTL); N = 512: 295,138 of 296,912 (release 1.0) | `mended`; `release`, e2c72f2 |
+| alignment loop | at most 28 cycles | 28 cycles, also when a slice misses its window and when that correction meets a Gram command (`make check-loop`, `make check-loop-corner` on the mended build: pass) | `mended` |
+| slice cells | about 28,000 (estimate) | 56,853 logic cells at sign-off; 67,117 placed | `mended` |
+| top cells of its own | about 14,000 (estimate) | 58,625 cells in the physical check of the final database (73,488 instances in the final report with the 10 slices and SRAMs); hold buffers 9,535 at the clock stage, 390 and 178 at global route, 1,210 and 636 in the ECO's hold rounds | `mended` |
+| all placed cells | about 238,000 | 595,561 (8 x 67,117 and the top's 58,625) | `mended` |
+| slice utilization | 53% | 53.53% | `mended` |
+| slice routing | clean, M1 to M6 | 0 router violations, 0 DRC violations (17,827 markers in 13 rules that stock blocks break too, not judged), LVS pass, signals on M2 to M5 | `mended` |
+| top routing | clean, M1 to M7 | global route overflow 348 (324 on M7; DR-2 asks for none); detailed route 1 marker after its last iteration, then the ECO's routes of 2,048 and 1,033 nets (the first with the marker's net) 0 after rounds 3 and 3; sign-off LVS pass, its routing and DRC groups had not ended at the landing | `mended` |
+| channels between slices | at most 10 um | 9.984 to 9.990 um | `mended` |
+| flops behind clock gates | at least 90% per level | slice 90.22%, top 91.47% | `mended` |
+| SLVT share | at most 32% of cells | slice 3.03%, top 2.97% | `mended` |
+| electrical, top | slew at most 320 ps, clock pins 60 ps | **one pin over**: `u_tap_merge/place18464/A` 398.8 ps SS, 375.2 ps TT, 362.5 ps FF, in every mode (pending row); the slice's electrical group passes | `mended` |
+| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | slice sign-off 0.249% VDD, 0.273% VSS (estimates); the top's IR group and our check at 1.25 times full load were still running at the landing (the tool's own IR reports read 0.92% VDD and 1.03% VSS) | `mended`; release 1.0 in `runs/release.rst` |
+| idle and partial-load power | at most 15% and 60% of full load | still running at the landing; release 1.0: idle 9.4%, partial 54.6% (estimates, pass) | `mended` |
+| no SRAM enable in idle | none asserted | still running at the landing; release 1.0: none of 50 asserted (pass) | `mended` |
+| sign-off, slice | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass (slack, electrical, power 25.38 mW, IR, DRC, LVS, routing, bench, coverage 98.79% / 96.45%, mutants 90% / 95%, equivalence, crossings), clocks fails on clock-pin slew (release 1.0: SIGNOFF PASS, 29 checks) | `mended`, sign-off on 470f3e9 |
+| sign-off, top | SIGNOFF PASS | **no verdict**: the run had passed lock, size, placement, design, structure, crossings, grid, equiv, parasitics, corners, LVS, exceptions, constrained, sdc and clocks, every timing item of slack, and had electrical open on the one slew pin when the landing came; the rest was still running. Its levels check needs the slice's run to pass, so it cannot pass yet (release 1.0: SIGNOFF FAIL, 27 passed) | `mended`, sign-off on 6055fa3 |
 
 ## What is closed and what is open
 
@@ -123,79 +125,86 @@ Closed:
   (`doc/interface.rst`), design review with DR-1 to DR-36
   (`doc/design_review.rst`), floorplans (`doc/floorplan.rst`,
   `doc/floorplan_slice.rst`), integration notes (`doc/integration.rst`),
-  release note (`doc/release.rst`)
+  release note (`doc/release.rst`, release 1.0)
 - bit-accurate reference model and generated cases (`model/`,
   `tests/cases/`)
 - RTL of both levels, with one fit lane (`rtl/`), and its changes after
   the freeze
 - self-checking testbench (`tb/`, 26 runs in `tb/runs.txt`, `make sim`
   in CI) and the clock probe around it (`make sim-clock`: 26 runs pass on
-  4feef01); in release 1.0's run on the old RTL, sign-off's bench group (16 items at
-  the top, 4 at the slice), gate-level simulation of every workload on
-  the final netlists (24 and 2 items), coverage (top 99.35% of lines and
-  98.17% of branches, slice 99.26% and 97.00%) and mutants (top 93.3%,
-  control 90%; slice 90%) pass
+  4feef01); in the slice's sign-off on the mended RTL its bench (4 items,
+  through the top's bench), gate-level simulation (2 items), coverage
+  (98.79% of lines, 96.45% of branches) and mutants (90%, control 95%)
+  pass; at the top, the sign-off's bench (16 items), gate-level simulation
+  (24 items) and coverage pass on the mended layout, its mutants had not
+  ended at the landing
 - constraints for `func`, `scan_shift` and `scan_capture` at both levels
-- `srs_slice`: the release run rebuilt it from committed scripts to the
-  same eco layout as before (equal `6_final.def` and netlist), SIGNOFF
-  PASS with 29 checks, and every own slice check passes (utilization,
-  SLVT share, gated flops, layers, clock skew and insertion, scan flush,
-  the slice's flat timing, the four-state reset check from RTL and from
-  the final netlist)
-- `srs_chest`, in the release run: equivalence, the RTL comparison (every
-  register paired), structure, crossings, constraints and exceptions,
-  the sign-off clocks check (port-register skew and clock-pin slew at
-  every corner), hold in every mode at SS, TT and FF, setup at TT and FF,
-  routing, DRC and LVS, macros, grid, IR drop and power pass; of our own
-  checks the scan flush and the four-state reset check (RTL and final
-  netlist), the alignment loops, the physical checks (utilization, SLVT
-  share, gated flops, layers, channels) and the slices' clock offsets
-  against the top registers facing them pass
+- both layouts on the mended RTL, built by `make release-build` from
+  committed scripts with stamps by input keys: the slice with 0 router
+  and 0 DRC violations, LVS, setup (+6.8 ps SS), hold (+2.9 ps FF),
+  electrical, IR drop and power passing at sign-off; the top's ECO routed
+  to 0 violations after removing the wire of the route's one leftover
+  marker net (4195b1c)
+- `srs_chest` on the mended RTL, in its sign-off: lock, size, placement,
+  design, structure, crossings, grid, equivalence, parasitics, every
+  timing item of slack in every mode and corner, corners, LVS,
+  exceptions, constraints, SDC, clocks, power, IR drop, macros, routing,
+  bench, coverage and gate-level simulation pass
+- of our own checks on the mended RTL: the slice's scan flush, flat
+  timing (+6.8 ps setup SS, +2.9 ps hold FF) and four-state reset checks
+  (RTL and final netlist); the top's scan flush, four-state reset checks
+  (RTL and final netlist), alignment loops (`check-loop`: 28 cycles
+  against 28; `check-loop-corner`), physical checks of the level
+  (utilization, SLVT share 2.97%, gated flops 91.47%, layers, channels
+  9.984 to 9.990 um) and the slices' clock offsets against the top
+  registers facing them (-6.2 to +31.2 ps at SS)
 - `make signoff` from an empty build folder, taken up with `make
   signoff-resume` or `make release-build` across sessions by the stamps of
   each step's inputs
 
 Open (each with its figure in `signoff/pending` or `runs/release.rst`):
 
-- both layouts and both sign-offs on the RTL of d63cf02 and 761cd4b: the
-  slice is built to its views and 11 of its sign-off groups passed; the
-  top is routed with one M2 spacing marker at the notch edge
-  (`u_corr_sum/_02735_`), and its ECO, sign-off and our own checks have
-  not run (`runs/release.rst`)
-- sign-off's bench, coverage and mutants do not run the 14 new bench runs,
-  because sign-off takes at most 12 bench runs and holds the earlier 12;
-  `make sim` runs them in CI. Two of the top's mutant survivors sit in
-  logic that the change touched (`runs/occasion_records.rst`; CI on
-  790c25c: mutants 90%, control 90%, coverage 99.04% of lines and 97.90%
-  of branches). No run starts an occasion while an `END`
-  drop is in flight (DR-31) or writes `MAT_ADDR` in the fabric cycles
-  after the core reset rises (DR-34)
-- the items below are release 1.0's, on the old RTL
-
-- the top's setup at SS: -5.8 ps in func and scan_capture on one path,
-  from the input port `tap_tready` to `u_align_ctrl/merge_active` in the
-  hub. The tap merge's `merge_done` is `pop & head_end`, so the stream's
-  ready crosses from the west edge into the hub in the same cycle; our
-  flat timing reads -7.3 ps on the same path. The fix is in the RTL: take
-  `merge_done` from a register in the tap merge. `merge_active` then
-  holds one cycle longer, and a Gram command due in that cycle would be
-  discarded, so a test of that case comes first
-- the top's slew: one pin, `u_tap_merge/place18666/A`, 375.4 ps at SS
-  against 320 ps, on a 182 um net whose box between driver and load has
-  no free site for a repeater
-- own clock check at SS: clk_core skew 136.1 ps (bar 101.7) and
-  insertion 742.8 ps (bar 500), clk_fabric insertion 608.3 ps, each
-  slice's latest register 686.3 to 725.2 ps; all pass at FF
-- own flat timing: func setup -7.3 ps at SS (the `tap_tready` path
-  above), scan_capture -5.6 ps, and func hold -11.1 ps at FF from
-  `u_coef_broadcast/slice_coef_data[206]` into slice 6's
-  `coef_data_q[14]` (the slice's view passes it); each slice's latest
-  register 669.7 to 708.7 ps at SS (bar 500). The flat session in func at
-  SS also prints 9 pins inside the slices over the slew limit (up to
-  692.8 ps): the slice's view leaves out the slice's wire behind its
-  input pins, and no check judges them yet
-- global route overflow 235 before the detailed route (DR-2 asks for
-  none), on the slices' M6 strap rows and M7; the detailed route reached 0
+- the slice's sign-off on the mended RTL fails clocks: 6 register clock
+  pins over 60 ps at TT (73.8 ps at `adj_data_q[24]/CLK`), all on one
+  tree leaf whose wire sets the slew (a bigger or SLVT driver reads
+  72.5 ps at SS); the mend is a second buffer in the slice's clock stage
+  or ECO, then a new build of both levels and both sign-offs. Our own
+  slice clock check fails with it: skew 111.6 ps at SS (bar 101.7)
+- the top's sign-off on the mended RTL had no verdict at the landing
+  (DRC, mutants and levels still running), and its RTL comparison fails:
+  `u_align_ctrl.rec_set[0]` to `[7]` (their RTL partners `window_kept`
+  found only in the RTL) and `u_corr_sum.pair_low` and `pair_high` bits
+  42 and 43 have no matching netlist register. The mend is in the RTL
+  (keep the registers' names) or a `[[retimed]]` entry with a proof, then
+  a new build
+- the top's slew: one pin, `u_tap_merge/place18464/A`, 398.8 ps at SS
+  against 320 ps, on a 181 um net from the channel between slices 1 and
+  3 down the corridor, whose box between driver and load is slice 3 and
+  has no free site for a repeater (release 1.0 had the same case)
+- own clock check of the top: clk_core skew 102.0 ps SS and 103.6 ps FF
+  (bar 101.7), insertion 721.5 ps SS (bar 500), clk_fabric insertion
+  647.4 ps SS, each slice's latest register 722.5 to 745.3 ps at SS
+- own flat timing of the top: func hold -33.0 ps at FF (TNS -330.5 ps)
+  from `u_coef_broadcast/slice_coef_data[222]` into slice 6's
+  `coef_data_q[30]` and nine more endpoints of slices 6 and 7, which the
+  slice's view passes, and -1.1 ps at SS on `scan_out_stage[17]/SI`;
+  setup passes (+5.3 ps SS). Each slice's latest register 707.8 to
+  730.5 ps at SS (bar 500)
+- our own power checks on the mended layout (idle and partial-load
+  ratios, no SRAM enable in idle, IR drop at 1.25 times full load) were
+  still running at the landing; release 1.0's passed
+- sign-off's bench, coverage and mutants run none of the 14 bench runs
+  of the mends, since sign-off takes at most 12 runs; short forms folded
+  into four of the 12 (1f61b85) made sign-off's C++ build of the bench
+  outlast its 60-minute time-out in CI, so the bench went back to the
+  earlier one (`runs/bench_survivors.rst`). The top's mutant survivors
+  4 (the slice's pair guard) and 100 (the status word's reload) and the
+  slice's new survivor 16 stay open. No run starts an occasion while an
+  `END` drop is in flight (DR-31) or writes `MAT_ADDR` in the fabric
+  cycles after the core reset rises (DR-34)
+- global route overflow 348 before the top's detailed route on the
+  mended RTL (324 on M7; DR-2 asks for none); the detailed route reached 0
+  after the ECO
 - the design is about 2.5 times its planned size, which the
   specification records and leaves as built
 
@@ -228,7 +237,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-gds` | the slice's later stages |
 | `make slice-views`, `make slice-eco` | the slice's Liberty and LEF views, one session a corner; the ECO on its routed database, then its timing round (`make slice-eco-timing`) |
 | `make chest-cts CHEST_STAGE=do-`, `make chest-grt`, `make chest-route`, `make chest-final CHEST_STAGE=do-` | a top stage on the saved database of the one before; `chest-grt` repairs slew and pads hold on a first global route, then routes again and pads once more with an incremental reroute |
-| `make chest-eco` | the top's ECO on its routed database: on the route's own parasitics, repeaters on wires over 280 ps of slew, clock pads for useful skew where a register's launched paths and hold allow, and hold pads to 8 ps (`ECO_HOLD_TARGET` sets another), with a route of the nets they split, which must end at 0 violations; a second such round on the first one's extraction, which also takes out a clock pad above launch registers with setup misses where the registers below it have the room, and pads endpoints fed by a slice to 35 ps more; then cells on failing setup paths and drivers over the slew limits to SLVT; then its final report and GDS, in place of `chest-final`. `CHEST_ECO_FROM=2` starts at the second round |
+| `make chest-eco` | the top's ECO on its routed database: on the route's own parasitics, repeaters on wires over 280 ps of slew, clock pads for useful skew where a register's launched paths and hold allow, and hold pads to 8 ps (`ECO_HOLD_TARGET` sets another), with a route of the nets they split and, in the first round, of each net that a marker of the detailed route names, which must end at 0 violations; a second such round on the first one's extraction, which also takes out a clock pad above launch registers with setup misses where the registers below it have the room, and pads endpoints fed by a slice to 35 ps more; then cells on failing setup paths and drivers over the slew limits to SLVT; then its final report and GDS, in place of `chest-final`. `CHEST_ECO_FROM=2` starts at the second round |
 | `make chest-clock-probe PROBE_STAGE=5_1_grt` | clock arrivals at every register and placed clock driver of a saved top stage, on its global route or on `PROBE_SPEF` |
 | `make chest-grt-probe PROBE_STAGE=4_cts PROBE_ADJ=0.25` | one global route of a saved top stage, not written back, for its overflow |
 | `signoff run signoff/srs_slice.toml --record`, `signoff run signoff/srs_chest.toml -D slice_variant=eco --record` | each level's whole sign-off, its figures into `runs/signoff.csv` |
