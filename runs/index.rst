@@ -872,4 +872,4 @@ folder.
      - +3.4 (FF)
      - 
      - 
-     - rtl fails (12 registers unmatched), electrical open (1 pin), DRC, mutants, levels not ended
+     - rtl fails (12 registers unmatched), electrical open (1 pin), DRC and levels not ended

@@ -532,8 +532,9 @@ two CI runs), with the pending list of 6055fa3:
        FF (pending row)
    * - clocks
      - pass, 24 of 24
-   * - power, bench, coverage, macros, routing, IR drop, gatesim
-     - pass (bench 16 of 16, gate-level simulation 24 of 24; IR drop
+   * - power, bench, coverage, mutants, macros, routing, IR drop, gatesim
+     - pass (bench 16 of 16, gate-level simulation 24 of 24, mutants
+       with the five survivors of CI on 790c25c; IR drop
        0.92% VDD and 1.03% VSS in the tool's own reports, estimates)
    * - rtl
      - **fail**: 12 of 9,239 registers' next states differ from the RTL:
@@ -567,7 +568,7 @@ sessions (the worst on ``5_route`` ran inside the correlation sum and
 the CORDIC). Why it is faster here was not analysed. The RTL fix (a
 registered ``merge_done``) was not made.
 
-DRC, mutants and levels were still running at the landing, so the top
+DRC and levels were still running at the landing, so the top
 has no verdict on the mended RTL. The RTL comparison fails on its own:
 synthesis of the mended alignment control no longer keeps
 ``rec_set`` and ``window_kept`` as separate registers of their own

@@ -41,7 +41,7 @@ of this commit). Neither level is signed off on it. `srs_slice` has
 SIGNOFF FAIL with 27 checks passed and one failed, clocks: 6 register
 clock pins over the 60 ps slew limit at TT (73.8 ps), all on one leaf of
 its new tree. `srs_chest` has no verdict: its sign-off was still
-running DRC, mutants and levels at the landing, and had failed the RTL
+running DRC and levels at the landing, and had failed the RTL
 comparison (12 registers of the mended alignment control and correlation
 sum without a matching partner in the netlist), while every timing item
 passed (setup +5.3 ps at SS) and one slew pin stood open. Its levels
@@ -106,7 +106,7 @@ are typical only.
 | all placed cells | about 238,000 | 595,561 (8 x 67,117 and the top's 58,625) | `mended` |
 | slice utilization | 53% | 53.53% | `mended` |
 | slice routing | clean, M1 to M6 | 0 router violations, 0 DRC violations (17,827 markers in 13 rules that stock blocks break too, not judged), LVS pass, signals on M2 to M5 | `mended` |
-| top routing | clean, M1 to M7 | global route overflow 348 (324 on M7; DR-2 asks for none); detailed route 1 marker after its last iteration, then the ECO's routes of 2,048 and 1,033 nets (the first with the marker's net) 0 after rounds 3 and 3; sign-off LVS pass, its routing and DRC groups had not ended at the landing | `mended` |
+| top routing | clean, M1 to M7 | global route overflow 348 (324 on M7; DR-2 asks for none); detailed route 1 marker after its last iteration, then the ECO's routes of 2,048 and 1,033 nets (the first with the marker's net) 0 after rounds 3 and 3; sign-off LVS pass, its routing group passes, its DRC group had not ended at the landing | `mended` |
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `mended` |
 | flops behind clock gates | at least 90% per level | slice 90.22%, top 91.47% | `mended` |
 | SLVT share | at most 32% of cells | slice 3.03%, top 2.97% | `mended` |
@@ -115,7 +115,7 @@ are typical only.
 | idle and partial-load power | at most 15% and 60% of full load | still running at the landing; release 1.0: idle 9.4%, partial 54.6% (estimates, pass) | `mended` |
 | no SRAM enable in idle | none asserted | still running at the landing; release 1.0: none of 50 asserted (pass) | `mended` |
 | sign-off, slice | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass (slack, electrical, power 25.38 mW, IR, DRC, LVS, routing, bench, coverage 98.79% / 96.45%, mutants 90% / 95%, equivalence, crossings), clocks fails on clock-pin slew (release 1.0: SIGNOFF PASS, 29 checks) | `mended`, sign-off on 470f3e9 |
-| sign-off, top | SIGNOFF PASS | **no verdict**: the run had passed lock, size, placement, design, structure, crossings, grid, equiv, parasitics, corners, LVS, exceptions, constrained, sdc and clocks, every timing item of slack, and had electrical open on the one slew pin when the landing came; the rest was still running. Its levels check needs the slice's run to pass, so it cannot pass yet (release 1.0: SIGNOFF FAIL, 27 passed) | `mended`, sign-off on 6055fa3 |
+| sign-off, top | SIGNOFF PASS | **no verdict**: the run had passed lock, size, placement, design, structure, crossings, grid, equiv, parasitics, corners, LVS, exceptions, constrained, sdc, clocks, power, IR drop, macros, routing, bench, coverage, mutants and gate-level simulation, every timing item of slack, had electrical open on the one slew pin and had failed the RTL comparison (12 registers) when the landing came; DRC and levels were still running. Its levels check needs the slice's run to pass, so it cannot pass yet (release 1.0: SIGNOFF FAIL, 27 passed) | `mended`, sign-off on 6055fa3 |
 
 ## What is closed and what is open
 
@@ -136,8 +136,8 @@ Closed:
   through the top's bench), gate-level simulation (2 items), coverage
   (98.79% of lines, 96.45% of branches) and mutants (90%, control 95%)
   pass; at the top, the sign-off's bench (16 items), gate-level simulation
-  (24 items) and coverage pass on the mended layout, its mutants had not
-  ended at the landing
+  (24 items), coverage and mutants pass on the mended layout (the same
+  five survivors as in CI on 790c25c)
 - constraints for `func`, `scan_shift` and `scan_capture` at both levels
 - both layouts on the mended RTL, built by `make release-build` from
   committed scripts with stamps by input keys: the slice with 0 router
@@ -149,7 +149,7 @@ Closed:
   design, structure, crossings, grid, equivalence, parasitics, every
   timing item of slack in every mode and corner, corners, LVS,
   exceptions, constraints, SDC, clocks, power, IR drop, macros, routing,
-  bench, coverage and gate-level simulation pass
+  bench, coverage, mutants and gate-level simulation pass
 - of our own checks on the mended RTL: the slice's scan flush, flat
   timing (+6.8 ps setup SS, +2.9 ps hold FF) and four-state reset checks
   (RTL and final netlist); the top's scan flush, four-state reset checks
@@ -171,7 +171,7 @@ Open (each with its figure in `signoff/pending` or `runs/release.rst`):
   or ECO, then a new build of both levels and both sign-offs. Our own
   slice clock check fails with it: skew 111.6 ps at SS (bar 101.7)
 - the top's sign-off on the mended RTL had no verdict at the landing
-  (DRC, mutants and levels still running), and its RTL comparison fails:
+  (DRC and levels still running), and its RTL comparison fails:
   `u_align_ctrl.rec_set[0]` to `[7]` (their RTL partners `window_kept`
   found only in the RTL) and `u_corr_sum.pair_low` and `pair_high` bits
   42 and 43 have no matching netlist register. The mend is in the RTL
