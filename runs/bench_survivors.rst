@@ -483,6 +483,6 @@ to the 4195b1c version, so the folds, the stimulus for mutant 4 and
 their failures on d82d461 stand only in 1f61b85. Sign-off's bench again
 runs none of the directed runs of the mends (``make sim`` runs all 26),
 and survivors 4 and 100 stay open with the three older ones. A bench
-whose C++ build fits the time-out with the folds in (fewer inlined call
-sites, or the folded cases in runs of their own in place of a second
+whose C++ build fits the time-out with the folds in (fewer call sites
+of the long test tasks, or the folded cases in runs of their own in place of a second
 pass of an existing one) is the next step.

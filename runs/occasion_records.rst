@@ -128,5 +128,6 @@ top's survivors sit in logic that the change touched:
   ``status_start``, so the word reloads while its request is up.
 
 "Bench: tests for the surviving mutants" gives the outcome for these two
-on the folded bench of 1f61b85, which is not in the tree, and for the other three (``srs_tap_merge.v`` row_complete, a constant in
+on the folded bench of 1f61b85, which is not in the tree, and for the
+other three (``srs_tap_merge.v`` row_complete, a constant in
 ``srs_fit_engine.v``, a replay bit in ``srs_slice_ctrl.v``).
