@@ -15,7 +15,7 @@ module srs_corr_sum (
 
   // Window result
   output reg           window_close,
-  output reg  [7:0]    window_kept,
+  output wire [7:0]    window_kept,
   output reg  [7:0]    window_missed,
   output reg           burst_done,
 
@@ -177,11 +177,13 @@ module srs_corr_sum (
     end
   end
 
+  // The kept set is one register: a second copy with the same load would be merged by synthesis,
+  // and the netlist would keep only one of the two names.
+  assign window_kept = kept_set;
+
   always @(posedge clk) begin
-    if (close_now) begin
-      window_kept <= member_set & have_first;
+    if (close_now)
       window_missed <= member_set & ~have_first;
-    end
   end
 
   // BEAT SELECTION
@@ -189,7 +191,7 @@ module srs_corr_sum (
   // adders. This stage adds one cycle to the alignment loop.
   reg         operand_valid;
   reg [1:0]   operand_beat;
-  reg [343:0] operand_bits;                // 43 bits a slice
+  reg [335:0] operand_bits;                // 42 bits a slice; the sign bit is extended at the adders
 
   wire        sum_issue = issue & sum_enable;
 
@@ -206,7 +208,7 @@ module srs_corr_sum (
 
       always @(posedge clk) begin
         if (sum_issue)
-          operand_bits[43*s +: 43] <= issue_mask[s] ? {beat_value[41], beat_value} : 43'd0;
+          operand_bits[42*s +: 42] <= issue_mask[s] ? beat_value : 42'd0;
       end
     end
   endgenerate
@@ -225,7 +227,7 @@ module srs_corr_sum (
   wire [42:0] operand [0:7];
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_pair_operand
-      assign operand[s] = operand_bits[43*s +: 43];
+      assign operand[s] = {operand_bits[42*s + 41], operand_bits[42*s +: 42]};
     end
   endgenerate
 
