@@ -152,6 +152,66 @@ foreach leaf $leaves {
 }
 puts "eco: $reconnected registers moved to a nearer clock leaf"
 
+# CLOCK SINKS FAR FROM THEIR BUFFER
+# The step above reads only the main trees' leaf nets (clknet_leaf_*). The tree under a clock gate names
+# its nets by level instead (clknet_2_1_0__0565_ under the gate of adj_data_q), so this step reads the
+# net of every clock buffer. On the mended RTL's
+# layout, 6 of that buffer's 9 registers stood 63 to 86 um from it, and adj_data_q[24]/CLK saw
+# 73.8 ps of slew at TT (sign-off's limit is 60), while two other buffers on the same parent net stood
+# 10 to 25 um from them. Each register still over 40 um from the clock buffer that drives it moves to
+# the nearest buffer on the same parent net (the same level of the same tree) within 40 um.
+set buffers {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set out [$inst findITerm Y]
+  set in [$inst findITerm A]
+  if { $out eq "NULL" || $in eq "NULL" || [$out getNet] eq "NULL" || [$in getNet] eq "NULL" } {
+    continue
+  }
+  lassign [$out getAvgXY] found x y
+  lappend buffers [list [$out getNet] [$in getNet] $x $y]
+}
+set moves {}
+foreach buffer $buffers {
+  lassign $buffer net parent dx dy
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if { $distance <= $leaf_reach } {
+      continue
+    }
+    set best {}
+    set best_distance {}
+    foreach other $buffers {
+      lassign $other other_net other_parent ox oy
+      if { $other_parent ne $parent || $other_net eq $net } {
+        continue
+      }
+      set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+      if { $best_distance eq "" || $other_distance < $best_distance } {
+        set best $other_net
+        set best_distance $other_distance
+      }
+    }
+    if { $best ne "" && $best_distance <= $leaf_reach } {
+      lappend moves [list $iterm $net $distance $best $best_distance]
+    }
+  }
+}
+foreach move $moves {
+  lassign $move iterm net distance best best_distance
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "eco: %s clock moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+    [$net getName] [expr {double($distance) / $micron}] [$best getName] [expr {double($best_distance) / $micron}]]
+}
+puts "eco: [llength $moves] registers moved to a nearer buffer of the same parent"
+
 # SLEW
 # Placement estimates missed a long net in the rotator's multiplier, whose far loads see over 320 ps.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
