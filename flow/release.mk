@@ -83,20 +83,28 @@ release-step-%:
 	  if [ -n "$(RELEASE_CLEAN)" ]; then echo "$$key" > $(RELEASE_STAMPS)/$*; fi; \
 	fi
 
-# Stamps written before the keys held the tree of their commit. make release-restamp RESTAMP_FROM=commit
-# gives each stamp that holds that commit's tree the step's key on that commit, so that a step whose
-# inputs are the same on HEAD is passed over; the others keep a stamp that matches no key.
+# Stamps written before the keys held the tree of their commit, and stamps written under an earlier
+# flow/release_key.sh hold the key that that script gave. make release-restamp RESTAMP_FROM=commit gives
+# each stamp that holds that commit's tree, or the step's key on that commit by that commit's own key
+# script, the step's key on that commit by this checkout's script, so that a step whose inputs are the
+# same on HEAD is passed over; the others keep a stamp that matches no key.
 release-restamp:
 	@test -n "$(RESTAMP_FROM)" || { echo "release-restamp: give RESTAMP_FROM=commit"; exit 1; }
 	@tree=$$(git rev-parse $(RESTAMP_FROM)^{tree}) || exit 1; \
+	script=$$(mktemp) || exit 1; \
+	git show $(RESTAMP_FROM):flow/release_key.sh > $$script 2>/dev/null || : > $$script; \
 	for step in $(RELEASE_STEPS); do \
-	  if [ "$$(cat $(RELEASE_STAMPS)/$$step 2>/dev/null)" = "$$tree" ]; then \
+	  stamp=$$(cat $(RELEASE_STAMPS)/$$step 2>/dev/null); \
+	  old=; \
+	  if [ -s $$script ]; then old=$$($(RELEASE_STEP_LINES) | bash $$script $(RESTAMP_FROM) $$step) || exit 1; fi; \
+	  if [ -n "$$stamp" ] && { [ "$$stamp" = "$$tree" ] || [ "$$stamp" = "$$old" ]; }; then \
 	    key=$(call RELEASE_KEY,$(RESTAMP_FROM),$$step) || exit 1; \
 	    echo "$$key" > $(RELEASE_STAMPS)/$$step; \
 	    if [ "$$key" = "$(call RELEASE_KEY,HEAD,$$step)" ]; then same="the same on HEAD"; else same="changed on HEAD"; fi; \
-	    echo "release-restamp: $$step from the tree of $(RESTAMP_FROM), inputs $$same"; \
+	    echo "release-restamp: $$step from $(RESTAMP_FROM), inputs $$same"; \
 	  fi; \
-	done
+	done; \
+	rm -f $$script
 
 # SIGN-OFF AND OWN CHECKS
 RELEASE_SLICE_CHECKS := phys-slice scan-flush-slice flat-timing-slice reset-x-slice reset-x-slice-netlist

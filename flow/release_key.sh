@@ -13,8 +13,11 @@
 #     Python and the sign-off's design files (tb/ but tb/bench.mk, tests/, model/*.py, designs/):
 #     only simulations and sign-off read them
 #   - scripts/ci.sh: the landing checks, which start no release step
-# and, for every step ahead of chest-eco, less the top ECO's own scripts (flow/scripts/top_eco_*.tcl),
-# which only chest-eco reads (flow/srs_chest.mk), and for the slice's steps less the top's own RTL,
+#   - signoff/pending: the sign-off's list of open items, which only sign-off reads
+# and, for every step ahead of slice-eco, less the slice ECO's own scripts (flow/scripts/slice_eco*.tcl),
+# which only slice-eco reads (flow/srs_slice.mk); for every step ahead of chest-eco, less the top ECO's
+# own scripts (flow/scripts/top_eco_*.tcl), which only chest-eco reads (flow/srs_chest.mk); and for the
+# slice's steps less the top's own RTL,
 # constraints, flow configuration, scripts and sign-off files, which no slice step reads. Every other
 # file counts, the make files of the bench, checks, model and both levels' flows included, since the
 # Makefile includes them.
@@ -26,9 +29,11 @@ test -n "$tree" || { echo "release_key.sh: commit $commit lists no files" >&2; e
 
 targets=""
 found=0
+before_slice_eco=1
 before_eco=1
 while IFS=$'\t' read -r name target; do
   test -n "$name" || continue
+  [ "$name" = slice-eco ] && before_slice_eco=0
   [ "$name" = chest-eco ] && before_eco=0
   targets+="$name	$target"$'\n'
   if [ "$name" = "$step" ]; then
@@ -39,11 +44,13 @@ done
 [ $found = 1 ] || { echo "release_key.sh: no release step named $step" >&2; exit 1; }
 
 text='README\.md|doc/.*|runs/.*|flow/release\.mk|flow/release_key\.sh'
-simulation='tb/.*\.(sv|v|txt)|tests/.*|model/[^/]*\.py|designs/.*|scripts/ci\.sh'
+simulation='tb/.*\.(sv|v|txt)|tests/.*|model/[^/]*\.py|designs/.*|scripts/ci\.sh|signoff/pending'
 top='rtl/top/.*|constraints/srs_chest\.sdc|flow/srs_chest/.*|flow/scripts/top_[^/]*\.tcl|signoff/srs_chest[^/]*'
-exclude="	($text|$simulation)\$"
-[ $before_eco = 0 ] || exclude="	($text|$simulation|flow/scripts/top_eco_[^/]*\.tcl)\$"
-case $step in slice-*) exclude="	($text|$simulation|$top)\$" ;; esac
+later=''
+[ $before_eco = 0 ] || later='|flow/scripts/top_eco_[^/]*\.tcl'
+[ $before_slice_eco = 0 ] || later+='|flow/scripts/slice_eco[^/]*\.tcl'
+exclude="	($text|$simulation$later)\$"
+case $step in slice-*) exclude="	($text|$simulation$later|$top)\$" ;; esac
 files=$(printf '%s\n' "$tree" | grep -Ev "$exclude")
 test -n "$files" || { echo "release_key.sh: no input files left on $commit" >&2; exit 1; }
 { printf '%s' "$targets"; printf '%s\n' "$files"; } | sha1sum | cut -d' ' -f1
