@@ -171,7 +171,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$out getAvgXY] found x y
-  lappend buffers [list [$out getNet] [$in getNet] $x $y]
+  lappend buffers [list [$out getNet] [$in getNet] $x $y $inst]
 }
 set moves {}
 foreach buffer $buffers {
@@ -211,6 +211,90 @@ foreach move $moves {
     [$net getName] [expr {double($distance) / $micron}] [$best getName] [expr {double($best_distance) / $micron}]]
 }
 puts "eco: [llength $moves] registers moved to a nearer buffer of the same parent"
+
+# CLOCK BUFFERS WITH A FAR REGISTER
+# Where no buffer of the same parent stands near, a buffer's registers can still spread over 40 um:
+# on the mended RTL's layout with the step above, two buffers of the pass's gated tree stood at one
+# place in the middle of a 66 um column of their 33 registers, and u_pass/angle0_held[5]/CLK read
+# 64.4 ps of slew at SS (58.9 ps at TT on the flow's extraction, against sign-off's 60). Each clock
+# buffer with a register over 40 um away gets a twin of its master on the same parent net, at the
+# centre of the registers nearer to it than to the buffer (found from the farthest register in ten
+# rounds); those registers move to the twin. Legalization below places the twin, and a buffer left
+# without loads is removed.
+set splits 0
+foreach buffer $buffers {
+  lassign $buffer net parent dx dy driver
+  set flops {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend flops [list $iterm $x $y]
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if { $distance > $far } {
+      set far $distance
+      set tx $x
+      set ty $y
+    }
+  }
+  if { $far <= $leaf_reach } {
+    continue
+  }
+  set group {}
+  for { set round 0 } { $round < 10 } { incr round } {
+    set members {}
+    set sx 0
+    set sy 0
+    foreach flop $flops {
+      lassign $flop iterm x y
+      if { abs($x - $tx) + abs($y - $ty) < abs($x - $dx) + abs($y - $dy) } {
+        lappend members $iterm
+        incr sx $x
+        incr sy $y
+      }
+    }
+    if { [llength $members] == 0 } {
+      break
+    }
+    set group $members
+    set tx [expr {$sx / [llength $group]}]
+    set ty [expr {$sy / [llength $group]}]
+  }
+  set twin_name "clkbuf_split_${splits}"
+  set twin [odb::dbInst_create $block [$driver getMaster] $twin_name]
+  $twin setLocation $tx $ty
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block "clknet_split_${splits}"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $parent
+  [$twin findITerm Y] connect $twin_net
+  set worst 0
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $twin_net
+    lassign [$iterm getAvgXY] found x y
+    set worst [expr {max($worst, abs($x - $tx) + abs($y - $ty))}]
+  }
+  puts [format "eco: %s (%.1f um to its farthest register) split: %d registers to %s at %.1f, %.1f um (%.1f um to its farthest)" \
+    [$driver getName] [expr {double($far) / $micron}] [llength $group] $twin_name \
+    [expr {double($tx) / $micron}] [expr {double($ty) / $micron}] [expr {double($worst) / $micron}]]
+  incr splits
+  # A buffer left without loads goes, with its net: the twin takes its place.
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads == 0 } {
+    puts "eco: [$driver getName] left without loads, removed with [$net getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: $splits clock buffers split"
 
 # SLEW
 # Placement estimates missed a long net in the rotator's multiplier, whose far loads see over 320 ps.
