@@ -404,7 +404,7 @@ its extracted SPEF at both corners and writes ``6_1_fill.odb`` of the
 give ``6_final.odb``, ``.v``, ``.spef``, ``.sdc`` and ``.gds`` in
 ``results/asap7/srs_slice/eco``, where the top's flow takes them.
 
-The script makes three changes:
+The script makes these changes:
 
 - The upper sub-band banks (2 and 3) move up one M4 track (48 nm), and
   the M4 to M5 vias of their supply bars move with them. In the abutted
@@ -413,6 +413,19 @@ The script makes three changes:
   blockage is wide metal, which needs 72 nm, so no route to that pin was
   clean. The first row above bank 2 still lies 2.03 um clear of it, so
   the keep-out holds.
+- Clock pins near their driver, in three steps. A register over 40 um
+  from its leaf of a main tree (``clknet_leaf_*``) moves to the nearest
+  leaf of the same tree within 40 um. A register still over 40 um from
+  any clock buffer, a gated tree's buffers included, moves to the
+  nearest buffer on the same parent net within 40 um. A buffer that
+  still has a register over 40 um away gets a twin of its master on the
+  same parent net, at the centre of the registers nearer to the twin
+  than to the buffer, and those registers move to it; a buffer left
+  without loads is removed. On the mended RTL's layout the gated trees
+  of ``adj_data_q`` and of the correction pass had buffers 43 to 86 um
+  from their far registers, and sign-off read up to 73.8 ps of slew at
+  a register clock pin at TT against its 60 ps (run record "Release
+  run", section "Slice clock steps and the build on the mended RTL").
 - ``repair_design`` on the extracted parasitics, with a 10% slew margin,
   splits the long nets that placement estimates had missed.
 - ``repair_timing -hold`` with a 10 ps margin, because hold inside the
@@ -420,16 +433,17 @@ The script makes three changes:
   alone.
 
 Only new and resized cells are legalized, with every other cell locked.
-Nets whose pins changed or moved lose their wires and are routed again
-after an incremental global route, together with the nets of cells
-within two sites and one row of a new cell. The router can still stop
-on a pin without an access point (DRT-1231) whose old wire it can't
-reuse. The script then removes that net's wire and routes again, at
-most three times. Note that the router keeps the stopped attempt's
-markers in the same session, so its final count is stale and the
-sign-off router check is the judge (see the run record "Slice ECO on
-the routed database"). Fill and the supply
-connections follow.
+Every signal wire is then removed and the slice is routed again on M2
+to M5, from a new global route: rerouting only the touched nets stopped
+on DRT-1231 at untouched scan inputs, and each retry began at more
+violations. The route stays below M6, over which the top routes. Should
+the router still stop on a pin without an access point, that pin's net
+loses its wire and the route runs again, at most three times, and a
+route that ends with violations stops the script. Fill and the supply
+connections follow. A second session (``make slice-eco-timing``,
+``flow/scripts/slice_eco_timing.tcl``) reads the routed result with its
+extraction and swaps the cells of the worst setup paths to their SLVT
+twins, which keeps every wire.
 
 The floorplan script still places the upper banks in an abutted stack,
 so a rebuild from synthesis gives the same starting database. The ECO

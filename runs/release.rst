@@ -599,7 +599,7 @@ its setup passes (+5.3 ps SS, +165.6 ps FF). The ECO's extra hold margin for
 slice views (35 ps more in its second round) applies to top endpoints
 that a slice feeds, while these endpoints sit inside a slice and are fed
 by the top.
-The power checks (``power-ratios``, ``sram-idle``, ``ir-125``) were
-lost their slice build once to signal 9 while memory was short beside
+The power checks (``power-ratios``, ``sram-idle``, ``ir-125``) lost
+their slice build once to signal 9 while memory was short beside
 the sign-offs, were started again at two threads after the bench went
 back to 4195b1c's, and were still running at the landing.
