@@ -873,3 +873,30 @@ folder.
      - 
      - 
      - rtl fails (12 registers unmatched), electrical open (1 pin), DRC and levels not ended
+   * - slice ECO with clock steps, release build (``release``)
+     - 3320afc
+     - ECO, views
+     - +8.0
+     - 0
+     - +3.2
+     - 
+     - ECO route 0
+     - 15,512 um2 (54%); every register clock pin within 16.4 um of its buffer
+   * - slice sign-off on the mended RTL (``release``)
+     - 42c7c09 (slice of 3320afc)
+     - sign-off
+     - +8.0
+     - 0
+     - +3.2 (FF)
+     - 
+     - 0
+     - SIGNOFF PASS, 28 checks; clock-pin slew 39.1 ps TT
+   * - top on the RTL of 784cb14, release build (``release``)
+     - 3320afc
+     - ECO first round, stopped at the landing
+     - -18.4 (route)
+     - 
+     - -28.9 (route)
+     - 342 (GR, before route)
+     - route 0
+     - 

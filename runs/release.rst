@@ -603,3 +603,161 @@ The power checks (``power-ratios``, ``sram-idle``, ``ir-125``) lost
 their slice build once to signal 9 while memory was short beside
 the sign-offs, were started again at two threads after the bench went
 back to 4195b1c's, and were still running at the landing.
+
+Slice clock steps and the build on the mended RTL
+-------------------------------------------------
+
+Three changes answer the two misses above. 784cb14 keeps one register
+per name in the correlation sum: ``window_kept`` is now ``kept_set``
+itself (the same load and value, which synthesis had merged into
+``kept_set``), and the operand stage holds 42 bits a slice with the sign
+bit extended at the adders (bit 42 was always equal to bit 41, and
+synthesis had merged the two). The logic is unchanged. ``make sim``
+(26 runs, 98.2 s) and ``make sim-clock`` (26 runs) pass on it, and the
+top's synthesis in the build below keeps ``kept_set`` (8),
+``operand_bits`` (336) and ``rec_set`` (8) under their RTL names.
+ddf6af1 and 3320afc give the slice's ECO two clock steps after its
+far-sink step (``doc/floorplan_slice.rst``, "ECO on the routed slice"):
+a register still over 40 um from its clock buffer moves to the nearest
+buffer on the same parent net within 40 um, and a buffer that still has
+a register over 40 um away gets a twin on that parent net at the centre
+of its far registers. 5fcb8a4 leaves the slice ECO's own scripts out of
+the keys of the steps ahead of ``slice-eco`` and ``signoff/pending`` out
+of every key, and lets ``make release-restamp`` take stamps written
+under an earlier key script. ``make release-restamp
+RESTAMP_FROM=6055fa3`` in the build clone then gave ``slice-synth`` to
+``slice-final`` their keys on 5fcb8a4, whose inputs to those steps are
+the same, and ``make release-build THREADS=8`` started at ``slice-eco``.
+
+A first start on 5fcb8a4, with the same-parent moves alone, routed the
+slice's ECO to 0 violations, and a probe session on its final database
+read 64.4 ps of slew at ``u_pass/angle0_held[5]/CLK`` at SS on the
+flow's extraction (58.9 ps at TT; sign-off read 73.8 ps at TT where the
+same probe had read 78.4 ps at SS). Its buffer,
+``clkbuf_2_3_0_u_pass/_1548_``, and its sibling on the same parent,
+``clkbuf_2_2_0_u_pass/_1548_``, stood at one place in the middle of a
+66 um column of their 33 registers. That build and the slice's sign-off
+on it were stopped, a few minutes into the sign-off and in the top's
+placement, for 3320afc.
+
+The slice's ECO on 3320afc (``make release-build THREADS=8``, about
+1 h 3 min to its views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - figures
+   * - clock steps
+     - 0 registers to a nearer main leaf; 7 to a buffer of the same
+       parent (``adj_data_q[17]`` to ``[26]`` 63 to 86 um from
+       ``clkbuf_2_1_0__0565_``, now 10 to 26 um from their buffer, and
+       ``u_pass/step[11]``); 6 buffers split, each register then within
+       16.4 um of its buffer; ``clkbuf_2_2_0__0565_``, left without
+       loads, removed
+   * - repair and hold
+     - before: setup +8.3 ps, hold +3.7 ps; after: +8.3 ps, +10.1 ps;
+       72 new or resized cells
+   * - route of every signal net, M2 to M5
+     - 19,457, 3,522, 2,832, 113, 1, 0 (46 min 45 s, 23.4 GB)
+   * - timing round on the route's extraction
+     - before: setup -4.6 ps (TNS -8.8 ps), hold +3.2 ps; 92 cells to
+       SLVT; after: setup +8.0 ps, hold +3.2 ps
+   * - final report
+     - design area 15,512 um2 (54%)
+
+A probe session on the final database read every register clock pin
+at or under 43.9 ps of slew at SS on the flow's extraction (worst
+``u_rotator/terms_sample[20]/CLK``; 78.4 ps before). The SRAMs' clock
+pins read up to 117.6 ps; sign-off's limit counts register clock pins.
+
+The slice's sign-off (``make release-signoff-srs_slice THREADS=6
+SIGNOFF_ARGS=--record``, in a second clone of 42c7c09 on the same build
+folder, whose slice inputs equal those of 3320afc) took 2 h 33 min
+beside the top's build::
+
+   SIGNOFF PASS srs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - the slice on abda38f (470f3e9)
+     - this run (3320afc)
+   * - setup SS / TT / FF, func
+     - +6.8 / +213.0 / +268.7 ps
+     - +8.0 / +227.8 / +280.3 ps
+   * - setup SS / TT / FF, scan_shift
+     - +5,497.7 / +5,602.7 / +5,658.4 ps
+     - +5,518.3 / +5,617.5 / +5,670.0 ps
+   * - hold SS / TT / FF, every mode
+     - +15.3 / +13.9 / +2.9 ps
+     - +21.0 / +14.0 / +3.2 ps
+   * - register clock-pin slew (at most 60 ps at TT)
+     - **73.8 ps**, 6 of 4,907 pins over
+     - 39.1 ps
+   * - port-register skew
+     - 31.3 ps
+     - 28.8 ps (at most 50.9)
+   * - power, IR drop
+     - 25.38 mW, 0.273%
+     - 25.38 mW, 0.273% (estimates: the fakerams' views)
+   * - coverage, mutants
+     - 98.79% / 96.45%, 90% (control 95%)
+     - 98.79% / 96.45%, 90% (control 95%)
+   * - DRC, routing, LVS
+     - 0 violations, pass
+     - 0 violations (17,956 markers in 13 stock rules, not judged), 0
+       router violations, LVS pass
+   * - cells
+     - 56,853 logic, 67,117 placed
+     - 56,853 logic, 67,144 placed, utilization 53.54%
+
+The mutant group drew survivors 2 (``srs_fit_lane.v:124``,
+``operand_antenna_q``), 16 (``srs_slice_seq.v:270``, ``ready_pairs``),
+31 (``srs_correlator.v:72``, ``z_antenna[1]`` inverted) and 104
+(control, ``srs_slice_seq.v:102``, ``u_engine.wide`` stuck at 0), the
+same four as the run on 470f3e9 on the same slice RTL. Figures in
+``runs/signoff.csv``.
+
+Own slice check on the same build (``make release-check-phys-slice
+THREADS=2``): utilization 53.54%, SLVT 3.10%, gated flops 90.22% and
+layers pass; the clock fails at SS as before the clock steps: skew
+114.6 ps (bar 101.7; 111.6 ps before), insertion 274.8 to 389.3 ps
+(passes); at FF skew 64.0 ps and insertion 232.9 ps pass. The spread is
+between the gated trees' registers across the slice, which the ECO's
+steps do not balance.
+
+The top on 3320afc, to the landing (each figure from the flow's own
+sessions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - the top on 08343d1
+     - this run
+   * - clock stage
+     - 16 min 42 s
+     - 14 min (08:58 to 09:12)
+   * - global route, overflow
+     - 348 (324 on M7)
+     - 342
+   * - global route, before its repair (estimates)
+     - setup -38.8 ps, hold -18.1 ps on 82 endpoints
+     - setup -60.3 ps (TNS -1,919.8 ps), hold -7.7 ps on 11 endpoints;
+       worst after the repair at ``u_cordic/stage_y[155]`` (-61.4 ps)
+       and ``tap_tvalid`` (-15.6 ps, output budget)
+   * - detailed route
+     - 1 marker left after its last iteration
+     - 0 violations (45 min 39 s)
+   * - ECO, first hold round
+     - before: setup -38.5 ps, hold -35.2 ps on 274 endpoints
+     - before: setup -18.4 ps, hold -28.9 ps on 69 endpoints; 482 pads,
+       891 nets; route session 1 stopped on DRT-1231 at
+       ``u_tap_merge/push_entry[106]``, session 2 running at the landing
+
+The ECO was stopped with the session, in its first round. Its stamps up
+to ``chest-route`` are written, so ``make release-build THREADS=8`` on a
+commit with the same build inputs takes the top up at ``chest-eco``
+where the build folder is kept. The top's sign-off follows it.

@@ -29,15 +29,15 @@ srs_slice,bench_fit_lanes,1
 srs_slice,bench_fit_latency_cycles,65762
 srs_slice,bench_full_load_end_ns,216839
 srs_slice,bench_full_load_start_ns,15154
-srs_slice,cell_area_um2,8380.12
+srs_slice,cell_area_um2,8382.89
 srs_slice,core_area_um2,28972.2
 srs_slice,die_area_um2,29743.2
 srs_slice,excepted_endpoints,0
 srs_slice,exceptions,2
-srs_slice,hold_slack_ns,0.002946
+srs_slice,hold_slack_ns,0.003248
 srs_slice,period_ns,1.0172
-srs_slice,power_mw,25.3817
-srs_slice,setup_slack_ns,0.006845
+srs_slice,power_mw,25.3849
+srs_slice,setup_slack_ns,0.008002
 srs_slice,synth_cells,62390
 srs_slice,timed_endpoints,32070
-srs_slice,wire_length_um,371935
+srs_slice,wire_length_um,371875

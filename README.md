@@ -33,22 +33,21 @@ FFT.*
 **Status: the RTL of both levels changed after release 1.0, in d63cf02
 and 761cd4b, to mend four faults (occasion records that never ended, a
 stale one-hop occasion after `WINDOW_MISS`, `MAT_ADDR` waits during a core
-reset, and the status word during a core reset; `runs/occasion_records.rst`).
-Both levels are laid out again on the new RTL (`runs/release.rst`,
-section "The top's ECO and both sign-offs on the mended RTL": the slice
-built on abda38f, the top's ECO on 4195b1c, whose build inputs are those
-of this commit). Neither level is signed off on it. `srs_slice` has
-SIGNOFF FAIL with 27 checks passed and one failed, clocks: 6 register
-clock pins over the 60 ps slew limit at TT (73.8 ps), all on one leaf of
-its new tree. `srs_chest` has no verdict: its sign-off was still
-running DRC and levels at the landing, and had failed the RTL
-comparison (12 registers of the mended alignment control and correlation
-sum without a matching partner in the netlist), while every timing item
-passed (setup +5.3 ps at SS) and one slew pin stood open. Its levels
-check cannot pass while the slice fails. Release 1.0's top setup miss at
-`tap_tready` is gone on this layout. The figures below name their run;
-`release` there is release 1.0 (the release run on e2c72f2, RTL of
-d82d461), `mended` the release run on the new RTL.**
+reset, and the status word during a core reset; `runs/occasion_records.rst`),
+and in 784cb14 the correlation sum keeps one register per name for the
+RTL comparison. `srs_slice` on the mended RTL is signed off: SIGNOFF PASS,
+28 checks, on the slice built by `make release-build` on 3320afc (its
+ECO with clock steps that put every register near its clock buffer;
+`runs/release.rst`, section "Slice clock steps and the build on the
+mended RTL"), whose build inputs are those of this commit. `srs_chest` is
+not signed off on it: its new build on 3320afc had routed to 0
+violations and was in its ECO's first hold round at the landing, so
+neither its layout nor its sign-off is done. The top's figures below are
+those of the build on 4195b1c and its sign-off on 6055fa3, which had
+failed the RTL comparison that 784cb14 answers. The figures below name
+their run; `release` there is release 1.0 (the release run on e2c72f2,
+RTL of d82d461), `mended` the release runs on the new RTL, `slice
+3320afc` the slice's build and sign-off on 3320afc.**
 
 ## RTL freeze
 
@@ -61,9 +60,14 @@ these outlines:
 | `srs_chest` | L in 552.96 x 720.90 um, notch x 281.35 to 552.96, y 341.65 to 720.90 um (295,600 um2) | 1.08 to 551.88, 1.08 to 719.82 um, less the notch |
 
 An RTL change now needs a reason from a report, a review or a failing
-test. Seven have landed since the freeze, four in 77c3d66, one in
-9a41cd6, one in d82d461 and one in d63cf02 with 761cd4b, each with its
-reason. In d63cf02 the top refuses a slice whose bank pairs are held,
+test. Eight have landed since the freeze, four in 77c3d66, one in
+9a41cd6, one in d82d461, one in d63cf02 with 761cd4b and one in
+784cb14, each with its reason. In 784cb14 the correlation sum's
+`window_kept` is its `kept_set` register and its operand stage holds
+42 bits a slice with the sign extended at the adders, so that synthesis
+merges no register into another of a different name (the top's RTL
+comparison, on the build of 4195b1c, found 12 registers without a
+partner); the logic is the same. In d63cf02 the top refuses a slice whose bank pairs are held,
 a reception record ends after 2^20 quiet cycles, a new slice command
 `END` keeps a one-hop occasion only after its window and drops an
 occasion that a slice leaves, the fabric sees the core reset through its
@@ -95,27 +99,27 @@ are typical only.
 
 | target | specification | measured | record, commit |
 |---|---|---|---|
-| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off, func and scan_capture: setup +6.8 ps SS, +213.0 ps TT, +268.7 ps FF; scan_shift +5,497.7 / +5,602.7 / +5,658.4 ps; hold in every mode +15.3 ps SS, +13.9 ps TT, +2.9 ps FF: pass (release 1.0: +8.9 ps setup, +6.6 ps hold) | `mended`, slice built on abda38f |
+| core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off, func and scan_capture: setup +8.0 ps SS, +227.8 ps TT, +280.3 ps FF; scan_shift +5,518.3 / +5,617.5 / +5,670.0 ps; hold in every mode +21.0 ps SS, +14.0 ps TT, +3.2 ps FF: pass (release 1.0: +8.9 ps setup, +6.6 ps hold) | `slice 3320afc` |
 | core clock, top | as above | sign-off's timing, func: setup +5.3 ps SS, +112.7 ps TT, +171.0 ps FF (scan_capture +169.1 ps FF); scan_shift +6,550.4 / +6,607.9 / +6,638.9 ps; hold in every mode +7.3 ps SS, +7.1 ps TT, +3.4 ps FF: pass (release 1.0: -5.8 ps at SS from `tap_tready`) | `mended`, top on 4195b1c |
-| clock distribution | port registers within 50.9 ps of the mean, register clock pins 60 ps at TT; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | slice sign-off: port-register skew 31.3 ps SS (pass), **clock-pin slew 73.8 ps at TT, 6 of 4,907 pins over (fails)**; top sign-off clocks: 24 of 24 items pass. Own checks: slice skew **111.6 ps SS** (63.0 ps FF), insertion 384.2 ps; top clk_core skew **102.0 ps SS, 103.6 ps FF**, insertion **721.5 ps SS** (476.8 ps FF), clk_fabric insertion **647.4 ps SS**; every slice's registers -6.2 to +31.2 ps from the top registers facing them at SS (pass); each slice's latest register 722.5 to 745.3 ps at SS (fails, bar 500) | `mended` |
+| clock distribution | port registers within 50.9 ps of the mean, register clock pins 60 ps at TT; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | slice sign-off: port-register skew 28.8 ps, register clock-pin slew 39.1 ps (pass; 73.8 ps on the slice of abda38f); top sign-off clocks (build of 4195b1c): 24 of 24 items pass. Own checks: slice skew **114.6 ps SS** (64.0 ps FF), insertion 389.3 ps (`slice 3320afc`); top clk_core skew **102.0 ps SS, 103.6 ps FF**, insertion **721.5 ps SS** (476.8 ps FF), clk_fabric insertion **647.4 ps SS**; every slice's registers -6.2 to +31.2 ps from the top registers facing them at SS (pass); each slice's latest register 722.5 to 745.3 ps at SS (fails, bar 500) | `mended` |
 | fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]`; met at sign-off in the top's timing above | `full_pass`, 90b67bd; `mended` |
 | fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles (the slice's sign-off bench on the mended RTL); N = 512: 295,138 of 296,912 (release 1.0) | `mended`; `release`, e2c72f2 |
 | alignment loop | at most 28 cycles | 28 cycles, also when a slice misses its window and when that correction meets a Gram command (`make check-loop`, `make check-loop-corner` on the mended build: pass) | `mended` |
-| slice cells | about 28,000 (estimate) | 56,853 logic cells at sign-off; 67,117 placed | `mended` |
+| slice cells | about 28,000 (estimate) | 56,853 logic cells at sign-off; 67,144 placed | `slice 3320afc` |
 | top cells of its own | about 14,000 (estimate) | 58,625 cells in the physical check of the final database (73,488 instances in the final report with the 10 slices and SRAMs); hold buffers 9,535 at the clock stage, 390 and 178 at global route, 1,210 and 636 in the ECO's hold rounds | `mended` |
-| all placed cells | about 238,000 | 595,561 (8 x 67,117 and the top's 58,625) | `mended` |
-| slice utilization | 53% | 53.53% | `mended` |
-| slice routing | clean, M1 to M6 | 0 router violations, 0 DRC violations (17,827 markers in 13 rules that stock blocks break too, not judged), LVS pass, signals on M2 to M5 | `mended` |
-| top routing | clean, M1 to M7 | global route overflow 348 (324 on M7; DR-2 asks for none); detailed route 1 marker after its last iteration, then the ECO's routes of 2,048 and 1,033 nets (the first with the marker's net) 0 after rounds 3 and 3; sign-off LVS pass, its routing group passes, its DRC group had not ended at the landing | `mended` |
+| all placed cells | about 238,000 | 595,777 (8 x 67,144 and the top's 58,625 of the build on 4195b1c) | `slice 3320afc`, `mended` |
+| slice utilization | 53% | 53.54% | `slice 3320afc` |
+| slice routing | clean, M1 to M6 | 0 router violations, 0 DRC violations (17,956 markers in 13 rules that stock blocks break too, not judged), LVS pass, signals on M2 to M5 | `slice 3320afc` |
+| top routing | clean, M1 to M7 | global route overflow 348 (324 on M7; DR-2 asks for none); detailed route 1 marker after its last iteration, then the ECO's routes of 2,048 and 1,033 nets (the first with the marker's net) 0 after rounds 3 and 3; sign-off LVS pass, its routing group passes, its DRC group had not ended at the landing. The build on 3320afc: overflow 342 before its detailed route, which ended at 0 violations before the ECO | `mended`; top on 3320afc |
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `mended` |
 | flops behind clock gates | at least 90% per level | slice 90.22%, top 91.47% | `mended` |
 | SLVT share | at most 32% of cells | slice 3.03%, top 2.97% | `mended` |
 | electrical, top | slew at most 320 ps, clock pins 60 ps | **one pin over**: `u_tap_merge/place18464/A` 398.8 ps SS, 375.2 ps TT, 362.5 ps FF, in every mode (pending row); the slice's electrical group passes | `mended` |
-| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | slice sign-off 0.249% VDD, 0.273% VSS (estimates); the top's IR group and our check at 1.25 times full load were still running at the landing (the tool's own IR reports read 0.92% VDD and 1.03% VSS) | `mended`; release 1.0 in `runs/release.rst` |
+| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | slice sign-off 0.273% (estimate, `slice 3320afc`); the top's IR group and our check at 1.25 times full load were still running at the landing (the tool's own IR reports read 0.92% VDD and 1.03% VSS) | `mended`; release 1.0 in `runs/release.rst` |
 | idle and partial-load power | at most 15% and 60% of full load | still running at the landing; release 1.0: idle 9.4%, partial 54.6% (estimates, pass) | `mended` |
 | no SRAM enable in idle | none asserted | still running at the landing; release 1.0: none of 50 asserted (pass) | `mended` |
-| sign-off, slice | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass (slack, electrical, power 25.38 mW, IR, DRC, LVS, routing, bench, coverage 98.79% / 96.45%, mutants 90% / 95%, equivalence, crossings), clocks fails on clock-pin slew (release 1.0: SIGNOFF PASS, 29 checks) | `mended`, sign-off on 470f3e9 |
-| sign-off, top | SIGNOFF PASS | **no verdict**: the run had passed lock, size, placement, design, structure, crossings, grid, equiv, parasitics, corners, LVS, exceptions, constrained, sdc, clocks, power, IR drop, macros, routing, bench, coverage, mutants and gate-level simulation, every timing item of slack, had electrical open on the one slew pin and had failed the RTL comparison (12 registers) when the landing came; DRC and levels were still running. Its levels check needs the slice's run to pass, so it cannot pass yet (release 1.0: SIGNOFF FAIL, 27 passed) | `mended`, sign-off on 6055fa3 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks (slack, electrical, clocks, power 25.38 mW, IR, DRC, LVS, routing, bench, coverage 98.79% / 96.45%, mutants 90% / 95%, equivalence, RTL comparison, crossings); the slice of abda38f had SIGNOFF FAIL on clock-pin slew (release 1.0: SIGNOFF PASS, 29 checks) | `slice 3320afc`, sign-off on 42c7c09 |
+| sign-off, top | SIGNOFF PASS | **not signed off on the mended RTL**: the new build on 3320afc was in its ECO at the landing. The sign-off on 6055fa3 of the build on 4195b1c had no verdict: it had passed lock, size, placement, design, structure, crossings, grid, equiv, parasitics, corners, LVS, exceptions, constrained, sdc, clocks, power, IR drop, macros, routing, bench, coverage, mutants and gate-level simulation, every timing item of slack, had electrical open on the one slew pin and had failed the RTL comparison (12 registers, answered by 784cb14) when its landing came; DRC and levels were still running (release 1.0: SIGNOFF FAIL, 27 passed) | `mended`, sign-off on 6055fa3 |
 
 ## What is closed and what is open
 
@@ -132,27 +136,34 @@ Closed:
   the freeze
 - self-checking testbench (`tb/`, 26 runs in `tb/runs.txt`, `make sim`
   in CI) and the clock probe around it (`make sim-clock`: 26 runs pass on
-  4feef01); in the slice's sign-off on the mended RTL its bench (4 items,
+  the RTL of 784cb14); in the slice's sign-off on the mended RTL its bench (4 items,
   through the top's bench), gate-level simulation (2 items), coverage
   (98.79% of lines, 96.45% of branches) and mutants (90%, control 95%)
   pass; at the top, the sign-off's bench (16 items), gate-level simulation
   (24 items), coverage and mutants pass on the mended layout (the same
-  five survivors as in CI on 790c25c)
+  five survivors as in CI on 790c25c; sign-off's bench, coverage and
+  mutants at the top on the RTL of 784cb14, as CI runs them, pass with
+  the same five)
 - constraints for `func`, `scan_shift` and `scan_capture` at both levels
-- both layouts on the mended RTL, built by `make release-build` from
-  committed scripts with stamps by input keys: the slice with 0 router
-  and 0 DRC violations, LVS, setup (+6.8 ps SS), hold (+2.9 ps FF),
-  electrical, IR drop and power passing at sign-off; the top's ECO routed
-  to 0 violations after removing the wire of the route's one leftover
-  marker net (4195b1c)
-- `srs_chest` on the mended RTL, in its sign-off: lock, size, placement,
+- `srs_slice` on the mended RTL: SIGNOFF PASS, 28 checks, on the slice
+  built by `make release-build` on 3320afc from committed scripts with
+  stamps by input keys (0 router and 0 DRC violations, setup +8.0 ps SS,
+  hold +3.2 ps FF, register clock-pin slew 39.1 ps at TT)
+- the top's layout on the mended RTL of d63cf02 (build on 4195b1c): its
+  ECO routed to 0 violations after removing the wire of the route's one
+  leftover marker net
+- `srs_chest` on the mended RTL of d63cf02 (build on 4195b1c), in its
+  sign-off on 6055fa3: lock, size, placement,
   design, structure, crossings, grid, equivalence, parasitics, every
   timing item of slack in every mode and corner, corners, LVS,
   exceptions, constraints, SDC, clocks, power, IR drop, macros, routing,
   bench, coverage, mutants and gate-level simulation pass
-- of our own checks on the mended RTL: the slice's scan flush, flat
-  timing (+6.8 ps setup SS, +2.9 ps hold FF) and four-state reset checks
-  (RTL and final netlist); the top's scan flush, four-state reset checks
+- of our own checks on the mended RTL (builds of abda38f and 4195b1c,
+  not run again on the slice of 3320afc but its physical check): the
+  slice's scan flush, flat timing (+6.8 ps setup SS, +2.9 ps hold FF)
+  and four-state reset checks (RTL and final netlist); on the slice of
+  3320afc its utilization (53.54%), SLVT share (3.10%), gated flops
+  (90.22%) and layers; the top's scan flush, four-state reset checks
   (RTL and final netlist), alignment loops (`check-loop`: 28 cycles
   against 28; `check-loop-corner`), physical checks of the level
   (utilization, SLVT share 2.97%, gated flops 91.47%, layers, channels
@@ -164,19 +175,18 @@ Closed:
 
 Open (each with its figure in `signoff/pending` or `runs/release.rst`):
 
-- the slice's sign-off on the mended RTL fails clocks: 6 register clock
-  pins over 60 ps at TT (73.8 ps at `adj_data_q[24]/CLK`), all on one
-  tree leaf whose wire sets the slew (a bigger or SLVT driver reads
-  72.5 ps at SS); the mend is a second buffer in the slice's clock stage
-  or ECO, then a new build of both levels and both sign-offs. Our own
-  slice clock check fails with it: skew 111.6 ps at SS (bar 101.7)
-- the top's sign-off on the mended RTL had no verdict at the landing
-  (DRC and levels still running), and its RTL comparison fails:
-  `u_align_ctrl.rec_set[0]` to `[7]` (their RTL partners `window_kept`
-  found only in the RTL) and `u_corr_sum.pair_low` and `pair_high` bits
-  42 and 43 have no matching netlist register. The mend is in the RTL
-  (keep the registers' names) or a `[[retimed]]` entry with a proof, then
-  a new build
+- `srs_chest` on the mended RTL: its build on 3320afc (RTL of 784cb14)
+  was in its ECO's first hold round at the landing; `make release-build
+  THREADS=8` takes it up at `chest-eco` where the build folder is kept,
+  then its sign-off and own checks. The sign-off on 6055fa3 of the build
+  on 4195b1c had no verdict (DRC and levels still running) and failed
+  the RTL comparison on 12 registers that synthesis had merged into
+  others (`window_kept`, and each slice's operand bit 42); 784cb14 keeps
+  them apart, and the build on 3320afc keeps `kept_set`, `operand_bits`
+  and `rec_set` under their RTL names, but no sign-off has read it yet
+- our own slice clock check: skew 114.6 ps at SS (bar 101.7; 111.6 ps
+  before the ECO's clock steps), between the gated trees' registers
+  across the slice
 - the top's slew: one pin, `u_tap_merge/place18464/A`, 398.8 ps at SS
   against 320 ps, on a 181 um net from the channel between slices 1 and
   3 down the corridor, whose box between driver and load is slice 3 and
