@@ -720,9 +720,11 @@ The mutant group drew survivors 2 (``srs_fit_lane.v:124``,
 same four as the run on 470f3e9 on the same slice RTL. Figures in
 ``runs/signoff.csv``.
 
-Own slice check on the same build (``make release-check-phys-slice
-THREADS=2``): utilization 53.54%, SLVT 3.10%, gated flops 90.22% and
-layers pass; the clock fails at SS as before the clock steps: skew
+Own slice checks on the same build (``make release-check-* THREADS=2``):
+scan flush (1,427 shift cycles), flat timing (func setup +8.0 ps SS,
+hold +19.5 ps SS and +3.2 ps FF) and the four-state reset check from the
+final netlist pass. ``phys-slice``: utilization 53.54%, SLVT 3.10%,
+gated flops 90.22% and layers pass; the clock fails at SS as before the clock steps: skew
 114.6 ps (bar 101.7; 111.6 ps before), insertion 274.8 to 389.3 ps
 (passes); at FF skew 64.0 ps and insertion 232.9 ps pass. The spread is
 between the gated trees' registers across the slice, which the ECO's

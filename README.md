@@ -158,12 +158,11 @@ Closed:
   timing item of slack in every mode and corner, corners, LVS,
   exceptions, constraints, SDC, clocks, power, IR drop, macros, routing,
   bench, coverage, mutants and gate-level simulation pass
-- of our own checks on the mended RTL (builds of abda38f and 4195b1c,
-  not run again on the slice of 3320afc but its physical check): the
-  slice's scan flush, flat timing (+6.8 ps setup SS, +2.9 ps hold FF)
-  and four-state reset checks (RTL and final netlist); on the slice of
-  3320afc its utilization (53.54%), SLVT share (3.10%), gated flops
-  (90.22%) and layers; the top's scan flush, four-state reset checks
+- of our own checks on the mended RTL: on the slice of 3320afc its scan
+  flush, flat timing (+8.0 ps setup SS, +3.2 ps hold FF), the four-state
+  reset check from its final netlist (from RTL on abda38f, the slice's
+  RTL being the same), utilization (53.54%), SLVT share (3.10%), gated
+  flops (90.22%) and layers; on the top of 4195b1c its scan flush, four-state reset checks
   (RTL and final netlist), alignment loops (`check-loop`: 28 cycles
   against 28; `check-loop-corner`), physical checks of the level
   (utilization, SLVT share 2.97%, gated flops 91.47%, layers, channels
