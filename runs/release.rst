@@ -757,7 +757,10 @@ sessions):
      - before: setup -38.5 ps, hold -35.2 ps on 274 endpoints
      - before: setup -18.4 ps, hold -28.9 ps on 69 endpoints; 482 pads,
        891 nets; route session 1 stopped on DRT-1231 at
-       ``u_tap_merge/push_entry[106]``, session 2 running at the landing
+       ``u_tap_merge/push_entry[106]``, session 2 at
+       ``u_corr_sum/hub_data[191]``; session 3, the last the script
+       allows, had passed its first iteration (1,468 violations) at the
+       landing
 
 The ECO was stopped with the session, in its first round. Its stamps up
 to ``chest-route`` are written, so ``make release-build THREADS=8`` on a
