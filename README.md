@@ -13,11 +13,12 @@ a 400 MHz fabric clock.
 
 ![Routed slice](doc/images/srs_slice.png)
 
-*The routed slice (base 6_final of the closure pass, layout of d5e7b11,
-drawn by `make slice-image`): the four sub-band SRAMs on the long edges,
-the upper ones one M4 track above the lower, the projection and tap
-stores at the south, the logic and its wiring in the central column, and
-the ports on the north edge.*
+*The routed slice on the mended RTL (eco 6_final of the release build on
+3320afc, the layout signed off; drawn by `flow/scripts/slice_image.tcl`
+and reduced as in `make slice-image`): the four sub-band SRAMs on the
+long edges, the upper ones one M4 track above the lower, the projection
+and tap stores at the south, the logic and its wiring in the central
+column, and the ports on the north edge.*
 
 ![Routed top](doc/images/srs_chest.png)
 
