@@ -140,7 +140,9 @@ check_placement -verbose
 # The wires of the split nets are removed and the database written for top_eco_route.tcl, which
 # routes it in a new session and writes the output. Should that session stop on a pin without an
 # access point (DRT-1231), the pin's net loses its wire here too and a new session routes again, up
-# to three sessions in all; a session that stops for any other reason stops this one.
+# to six sessions in all; a session that stops for any other reason stops this one. Each session
+# names a new pin (the first round on 3320afc stopped twice, in its second iteration, on two nets),
+# so the cap bounds the time and not the outcome.
 source [file join [file dirname [info script]] eco_route.tcl]
 set route_script [file join [file dirname [info script]] top_eco_route.tcl]
 dict for {name net} $touched {
@@ -162,7 +164,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { !$failed } {
     break
   }
-  if { $attempt >= 3 || ![file exists $no_access] } {
+  if { $attempt >= 6 || ![file exists $no_access] } {
     error "top eco hold: route session $attempt stopped: $message"
   }
   set channel [open $no_access]
