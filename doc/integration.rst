@@ -226,8 +226,9 @@ document gives the full port and register behaviour.
   transfers, takes SEQ as NONSEQ and BUSY as IDLE, ignores ``hprot``, and
   answers every transfer ``OKAY``. It inserts wait states only on a
   ``MAT_ADDR`` write while the previous matrix word is still crossing,
-  at most 20 fabric cycles at the rated clocks, and none during a core
-  reset.
+  at most 20 fabric cycles at the rated clocks, and none while the fabric
+  sees ``rst_core_n`` low (from the second or third ``clk_fabric`` edge
+  after it falls).
 
 Resets
 ------
@@ -249,9 +250,10 @@ the port rises.
        counts and every slice. The mirror then restores the registers from
        the fabric side within one sweep, and enabled slices start again.
        The matrix store keeps its words. A word on its way at the reset
-       takes effect or is lost, and words written while ``rst_core_n`` is
-       low, or in the three ``clk_fabric`` cycles after it rises, are
-       lost, so the host loads the matrix after that.
+       takes effect or is lost. Words written while ``rst_core_n`` is low
+       are lost, and one written in the two ``clk_fabric`` cycles after it
+       rises takes effect or is lost, so the host loads the matrix after
+       that.
    * - ``rst_fabric_n``
      - 8 ``clk_fabric`` cycles
      - the register file, so ``RUN`` falls and the slices drain and stop as

@@ -263,12 +263,14 @@ fabric side.
    * - two ``MAT_ADDR`` writes in a row
      - the second waits (``hreadyout`` low) until the first has reached the
        core
-   * - a ``MAT_ADDR`` write while ``rst_core_n`` is low, or in the two or
-       three ``clk_fabric`` cycles after it rises
-     - taken without wait states, and its word is lost. A word waiting or
-       on its way when the fabric sees the reset is lost too, and the
-       pending bit clears. Words written before the reset stay in the
-       matrix store.
+   * - a ``MAT_ADDR`` write while the fabric sees ``rst_core_n`` low
+       (from the second or third ``clk_fabric`` edge after it falls), or
+       in the two ``clk_fabric`` cycles after it rises
+     - taken without wait states. Its word is lost, except that in the two
+       cycles after the rise it takes effect or is lost. A word waiting,
+       on its way or committed after the fall when the fabric sees the
+       reset is lost too, and the pending bit clears. Words written before
+       the reset stay in the matrix store.
    * - a ``MAT_ADDR`` write after another while ``clk_core`` is stopped
        and ``rst_core_n`` is high
      - waits until ``clk_core`` runs, so the host writes the matrix only
