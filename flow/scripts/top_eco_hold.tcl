@@ -24,6 +24,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] top_hold_pads.tcl]
 source [file join [file dirname [info script]] top_skew_pads.tcl]
 source [file join [file dirname [info script]] top_slew_pads.tcl]
+source [file join [file dirname [info script]] top_eco_route_points.tcl]
 source [file join [file dirname [info script]] top_eco_files.tcl]
 # A second round (ECO_INPUT=5_4_eco_hold, ECO_OUTPUT=5_5_eco_hold2) runs on the first one's result and
 # its own extraction.
@@ -60,7 +61,9 @@ set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-# Repeaters on long wires first (top_slew_pads.tcl), then clock pads for useful skew
+# Clock buffers far from their loads move towards them, and long wires round a block or into a slice
+# get repeaters on their route (top_eco_route_points.tcl); then repeaters on the other long wires
+# (top_slew_pads.tcl), then clock pads for useful skew
 # (top_skew_pads.tcl): taken out above launch registers where ECO_CLOCK_BYPASS is 1, added in front of
 # capture registers; so that the hold pads see the data and clock delays that those change. Names of a
 # second round's cells carry its output's stage number.
@@ -69,7 +72,17 @@ set touched {}
 if { [env_var_exists_and_non_empty ECO_CLOCK_BYPASS] && $::env(ECO_CLOCK_BYPASS) } {
   set touched [skew_bypass $block 5.0]
 }
-set repeaters [slew_pads $block slew_$tag 280.0]
+set moved [clock_moves $block 58.0 30.0]
+dict for {name inst} $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set repeaters [slew_route_pads $block slewroute_$tag 280.0]
+set repeaters [expr {$repeaters + [slew_pads $block slew_$tag 280.0]}]
 set skew [skew_pads $block skew_$tag 5.0 $hold_target_ps]
 set pads [hold_pads $block hold_$tag $hold_target_ps $slice_extra_ps]
 set pads [expr {$pads + $skew + $repeaters}]
@@ -125,7 +138,8 @@ if { $eco_input eq "5_route" } {
 # LEGALIZE THE PADS ONLY
 set locked {}
 foreach inst [$block getInsts] {
-  if { [dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+  if { [dict exists $existing [$inst getName]] && ![dict exists $moved [$inst getName]] \
+         && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
