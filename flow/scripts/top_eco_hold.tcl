@@ -61,9 +61,9 @@ set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-# Clock buffers far from their loads move towards them, and long wires round a block or into a slice
-# get repeaters on their route (top_eco_route_points.tcl); then repeaters on the other long wires
-# (top_slew_pads.tcl), then clock pads for useful skew
+# Clock buffers far from their loads move towards them (top_eco_route_points.tcl), repeaters go on
+# long wires (top_slew_pads.tcl), and on the route of those that run round a block or into a slice
+# (top_eco_route_points.tcl again), then clock pads for useful skew
 # (top_skew_pads.tcl): taken out above launch registers where ECO_CLOCK_BYPASS is 1, added in front of
 # capture registers; so that the hold pads see the data and clock delays that those change. Names of a
 # second round's cells carry its output's stage number.
@@ -81,8 +81,8 @@ dict for {name inst} $moved {
     }
   }
 }
-set repeaters [slew_route_pads $block slewroute_$tag 280.0]
-set repeaters [expr {$repeaters + [slew_pads $block slew_$tag 280.0]}]
+set repeaters [slew_pads $block slew_$tag 280.0]
+set repeaters [expr {$repeaters + [slew_route_pads $block slewroute_$tag $existing 280.0]}]
 set skew [skew_pads $block skew_$tag 5.0 $hold_target_ps]
 set pads [hold_pads $block hold_$tag $hold_target_ps $slice_extra_ps]
 set pads [expr {$pads + $skew + $repeaters}]

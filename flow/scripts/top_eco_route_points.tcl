@@ -1,6 +1,6 @@
 # POINTS ON THE ROUTE OF A NET, REPEATERS AROUND BLOCKS AND CLOCK BUFFERS MOVED TOWARDS THEIR LOADS
-# Sourced by top_eco_hold.tcl, which calls clock_moves and slew_route_pads ahead of slew_pads
-# (top_slew_pads.tcl), on the extracted route of the round's input.
+# Sourced by top_eco_hold.tcl, which calls clock_moves ahead of slew_pads (top_slew_pads.tcl) and
+# slew_route_pads after it, on the extracted route of the round's input.
 #
 # slew_pads puts a repeater at the free point nearest the middle of the box between a net's driver
 # and its loads. Where that box is a slice or an SRAM the route runs round it, through a channel or
@@ -159,8 +159,12 @@ namespace eval route_points {
 #     with "no free point in the box", or
 #   - input pins of a slice, which that check does not list, wherever their box lies.
 # Nets shorter than min_um between driver and loads, clock nets and nets driven by a port are left
-# and listed, as in slew_pads. Returns the repeaters added; legalisation puts them on sites.
-proc slew_route_pads { block prefix { limit_ps 280.0 } { min_um 40.0 } } {
+# and listed, as in slew_pads. A net that already has a pin of a cell added in this round (not in
+# the dict existing, of instance names before it) is passed over: the session's parasitics are still
+# the extraction's, and they give a new repeater's input pin the slew of the whole old wire: in a
+# first trial with this step ahead of slew_pads, slew_pads put 22 more repeaters on nets that this
+# step had split. Returns the repeaters added; legalisation puts them on sites.
+proc slew_route_pads { block prefix existing { limit_ps 280.0 } { min_um 40.0 } } {
   set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
   set dbu [$block getDbUnitsPerMicron]
   set boxes [route_points::block_boxes $block]
@@ -226,8 +230,19 @@ proc slew_route_pads { block prefix { limit_ps 280.0 } { min_um 40.0 } } {
   }
   set buffers 0
   set left {}
+  set passed 0
   dict for {net_name iterms} $nets {
     set net [$block findNet $net_name]
+    set added 0
+    foreach iterm [$net getITerms] {
+      if { ![dict exists $existing [[$iterm getInst] getName]] } {
+        set added 1
+      }
+    }
+    if { $added } {
+      incr passed
+      continue
+    }
     if { [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0 } {
       lappend left "$net_name (clock or port net)"
       continue
@@ -266,7 +281,7 @@ proc slew_route_pads { block prefix { limit_ps 280.0 } { min_um 40.0 } } {
     incr buffers
   }
   puts "slew route pads $prefix: $checked pins with a limit over $limit_ps ps, $slice_pins block input pins over it,\
-    [dict size $nets] nets for the route, $buffers repeaters, [llength $left] nets left"
+    [dict size $nets] nets, $passed with a cell of this round, $buffers repeaters, [llength $left] nets left"
   foreach entry $left {
     puts "slew route pads $prefix: left $entry"
   }
