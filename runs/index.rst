@@ -900,3 +900,21 @@ folder.
      - 342 (GR, before route)
      - route 0
      - 
+   * - top ECO on the build of 3320afc, release build (``release``)
+     - 3926c53
+     - ECO, final
+     - +1.7
+     - 0
+     - +2.9
+     - 
+     - ECO routes 0
+     - 251,702 um2 (64%)
+   * - top sign-off on the mended RTL (``release``)
+     - 93bb72b (top of 3320afc, ECO on 3926c53)
+     - sign-off
+     - +1.7
+     - 0
+     - +3.1 (FF)
+     - 
+     - 0
+     - SIGNOFF OPEN, 27 passed; open: clocks (3 clock pins, 103.3 ps TT), electrical (5 pins, 389.8 ps SS)

@@ -446,10 +446,9 @@ release 1.0's: a 181 um path from the channel between slices 1 and 3
 down the corridor, whose box between driver and load is slice 3, so
 neither hold round found a free site for a repeater.
 
-.. image:: ../doc/images/srs_chest.png
-
-The routed top after its ECO (6_final of 4195b1c, drawn by
-``flow/scripts/slice_image.tcl`` and reduced as in ``make chest-image``).
+The picture of this layout stood in the README until that of the build
+on 3320afc replaced it (section "The top's ECO and sign-off on the build
+of 3320afc").
 
 The slice's sign-off (``make release-signoff-srs_slice THREADS=6
 SIGNOFF_ARGS=--record``, in a second clone of 470f3e9 on the same build
@@ -766,3 +765,174 @@ The ECO was stopped with the session, in its first round. Its stamps up
 to ``chest-route`` are written, so ``make release-build THREADS=8`` on a
 commit with the same build inputs takes the top up at ``chest-eco``
 where the build folder is kept. The top's sign-off follows it.
+
+The top's ECO and sign-off on the build of 3320afc
+--------------------------------------------------
+
+3926c53 lets each ECO hold round route in up to six sessions on DRT-1231
+(three before; each stop names a new pin). ``make release-build
+THREADS=12`` in the build clone on 3926c53 passed over every step up to
+``chest-route`` by its stamp and ran ``chest-eco`` and ``chest-bumps``
+from 13:37 to 15:51 (2 h 14 min). Each figure below is from the ECO's
+own sessions on the route's extraction at SS (hold at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - figures
+   * - first hold round
+     - before: setup -18.4 ps, hold -28.9 ps on 69 endpoints; 11
+       repeaters (18 nets left with no free point in the box between
+       driver and loads), 16 clock pads on 15 clock pins, 455 hold buffers
+       on 408 endpoints; 482 pads, 891 nets split or added. Route session
+       1 stopped on DRT-1231 at ``u_tap_merge/assembly[10]/D`` (net
+       ``u_tap_merge/push_entry[106]``), session 2 at
+       ``u_corr_sum/beat_buffer[695]/D`` (``u_corr_sum/hub_data[191]``),
+       both in their third iteration, as in the run stopped at the last
+       landing at 8 threads; session 3 routed to 0 (1,468, 100, 85, 0;
+       24 min)
+   * - second hold round
+     - before: setup -18.4 ps, hold +2.3 ps; 1 clock pad taken out above
+       launch registers (``clk_pad_415``), 0 repeaters (18 nets left as
+       above), 633 hold buffers on 321 endpoints (258 fed by a slice,
+       target 43 ps there); 943 nets; routed to 0 in one session (1,973,
+       196, 183, 15, 3, 3, 0; 27 min 53 s)
+   * - timing round
+     - before: setup -18.4 ps (TNS -56.5 ps), hold +2.9 ps; 246 cells to
+       SLVT in four rounds; 10 slew drivers to SLVT, 5 pins over the
+       limit after; 1 driver of register clock pins over 58 ps at SS,
+       with no SLVT twin; after: setup +1.7 ps, hold +2.9 ps
+   * - final report
+     - design area 251,702 um2 (64%)
+
+Probe sessions on the final database with the flow's extraction
+(scratch scripts, one corner a session) read the five slew pins that
+sign-off then found, and three clk_fabric register clock pins over 60
+ps: ``u_reg_mirror/u_core_reset_sync/second``, ``clear_mask[25]`` (111.5
+ps SS, 103.3 ps TT) and ``u_core_reset_sync/first`` (81.4 ps SS, 70.7
+ps TT), all on ``net20812`` of ``max_length20819``, a BUFx6f SLVT that
+the global route's repair had left beside its parent
+``clkbuf_3_0_0_clk_fabric_regs`` at (278.6, 221.7) um, 109.7 um from its
+three registers. The same probe read the slices' own input pins, which
+carry no slew limit in their views, up to 570.5 ps at SS
+(``g_slice[3].u_slice/tap_pull``), 47 of them over 300 ps.
+
+.. image:: ../doc/images/srs_chest.png
+
+The routed top after its ECO (6_final of the build on 3320afc, ECO on
+3926c53, drawn by ``flow/scripts/slice_image.tcl`` and reduced as in
+``make chest-image``).
+
+The top's sign-off (``make release-signoff-srs_chest THREADS=12
+SIGNOFF_ARGS=--record``, in a second clone of 93bb72b on the same build
+folder, whose top inputs equal those of 3926c53, with the slice's passing
+run of 42c7c09 for its levels check) took 2 h 28 min::
+
+   SIGNOFF OPEN srs_chest (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - the top of 4195b1c (sign-off on 6055fa3)
+     - this run (3320afc, ECO on 3926c53)
+   * - setup SS / TT / FF, func
+     - +5.3 / +112.7 / +171.0 ps
+     - +1.7 / +126.6 / +186.4 ps
+   * - setup SS / TT / FF, scan_shift
+     - +6,550.4 / +6,607.9 / +6,638.9 ps
+     - +6,541.2 / +6,649.2 / +6,697.5 ps
+   * - hold SS / TT / FF, every mode
+     - +7.3 / +7.1 / +3.4 ps
+     - +7.1 / +8.5 / +3.1 ps
+   * - RTL comparison
+     - **fail**, 12 registers without a partner
+     - pass: 9,236 of 9,239 registers' next states proved, 3 on 20,000
+       random cycles, 165 of 165 outputs
+   * - electrical (slew at most 320 ps)
+     - open, 1 pin (398.8 ps SS)
+     - **open**, 5 pins at SS (worst ``wire20810/A`` 389.8 ps), 2 at TT
+       and FF (377.1 and 371.6 ps)
+   * - clocks
+     - 24 of 24 pass
+     - **open**, 21 of 24: register clock-pin slew 103.3 ps at TT on 3 of
+       9,181 pins in each mode; port skew 36.3 ps (clk_core, at most
+       50.9) and 62.8 ps (clk_fabric) at SS
+   * - power, IR drop (estimates: the fakerams' views)
+     - pass (not recorded: the run did not end)
+     - 216.06 mW (208.6 mW of it the SRAMs and slices); 1.03% VSS,
+       0.95% VDD
+   * - bench, gate-level simulation
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+   * - coverage, mutants
+     - pass
+     - 99.04% / 97.90%; 90% (control 90%), survivors 4, 5, 13, 99, 100
+   * - DRC, routing, LVS
+     - not ended; pass; pass
+     - 0 violations (454,871 markers in 19 stock rules, not judged; the
+       deck ran on 818 of 4,088 windows), 0 router violations on 57,372
+       signal nets, LVS pass
+   * - levels
+     - not ended
+     - pass (the slice's run says PASS)
+   * - cells
+     - 58,625 placed
+     - 56,344 placed, utilization 63.58%; 490,039 at both levels
+
+The two open groups are the probe's pins, each in its row of
+``signoff/pending``. Every other group passed, among them the RTL
+comparison that 784cb14 answers and the levels check. Figures in
+``runs/signoff.csv``.
+
+Own checks on the same layout (``make release-check-* THREADS=2`` in the
+build clone, beside the sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``phys-chest``
+     - fails on insertion only: utilization, SLVT 3.48%, gated flops
+       91.47%, layers, channels 9.984 to 9.990 um and slices pass;
+       clk_core skew 72.9 ps SS and 71.4 ps FF pass (bar 101.7; 102.0 and
+       103.6 ps on the top of 4195b1c); insertion 700.2 ps clk_core and
+       580.7 ps clk_fabric at SS (bar 500), the slices' latest registers
+       729.7 to 769.8 ps at SS, and g_slice[0]'s 504.6 ps at FF
+   * - ``flat-timing``
+     - fails on func hold at FF: -19.9 ps (TNS -206.5 ps; -33.0 ps
+       before) at ``g_slice[6]``'s ``coef_data_q[5]``, on coef_data_q of
+       slices 6 and 7, ``read_word_quad0[98]/SI`` of slices 4 and 0
+       (-9.3 ps) and ``u_corr_sum/near_data[241]`` (-7.5 ps); func setup
+       +1.7 ps SS and +180.9 ps FF, hold +6.4 ps SS, scan_shift and
+       scan_capture pass; insertion fails as above
+   * - ``scan-flush-chest``
+     - pass (26 min)
+   * - ``reset-x-chest-netlist``
+     - pass
+   * - ``power-ratios``
+     - stopped in its bench build, with the other own checks
+       (``sram-idle``, ``ir-125``, ``loop``, ``loop-corner``,
+       ``reset-x-chest``) not started: the machine's memory ran down to
+       2 GB with the sign-off, the ECO trial below and the power bench's
+       C++ build together, and the sign-off had the right of way
+
+92573c9 and 9101727 answer both open groups in the ECO's hold rounds
+(``flow/scripts/top_eco_route_points.tcl``): a buffer that drives a
+register clock pin over 58 ps at SS, and stands more than 30 um from its
+loads, moves to the point of its output net's route guides whose
+Manhattan distances to its parent and to its loads are nearest equal;
+after the box-based repeaters, each net with a limited pin over 280 ps
+whose box has no free point, and each net into a slice input pin over
+280 ps, gets a BUFx6f at that point of its own route. A probe on this
+layout's final database moved ``max_length20819`` from (279.1, 221.8) to
+(307.3, 248.8) um and placed 71 repeaters, all legalized (at most 5.7 um
+of displacement). A first trial with the route step ahead of slew_pads
+showed slew_pads putting 22 more repeaters on nets the step had split,
+since the session's parasitics are still the extraction's; 9101727 runs
+it after slew_pads and passes over nets that already carry a cell of the
+round. That trial was stopped, and a build of 9101727 (``make
+release-build THREADS=6`` in a third clone, on a copy of this build
+folder) started at 16:33 beside the sign-off.

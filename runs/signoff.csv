@@ -4,26 +4,26 @@ srs_chest,bench_fit_lanes,1
 srs_chest,bench_fit_latency_cycles,65762
 srs_chest,bench_full_load_end_ns,216839
 srs_chest,bench_full_load_start_ns,15154
-srs_chest,bench_idle_end_ns,68060
-srs_chest,bench_idle_start_ns,1340
+srs_chest,bench_idle_end_ns,68048
+srs_chest,bench_idle_start_ns,1328
 srs_chest,bench_n512_latency_bound_cycles,296912
 srs_chest,bench_n512_latency_cycles,295138
 srs_chest,bench_partial_end_ns,150055
 srs_chest,bench_partial_start_ns,15154
-srs_chest,cell_area_um2,7811.54
+srs_chest,cell_area_um2,7737.75
 srs_chest,core_area_um2,395882
 srs_chest,die_area_um2,398629
-srs_chest,excepted_endpoints,10390
+srs_chest,excepted_endpoints,10528
 srs_chest,exceptions,13
 srs_chest,fit_latency_margin_cycles,1774
-srs_chest,hold_slack_ns,0.003733
+srs_chest,hold_slack_ns,0.003077
 srs_chest,max_delays_ns,13.5172
 srs_chest,period_ns,1.0172
-srs_chest,power_mw,215.952
-srs_chest,setup_slack_ns,-0.005808
-srs_chest,synth_cells,37393
-srs_chest,timed_endpoints,61300
-srs_chest,wire_length_um,739408
+srs_chest,power_mw,216.059
+srs_chest,setup_slack_ns,0.001682
+srs_chest,synth_cells,37309
+srs_chest,timed_endpoints,61465
+srs_chest,wire_length_um,739207
 srs_slice,bench_fit_comb_positions,64
 srs_slice,bench_fit_lanes,1
 srs_slice,bench_fit_latency_cycles,65762

@@ -22,9 +22,9 @@ column, and the ports on the north edge.*
 
 ![Routed top](doc/images/srs_chest.png)
 
-*The routed top on the mended RTL (6_final of the release run on
-4195b1c, RTL of d63cf02 and 761cd4b, both ECO hold rounds and the timing
-round; drawn by `flow/scripts/slice_image.tcl` as in `make chest-image
+*The routed top on the mended RTL (6_final of the release build on
+3320afc with its ECO on 3926c53, the layout of the top's sign-off on
+93bb72b; drawn by `flow/scripts/slice_image.tcl` as in `make chest-image
 CHEST_IMAGE_STAGE=6_final`): the west arm of six slices and the south
 arm of two as abstracts, the 10 um channels with the tap merge's first
 stages in front of each slice, the corridor and the hub with the top's
@@ -37,18 +37,24 @@ stale one-hop occasion after `WINDOW_MISS`, `MAT_ADDR` waits during a core
 reset, and the status word during a core reset; `runs/occasion_records.rst`),
 and in 784cb14 the correlation sum keeps one register per name for the
 RTL comparison. `srs_slice` on the mended RTL is signed off: SIGNOFF PASS,
-28 checks, on the slice built by `make release-build` on 3320afc (its
-ECO with clock steps that put every register near its clock buffer;
-`runs/release.rst`, section "Slice clock steps and the build on the
-mended RTL"), whose build inputs are those of this commit. `srs_chest` is
-not signed off on it: its new build on 3320afc had routed to 0
-violations and was in its ECO's first hold round at the landing, so
-neither its layout nor its sign-off is done. The top's figures below are
-those of the build on 4195b1c and its sign-off on 6055fa3, which had
-failed the RTL comparison that 784cb14 answers. The figures below name
-their run; `release` there is release 1.0 (the release run on e2c72f2,
-RTL of d82d461), `mended` the release runs on the new RTL, `slice
-3320afc` the slice's build and sign-off on 3320afc.**
+28 checks, on the slice built by `make release-build` on 3320afc
+(`runs/release.rst`, section "Slice clock steps and the build on the
+mended RTL"). `srs_chest` on the mended RTL is not signed off: its
+sign-off on 93bb72b, of the top built on 3320afc with its ECO on 3926c53
+(`runs/release.rst`, section "The top's ECO and sign-off on the build of
+3320afc"), ended SIGNOFF OPEN with 27 groups passing, the RTL comparison
+and the levels check among them, and two open: electrical (five pins
+over 320 ps of slew at SS, on wires whose box is a slice) and clocks
+(three `clk_fabric` register clock pins at 103.3 ps at TT behind one
+buffer 109.7 um from them), each in `signoff/pending`. 92573c9 and
+9101727 add the top ECO steps that answer both; a build of them had not
+ended at the landing, so the layout and figures here are those of
+3926c53's ECO. Both levels' build inputs up to the top's ECO are those
+of this commit. The figures below name their run; `release` there is
+release 1.0 (the release run on e2c72f2, RTL of d82d461), `mended` the
+release runs on the new RTL, `slice 3320afc` the slice's build and
+sign-off on 3320afc, `top 3320afc` the top's build on 3320afc, its ECO on
+3926c53 and its sign-off on 93bb72b.**
 
 ## RTL freeze
 
@@ -101,26 +107,26 @@ are typical only.
 | target | specification | measured | record, commit |
 |---|---|---|---|
 | core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off, func and scan_capture: setup +8.0 ps SS, +227.8 ps TT, +280.3 ps FF; scan_shift +5,518.3 / +5,617.5 / +5,670.0 ps; hold in every mode +21.0 ps SS, +14.0 ps TT, +3.2 ps FF: pass (release 1.0: +8.9 ps setup, +6.6 ps hold) | `slice 3320afc` |
-| core clock, top | as above | sign-off's timing, func: setup +5.3 ps SS, +112.7 ps TT, +171.0 ps FF (scan_capture +169.1 ps FF); scan_shift +6,550.4 / +6,607.9 / +6,638.9 ps; hold in every mode +7.3 ps SS, +7.1 ps TT, +3.4 ps FF: pass (release 1.0: -5.8 ps at SS from `tap_tready`) | `mended`, top on 4195b1c |
-| clock distribution | port registers within 50.9 ps of the mean, register clock pins 60 ps at TT; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | slice sign-off: port-register skew 28.8 ps, register clock-pin slew 39.1 ps (pass; 73.8 ps on the slice of abda38f); top sign-off clocks (build of 4195b1c): 24 of 24 items pass. Own checks: slice skew **114.6 ps SS** (64.0 ps FF), insertion 389.3 ps (`slice 3320afc`); top clk_core skew **102.0 ps SS, 103.6 ps FF**, insertion **721.5 ps SS** (476.8 ps FF), clk_fabric insertion **647.4 ps SS**; every slice's registers -6.2 to +31.2 ps from the top registers facing them at SS (pass); each slice's latest register 722.5 to 745.3 ps at SS (fails, bar 500) | `mended` |
+| core clock, top | as above | sign-off's timing, func and scan_capture: setup +1.7 ps SS, +126.6 ps TT, +186.4 ps FF; scan_shift +6,541.2 / +6,649.2 / +6,697.5 ps; hold in every mode +7.1 ps SS, +8.5 ps TT, +3.1 ps FF: pass (top of 4195b1c: +5.3 ps setup, +3.4 ps hold; release 1.0: -5.8 ps at SS from `tap_tready`) | `top 3320afc` |
+| clock distribution | port registers within 50.9 ps of the mean, register clock pins 60 ps at TT; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | slice sign-off: port-register skew 28.8 ps, register clock-pin slew 39.1 ps (pass; 73.8 ps on the slice of abda38f); top sign-off clocks: 21 of 24 items pass, port skew 36.3 ps (clk_core) and 62.8 ps (clk_fabric) at SS; **register clock-pin slew 103.3 ps at TT** on 3 clk_fabric pins in each mode (open). Own checks: slice skew **114.6 ps SS** (64.0 ps FF), insertion 389.3 ps (`slice 3320afc`); top clk_core skew 72.9 ps SS, 71.4 ps FF (pass; 102.0 ps on the top of 4195b1c), insertion **700.2 ps SS** (449.6 ps FF), clk_fabric insertion **580.7 ps SS**; every slice's registers -13.0 to +38.4 ps from the top registers facing them at SS (pass); each slice's latest register 729.7 to 769.8 ps at SS (fails, bar 500) | `top 3320afc` |
 | fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]`; met at sign-off in the top's timing above | `full_pass`, 90b67bd; `mended` |
 | fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles (the slice's sign-off bench on the mended RTL); N = 512: 295,138 of 296,912 (release 1.0) | `mended`; `release`, e2c72f2 |
 | alignment loop | at most 28 cycles | 28 cycles, also when a slice misses its window and when that correction meets a Gram command (`make check-loop`, `make check-loop-corner` on the mended build: pass) | `mended` |
 | slice cells | about 28,000 (estimate) | 56,853 logic cells at sign-off; 67,144 placed | `slice 3320afc` |
-| top cells of its own | about 14,000 (estimate) | 58,625 cells in the physical check of the final database (73,488 instances in the final report with the 10 slices and SRAMs); hold buffers 9,535 at the clock stage, 390 and 178 at global route, 1,210 and 636 in the ECO's hold rounds | `mended` |
-| all placed cells | about 238,000 | 595,777 (8 x 67,144 and the top's 58,625 of the build on 4195b1c) | `slice 3320afc`, `mended` |
+| top cells of its own | about 14,000 (estimate) | 56,344 placed cells at sign-off, utilization 63.58%; hold buffers 455 and 633 in the ECO's hold rounds (top of 4195b1c: 58,625 cells) | `top 3320afc` |
+| all placed cells | about 238,000 | 593,496 (8 x 67,144 and the top's 56,344); 490,039 at both levels by sign-off's count | `slice 3320afc`, `top 3320afc` |
 | slice utilization | 53% | 53.54% | `slice 3320afc` |
 | slice routing | clean, M1 to M6 | 0 router violations, 0 DRC violations (17,956 markers in 13 rules that stock blocks break too, not judged), LVS pass, signals on M2 to M5 | `slice 3320afc` |
-| top routing | clean, M1 to M7 | global route overflow 348 (324 on M7; DR-2 asks for none); detailed route 1 marker after its last iteration, then the ECO's routes of 2,048 and 1,033 nets (the first with the marker's net) 0 after rounds 3 and 3; sign-off LVS pass, its routing group passes, its DRC group had not ended at the landing. The build on 3320afc: overflow 342 before its detailed route, which ended at 0 violations before the ECO | `mended`; top on 3320afc |
+| top routing | clean, M1 to M7 | global route overflow 342 (DR-2 asks for none); detailed route 0 violations; the ECO's routes of 891 and 943 nets 0 (the first in its third session, after two stops on DRT-1231); sign-off: DRC 0 (454,871 markers in 19 stock rules, not judged), routing 0 on 57,372 signal nets, LVS pass | `top 3320afc` |
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `mended` |
 | flops behind clock gates | at least 90% per level | slice 90.22%, top 91.47% | `mended` |
 | SLVT share | at most 32% of cells | slice 3.03%, top 2.97% | `mended` |
-| electrical, top | slew at most 320 ps, clock pins 60 ps | **one pin over**: `u_tap_merge/place18464/A` 398.8 ps SS, 375.2 ps TT, 362.5 ps FF, in every mode (pending row); the slice's electrical group passes | `mended` |
-| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | slice sign-off 0.273% (estimate, `slice 3320afc`); the top's IR group and our check at 1.25 times full load were still running at the landing (the tool's own IR reports read 0.92% VDD and 1.03% VSS) | `mended`; release 1.0 in `runs/release.rst` |
-| idle and partial-load power | at most 15% and 60% of full load | still running at the landing; release 1.0: idle 9.4%, partial 54.6% (estimates, pass) | `mended` |
-| no SRAM enable in idle | none asserted | still running at the landing; release 1.0: none of 50 asserted (pass) | `mended` |
+| electrical, top | slew at most 320 ps, clock pins 60 ps | **5 pins over at SS**, worst `wire20810/A` 389.8 ps, 2 at TT and FF (377.1 and 371.6 ps), in every mode (open, pending row); the slice's electrical group passes | `top 3320afc` |
+| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | slice sign-off 0.273% (estimate, `slice 3320afc`); top sign-off 1.03% VSS, 0.95% VDD (estimates, `top 3320afc`); our check at 1.25 times full load not run on it | release 1.0 in `runs/release.rst` |
+| idle and partial-load power | at most 15% and 60% of full load | not run on the mended layout (stopped for memory, `runs/release.rst`); release 1.0: idle 9.4%, partial 54.6% (estimates, pass) | `release` |
+| no SRAM enable in idle | none asserted | not run on the mended layout; release 1.0: none of 50 asserted (pass) | `release` |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks (slack, electrical, clocks, power 25.38 mW, IR, DRC, LVS, routing, bench, coverage 98.79% / 96.45%, mutants 90% / 95%, equivalence, RTL comparison, crossings); the slice of abda38f had SIGNOFF FAIL on clock-pin slew (release 1.0: SIGNOFF PASS, 29 checks) | `slice 3320afc`, sign-off on 42c7c09 |
-| sign-off, top | SIGNOFF PASS | **not signed off on the mended RTL**: the new build on 3320afc was in its ECO at the landing. The sign-off on 6055fa3 of the build on 4195b1c had no verdict: it had passed lock, size, placement, design, structure, crossings, grid, equiv, parasitics, corners, LVS, exceptions, constrained, sdc, clocks, power, IR drop, macros, routing, bench, coverage, mutants and gate-level simulation, every timing item of slack, had electrical open on the one slew pin and had failed the RTL comparison (12 registers, answered by 784cb14) when its landing came; DRC and levels were still running (release 1.0: SIGNOFF FAIL, 27 passed) | `mended`, sign-off on 6055fa3 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**, 27 passed (lock, size, placement, design, structure, equivalence, LVS, crossings, parasitics, corners, slack, grid, exceptions, constrained, SDC, power 216.06 mW, bench, RTL comparison, IR drop, coverage 99.04% / 97.90%, macros, gate-level simulation, routing, mutants 90% / 90%, DRC, levels, goals); open: clocks and electrical (rows above) (release 1.0: SIGNOFF FAIL, 27 passed) | `top 3320afc`, sign-off on 93bb72b |
 
 ## What is closed and what is open
 
@@ -150,59 +156,63 @@ Closed:
   built by `make release-build` on 3320afc from committed scripts with
   stamps by input keys (0 router and 0 DRC violations, setup +8.0 ps SS,
   hold +3.2 ps FF, register clock-pin slew 39.1 ps at TT)
-- the top's layout on the mended RTL of d63cf02 (build on 4195b1c): its
-  ECO routed to 0 violations after removing the wire of the route's one
-  leftover marker net
-- `srs_chest` on the mended RTL of d63cf02 (build on 4195b1c), in its
-  sign-off on 6055fa3: lock, size, placement,
-  design, structure, crossings, grid, equivalence, parasitics, every
-  timing item of slack in every mode and corner, corners, LVS,
-  exceptions, constraints, SDC, clocks, power, IR drop, macros, routing,
-  bench, coverage, mutants and gate-level simulation pass
+- the top's layout on the mended RTL of 784cb14 (build on 3320afc, ECO
+  on 3926c53): routed to 0 violations, DRC 0
+- `srs_chest` on that layout, in its sign-off on 93bb72b: every group but
+  clocks and electrical passes, among them every timing item of slack in
+  every mode and corner, the RTL comparison (9,236 of 9,239 registers
+  proved, 3 on random cycles) and the levels check
 - of our own checks on the mended RTL: on the slice of 3320afc its scan
   flush, flat timing (+8.0 ps setup SS, +3.2 ps hold FF), the four-state
   reset check from its final netlist (from RTL on abda38f, the slice's
   RTL being the same), utilization (53.54%), SLVT share (3.10%), gated
-  flops (90.22%) and layers; on the top of 4195b1c its scan flush, four-state reset checks
-  (RTL and final netlist), alignment loops (`check-loop`: 28 cycles
-  against 28; `check-loop-corner`), physical checks of the level
-  (utilization, SLVT share 2.97%, gated flops 91.47%, layers, channels
-  9.984 to 9.990 um) and the slices' clock offsets against the top
-  registers facing them (-6.2 to +31.2 ps at SS)
+  flops (90.22%) and layers; on the top of 3320afc its scan flush, the
+  four-state reset check from its final netlist, physical checks of the
+  level (utilization, SLVT share 3.48%, gated flops 91.47%, layers,
+  channels 9.984 to 9.990 um), clk_core skew (72.9 ps SS) and the slices'
+  clock offsets against the top registers facing them (-13.0 to +38.4 ps
+  at SS); on the top of 4195b1c the RTL reset check and the alignment
+  loops (`check-loop`: 28 cycles against 28; `check-loop-corner`)
 - `make signoff` from an empty build folder, taken up with `make
   signoff-resume` or `make release-build` across sessions by the stamps of
   each step's inputs
 
 Open (each with its figure in `signoff/pending` or `runs/release.rst`):
 
-- `srs_chest` on the mended RTL: its build on 3320afc (RTL of 784cb14)
-  was in its ECO's first hold round at the landing; `make release-build
-  THREADS=8` takes it up at `chest-eco` where the build folder is kept,
-  then its sign-off and own checks. The sign-off on 6055fa3 of the build
-  on 4195b1c had no verdict (DRC and levels still running) and failed
-  the RTL comparison on 12 registers that synthesis had merged into
-  others (`window_kept`, and each slice's operand bit 42); 784cb14 keeps
-  them apart, and the build on 3320afc keeps `kept_set`, `operand_bits`
-  and `rec_set` under their RTL names, but no sign-off has read it yet
+- `srs_chest` on the mended RTL: SIGNOFF OPEN on clocks and electrical
+  (sign-off on 93bb72b). 92573c9 and 9101727 move a clock buffer far
+  from its loads to its route point and put repeaters on the route of
+  long wires round a block or into a slice, in the ECO's hold rounds; a
+  probe on this layout moved the one buffer and placed 71 repeaters, all
+  legalized, but no build with them had ended at the landing. `make
+  release-build` on this commit starts at `chest-eco` where the build
+  folder is kept, then the top's sign-off and own checks follow
 - our own slice clock check: skew 114.6 ps at SS (bar 101.7; 111.6 ps
   before the ECO's clock steps), between the gated trees' registers
   across the slice
-- the top's slew: one pin, `u_tap_merge/place18464/A`, 398.8 ps at SS
-  against 320 ps, on a 181 um net from the channel between slices 1 and
-  3 down the corridor, whose box between driver and load is slice 3 and
-  has no free site for a repeater (release 1.0 had the same case)
-- own clock check of the top: clk_core skew 102.0 ps SS and 103.6 ps FF
-  (bar 101.7), insertion 721.5 ps SS (bar 500), clk_fabric insertion
-  647.4 ps SS, each slice's latest register 722.5 to 745.3 ps at SS
-- own flat timing of the top: func hold -33.0 ps at FF (TNS -330.5 ps)
-  from `u_coef_broadcast/slice_coef_data[222]` into slice 6's
-  `coef_data_q[30]` and nine more endpoints of slices 6 and 7, which the
-  slice's view passes, and -1.1 ps at SS on `scan_out_stage[17]/SI`;
-  setup passes (+5.3 ps SS). Each slice's latest register 707.8 to
-  730.5 ps at SS (bar 500)
-- our own power checks on the mended layout (idle and partial-load
-  ratios, no SRAM enable in idle, IR drop at 1.25 times full load) were
-  still running at the landing; release 1.0's passed
+- the top's slew: five pins over 320 ps at SS, worst `wire20810/A`
+  389.8 ps, on nets whose box between driver and load is a slice or the
+  SRAMs, where the ECO's box-based repeaters find no free site (release
+  1.0 and the top of 4195b1c had one such pin each); the slices' own
+  input pins, which have no limit in their views, read up to 570.5 ps at
+  SS in a probe
+- the top's clock-pin slew: `u_reg_mirror/u_core_reset_sync/second`,
+  `first` and `clear_mask[25]` up to 103.3 ps at TT (bar 60), behind
+  `max_length20819`, left 109.7 um from them by the global route's repair
+- own clock check of the top: insertion 700.2 ps SS (bar 500),
+  clk_fabric insertion 580.7 ps SS, each slice's latest register 729.7
+  to 769.8 ps at SS; skew now passes (72.9 ps SS)
+- own flat timing of the top: func hold -19.9 ps at FF (TNS -206.5 ps;
+  -33.0 ps on the top of 4195b1c) at slice 6's `coef_data_q[5]` and nine
+  more endpoints of slices 6, 7, 4 and 0 and of `u_corr_sum/near_data`,
+  which sign-off's timing on the slice's views passes; setup passes
+  (+1.7 ps SS). Each slice's latest register 714.8 to 755.0 ps at SS
+  (bar 500)
+- our own checks on the mended top not run this time: power ratios
+  (stopped in its bench build to keep memory for the sign-off), no SRAM
+  enable in idle, IR drop at 1.25 times full load, alignment loops and
+  the RTL reset check; release 1.0's passed, and the loops and RTL reset
+  check passed on the top of 4195b1c
 - sign-off's bench, coverage and mutants run none of the 14 bench runs
   of the mends, since sign-off takes at most 12 runs; short forms folded
   into four of the 12 (1f61b85) made sign-off's C++ build of the bench
@@ -212,9 +222,9 @@ Open (each with its figure in `signoff/pending` or `runs/release.rst`):
   slice's new survivor 16 stay open. No run starts an occasion while an
   `END` drop is in flight (DR-31) or writes `MAT_ADDR` in the fabric
   cycles after the core reset rises (DR-34)
-- global route overflow 348 before the top's detailed route on the
-  mended RTL (324 on M7; DR-2 asks for none); the detailed route reached 0
-  after the ECO
+- global route overflow 342 before the top's detailed route on the
+  mended RTL (DR-2 asks for none); the detailed route reached 0 and so
+  did the ECO's routes
 - the design is about 2.5 times its planned size, which the
   specification records and leaves as built
 
@@ -247,7 +257,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-gds` | the slice's later stages |
 | `make slice-views`, `make slice-eco` | the slice's Liberty and LEF views, one session a corner; the ECO on its routed database, then its timing round (`make slice-eco-timing`) |
 | `make chest-cts CHEST_STAGE=do-`, `make chest-grt`, `make chest-route`, `make chest-final CHEST_STAGE=do-` | a top stage on the saved database of the one before; `chest-grt` repairs slew and pads hold on a first global route, then routes again and pads once more with an incremental reroute |
-| `make chest-eco` | the top's ECO on its routed database: on the route's own parasitics, repeaters on wires over 280 ps of slew, clock pads for useful skew where a register's launched paths and hold allow, and hold pads to 8 ps (`ECO_HOLD_TARGET` sets another), with a route of the nets they split and, in the first round, of each net that a marker of the detailed route names, which must end at 0 violations; a second such round on the first one's extraction, which also takes out a clock pad above launch registers with setup misses where the registers below it have the room, and pads endpoints fed by a slice to 35 ps more; then cells on failing setup paths and drivers over the slew limits to SLVT; then its final report and GDS, in place of `chest-final`. `CHEST_ECO_FROM=2` starts at the second round |
+| `make chest-eco` | the top's ECO on its routed database: on the route's own parasitics, a clock buffer that drives a register clock pin over 58 ps at SS from over 30 um moved to its route point, repeaters on wires over 280 ps of slew (at the box's free middle, or on the route where the box is a block, and on slice input pins), clock pads for useful skew where a register's launched paths and hold allow, and hold pads to 8 ps (`ECO_HOLD_TARGET` sets another), with a route of the nets they split and, in the first round, of each net that a marker of the detailed route names, which must end at 0 violations; a second such round on the first one's extraction, which also takes out a clock pad above launch registers with setup misses where the registers below it have the room, and pads endpoints fed by a slice to 35 ps more; then cells on failing setup paths and drivers over the slew limits to SLVT; then its final report and GDS, in place of `chest-final`. `CHEST_ECO_FROM=2` starts at the second round |
 | `make chest-clock-probe PROBE_STAGE=5_1_grt` | clock arrivals at every register and placed clock driver of a saved top stage, on its global route or on `PROBE_SPEF` |
 | `make chest-grt-probe PROBE_STAGE=4_cts PROBE_ADJ=0.25` | one global route of a saved top stage, not written back, for its overflow |
 | `signoff run signoff/srs_slice.toml --record`, `signoff run signoff/srs_chest.toml -D slice_variant=eco --record` | each level's whole sign-off, its figures into `runs/signoff.csv` |
