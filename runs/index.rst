@@ -918,3 +918,12 @@ folder.
      - 
      - 0
      - SIGNOFF OPEN, 27 passed; open: clocks (3 clock pins, 103.3 ps TT), electrical (5 pins, 389.8 ps SS)
+   * - top ECO with clock moves and route repeaters, release build (``release``)
+     - 9101727
+     - ECO second round, stopped at the landing
+     - -18.4 (route, before)
+     - 
+     - +2.0 (route, before round 2)
+     - 
+     - first round's route 0
+     - 83 repeaters, 1 clock buffer moved; 2 limited pins and 1 slice pin over 280 ps left after round 1

@@ -913,11 +913,14 @@ build clone, beside the sign-off):
    * - ``reset-x-chest-netlist``
      - pass
    * - ``power-ratios``
-     - stopped in its bench build, with the other own checks
-       (``sram-idle``, ``ir-125``, ``loop``, ``loop-corner``,
-       ``reset-x-chest``) not started: the machine's memory ran down to
-       2 GB with the sign-off, the ECO trial below and the power bench's
-       C++ build together, and the sign-off had the right of way
+     - stopped in its bench build, with ``sram-idle`` and ``ir-125`` not
+       started: the machine's memory ran down to 2 GB with the sign-off,
+       the ECO build below and the power bench's C++ build together, and
+       the sign-off had the right of way
+   * - ``reset-x-chest``, ``loop``, ``loop-corner`` (after the sign-off,
+       ``THREADS=4``)
+     - pass: the four-state reset check from RTL; the longest alignment
+       loop 28 cycles against 28 (31 min), and 28 in the corner runs
 
 92573c9 and 9101727 answer both open groups in the ECO's hold rounds
 (``flow/scripts/top_eco_route_points.tcl``): a buffer that drives a
@@ -935,4 +938,34 @@ since the session's parasitics are still the extraction's; 9101727 runs
 it after slew_pads and passes over nets that already carry a cell of the
 round. That trial was stopped, and a build of 9101727 (``make
 release-build THREADS=6`` in a third clone, on a copy of this build
-folder) started at 16:33 beside the sign-off.
+folder) started at 16:33 beside the sign-off. To the landing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - figures
+   * - first hold round
+     - before: setup -18.4 ps, hold -28.9 ps on 69 endpoints;
+       ``max_length20819`` moved from (279.1, 221.8) to (307.3, 248.8)
+       um; 11 box-based repeaters and 72 on the route (19 limited pins
+       and 60 slice input pins over 280 ps at SS; 1 net left, 37.0 um
+       long); 16 clock pads on 15 clock pins; 459 hold buffers on 410
+       endpoints; 558 pads, 1,041 nets. Route session 1 stopped on
+       DRT-1231 at the same pin as above (``u_tap_merge/assembly[10]/D``),
+       session 2 routed to 0 (3,754, 157, 119, 6, 0)
+   * - second hold round
+     - before: setup -18.4 ps, hold +2.0 ps; 1 clock pad taken out; the
+       same buffer still over 58 ps at SS with its loads 53.8 um away,
+       moved again by 0.5 um; 1 repeater on the route
+       (``slice_adj_data[104]``); 1 clock pad; 680 hold buffers on 328
+       endpoints (262 fed by a slice); 682 pads, 1,001 nets. Its route
+       had ended its first iteration at 2,267 violations when the landing
+       came, and the session's stop ends it
+
+So the route step closes the box-blocked wires at the ECO's own 280 ps
+bar in the first round (after it, 2 limited pins over 280 ps on one
+37 um net and 1 slice input pin, against 30 and 60 before), but the moved clock buffer alone does not bring its
+three registers under 58 ps at SS; whether they are under sign-off's
+60 ps at TT is not known until a build ends. A second buffer, or a
+move that weighs the far register, is the next step if not.

@@ -111,7 +111,7 @@ are typical only.
 | clock distribution | port registers within 50.9 ps of the mean, register clock pins 60 ps at TT; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | slice sign-off: port-register skew 28.8 ps, register clock-pin slew 39.1 ps (pass; 73.8 ps on the slice of abda38f); top sign-off clocks: 21 of 24 items pass, port skew 36.3 ps (clk_core) and 62.8 ps (clk_fabric) at SS; **register clock-pin slew 103.3 ps at TT** on 3 clk_fabric pins in each mode (open). Own checks: slice skew **114.6 ps SS** (64.0 ps FF), insertion 389.3 ps (`slice 3320afc`); top clk_core skew 72.9 ps SS, 71.4 ps FF (pass; 102.0 ps on the top of 4195b1c), insertion **700.2 ps SS** (449.6 ps FF), clk_fabric insertion **580.7 ps SS**; every slice's registers -13.0 to +38.4 ps from the top registers facing them at SS (pass); each slice's latest register 729.7 to 769.8 ps at SS (fails, bar 500) | `top 3320afc` |
 | fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]`; met at sign-off in the top's timing above | `full_pass`, 90b67bd; `mended` |
 | fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles (the slice's sign-off bench on the mended RTL); N = 512: 295,138 of 296,912 (release 1.0) | `mended`; `release`, e2c72f2 |
-| alignment loop | at most 28 cycles | 28 cycles, also when a slice misses its window and when that correction meets a Gram command (`make check-loop`, `make check-loop-corner` on the mended build: pass) | `mended` |
+| alignment loop | at most 28 cycles | 28 cycles, also when a slice misses its window and when that correction meets a Gram command (`make check-loop`, `make check-loop-corner` on the RTL of 784cb14: pass) | `top 3320afc` |
 | slice cells | about 28,000 (estimate) | 56,853 logic cells at sign-off; 67,144 placed | `slice 3320afc` |
 | top cells of its own | about 14,000 (estimate) | 56,344 placed cells at sign-off, utilization 63.58%; hold buffers 455 and 633 in the ECO's hold rounds (top of 4195b1c: 58,625 cells) | `top 3320afc` |
 | all placed cells | about 238,000 | 593,496 (8 x 67,144 and the top's 56,344); 490,039 at both levels by sign-off's count | `slice 3320afc`, `top 3320afc` |
@@ -171,7 +171,7 @@ Closed:
   level (utilization, SLVT share 3.48%, gated flops 91.47%, layers,
   channels 9.984 to 9.990 um), clk_core skew (72.9 ps SS) and the slices'
   clock offsets against the top registers facing them (-13.0 to +38.4 ps
-  at SS); on the top of 4195b1c the RTL reset check and the alignment
+  at SS); on the RTL of 784cb14 the RTL reset check and the alignment
   loops (`check-loop`: 28 cycles against 28; `check-loop-corner`)
 - `make signoff` from an empty build folder, taken up with `make
   signoff-resume` or `make release-build` across sessions by the stamps of
@@ -208,11 +208,9 @@ Open (each with its figure in `signoff/pending` or `runs/release.rst`):
   which sign-off's timing on the slice's views passes; setup passes
   (+1.7 ps SS). Each slice's latest register 714.8 to 755.0 ps at SS
   (bar 500)
-- our own checks on the mended top not run this time: power ratios
+- our own power checks on the mended top not run: power ratios
   (stopped in its bench build to keep memory for the sign-off), no SRAM
-  enable in idle, IR drop at 1.25 times full load, alignment loops and
-  the RTL reset check; release 1.0's passed, and the loops and RTL reset
-  check passed on the top of 4195b1c
+  enable in idle, IR drop at 1.25 times full load; release 1.0's passed
 - sign-off's bench, coverage and mutants run none of the 14 bench runs
   of the mends, since sign-off takes at most 12 runs; short forms folded
   into four of the 12 (1f61b85) made sign-off's C++ build of the bench
