@@ -294,8 +294,13 @@ proc slew_route_pads { block prefix existing { limit_ps 280.0 } { min_um 40.0 } 
 # registers in u_reg_mirror stand 66 to 134 um away: their clock pins read 111.5 ps of slew at SS
 # and 103.3 ps at TT against sign-off's 60 ps, and the buffer is SLVT already, so the timing round's
 # swap cannot help. A buffer that drives a register clock pin over limit_ps (the greatest over the
-# loaded corners) and stands more than min_um from the centre of its loads moves to its output net's
-# route point between its parent and those loads, which halves the wire that each of the two drives.
+# loaded corners) moves to the centre of its loads' bounding box, where its farthest load is nearest,
+# if that brings its farthest load more than min_um nearer; the longer wire then lies on its input,
+# driven by the tree's own buffer, whose slew no register clock pin sees. Where that centre is inside
+# a block (and more than 3 um from a free point), the buffer goes to its output net's route point
+# between its parent and its loads instead. A first build of 9101727, with the route point alone,
+# left max_length20819 at (307.3, 248.8) um, still 53.8 um from the centre of its loads and its
+# registers over 58 ps at SS.
 # Returns a dict of the moved buffers (name to instance); the caller removes the wires of their
 # nets, leaves them out of the lock and legalises them with the pads.
 proc clock_moves { block { limit_ps 58.0 } { min_um 30.0 } } {
@@ -340,20 +345,42 @@ proc clock_moves { block { limit_ps 58.0 } { min_um 30.0 } } {
     lassign [$parent getAvgXY] found px py
     lassign [$output getAvgXY] found bx by
     lassign [route_points::centre $loads] lx ly
-    set far_um [expr {(abs($lx - $bx) + abs($ly - $by)) / double($dbu)}]
-    if { $far_um <= $min_um } {
-      lappend left [format "%s (%.1f um from its loads)" $name $far_um]
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set cx [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set cy [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    set far_now 0
+    set far_centre 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set far_now [expr {max($far_now, abs($x - $bx) + abs($y - $by))}]
+      set far_centre [expr {max($far_centre, abs($x - $cx) + abs($y - $cy))}]
+    }
+    set far_um [expr {$far_now / double($dbu)}]
+    set gain_um [expr {($far_now - $far_centre) / double($dbu)}]
+    if { $gain_um <= $min_um } {
+      lappend left [format "%s (farthest load %.1f um, %.1f um nearer from the centre)" $name $far_um $gain_um]
       continue
     }
-    set at [route_points::route_point [$output getNet] $boxes $dbu $px $py $lx $ly]
+    set at [route_points::free_point $boxes $dbu $cx $cy]
     if { $at eq "" } {
-      lappend left "$name (no free point on its guides)"
+      set at [route_points::route_point [$output getNet] $boxes $dbu $px $py $lx $ly]
+    }
+    if { $at eq "" } {
+      lappend left "$name (no free point at its loads' centre or on its guides)"
       continue
     }
     $inst setLocation {*}$at
     $inst setPlacementStatus PLACED
     dict set moved $name $inst
-    puts [format "clock moves: %s, %d loads %.1f um away, from (%.1f, %.1f) to (%.1f, %.1f) um" $name \
+    puts [format "clock moves: %s, %d loads, the farthest %.1f um away, from (%.1f, %.1f) to (%.1f, %.1f) um" $name \
       [llength $loads] $far_um [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}] \
       [expr {[lindex $at 0] / double($dbu)}] [expr {[lindex $at 1] / double($dbu)}]]
   }
