@@ -296,9 +296,10 @@ proc slew_route_pads { block prefix existing { limit_ps 280.0 } { min_um 40.0 } 
 # swap cannot help. A buffer that drives a register clock pin over limit_ps (the greatest over the
 # loaded corners) moves to the centre of its loads' bounding box, where its farthest load is nearest,
 # if that brings its farthest load more than min_um nearer; the longer wire then lies on its input,
-# driven by the tree's own buffer, whose slew no register clock pin sees. Where that centre is inside
-# a block (and more than 3 um from a free point), the buffer goes to its output net's route point
-# between its parent and its loads instead. A first build of 9101727, with the route point alone,
+# driven by the tree's own buffer (on that build a net with no register on it: its other loads are
+# a buffer and a load cell, and the timing round reads the slew of any register there). Where that
+# centre is inside a block (and more than 3 um from a free point), the buffer goes to its output
+# net's route point between its parent and its loads instead. A first build of 9101727, with the route point alone,
 # left max_length20819 at (307.3, 248.8) um, still 53.8 um from the centre of its loads and its
 # registers over 58 ps at SS.
 # Returns a dict of the moved buffers (name to instance); the caller removes the wires of their
