@@ -453,13 +453,14 @@ can leave a buffer on a clock branch beside its parent: on the build of
 3320afc, ``max_length20819`` (SLVT already) stood 109.7 um from its three
 ``clk_fabric`` registers, whose clock pins read 103.3 ps at TT against
 60 ps. Each ECO hold round now moves a buffer that drives a register
-clock pin over 58 ps at SS, and stands more than 30 um from its loads, to
-the point of its net's route guides whose distances to its parent and to
-its loads are nearest equal. Long wires whose box between driver and
+clock pin over 58 ps at SS to the centre of its loads' bounding box,
+where that brings its farthest load over 30 um nearer (to the point of
+its net's route guides whose distances to its parent and to its loads
+are nearest equal, where that centre is blocked). Long wires whose box between driver and
 loads is a slice or an SRAM, and the slices' input pins, which have no
 slew limit in their views (up to 570.5 ps at SS on that build), get a
 repeater at that point of their route after the box-based repeaters
-(``flow/scripts/top_eco_route_points.tcl``, 9101727;
+(``flow/scripts/top_eco_route_points.tcl``, 9101727 and 6590c22;
 ``runs/release.rst``, "The top's ECO and sign-off on the build of
 3320afc").
 

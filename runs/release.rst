@@ -965,7 +965,10 @@ folder) started at 16:33 beside the sign-off. To the landing:
 
 So the route step closes the box-blocked wires at the ECO's own 280 ps
 bar in the first round (after it, 2 limited pins over 280 ps on one
-37 um net and 1 slice input pin, against 30 and 60 before), but the moved clock buffer alone does not bring its
-three registers under 58 ps at SS; whether they are under sign-off's
-60 ps at TT is not known until a build ends. A second buffer, or a
-move that weighs the far register, is the next step if not.
+37 um net and 1 slice input pin, against 30 and 60 before), but the
+move to the route point does not bring the buffer's three registers
+under 58 ps at SS. 6590c22 moves such a buffer to the centre of its
+loads' bounding box instead, where that brings its farthest load over
+30 um nearer, and to the route point only where that centre is blocked;
+a probe on the 3320afc layout put ``max_length20819`` at (330.2, 270.3)
+um, legalized. No build of 6590c22 has run.

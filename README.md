@@ -46,8 +46,8 @@ sign-off on 93bb72b, of the top built on 3320afc with its ECO on 3926c53
 and the levels check among them, and two open: electrical (five pins
 over 320 ps of slew at SS, on wires whose box is a slice) and clocks
 (three `clk_fabric` register clock pins at 103.3 ps at TT behind one
-buffer 109.7 um from them), each in `signoff/pending`. 92573c9 and
-9101727 add the top ECO steps that answer both; a build of them had not
+buffer 109.7 um from them), each in `signoff/pending`. 92573c9, 9101727
+and 6590c22 add the top ECO steps that answer both; no build of them had
 ended at the landing, so the layout and figures here are those of
 3926c53's ECO. Both levels' build inputs up to the top's ECO are those
 of this commit. The figures below name their run; `release` there is
@@ -180,11 +180,14 @@ Closed:
 Open (each with its figure in `signoff/pending` or `runs/release.rst`):
 
 - `srs_chest` on the mended RTL: SIGNOFF OPEN on clocks and electrical
-  (sign-off on 93bb72b). 92573c9 and 9101727 move a clock buffer far
-  from its loads to its route point and put repeaters on the route of
-  long wires round a block or into a slice, in the ECO's hold rounds; a
-  probe on this layout moved the one buffer and placed 71 repeaters, all
-  legalized, but no build with them had ended at the landing. `make
+  (sign-off on 93bb72b). 92573c9, 9101727 and 6590c22 put repeaters on
+  the route of long wires round a block or into a slice and move a
+  clock buffer with slow register clock pins to the centre of its loads,
+  in the ECO's hold rounds; a probe on this layout moved the one buffer
+  and placed 71 repeaters, all legalized. A build of 9101727 (route point
+  for the buffer) cleared the slew at 280 ps in its first round but left
+  the buffer's registers over 58 ps at SS, and was in its second round at
+  the landing; no build of 6590c22 has run. `make
   release-build` on this commit starts at `chest-eco` where the build
   folder is kept, then the top's sign-off and own checks follow
 - our own slice clock check: skew 114.6 ps at SS (bar 101.7; 111.6 ps
