@@ -73,21 +73,14 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_BYPASS] && $::env(ECO_CLOCK_BYPASS)
   set touched [skew_bypass $block 5.0]
 }
 set moved [clock_moves $block 58.0 30.0]
-dict for {name inst} $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 set repeaters [slew_pads $block slew_$tag 280.0]
 set repeaters [expr {$repeaters + [slew_route_pads $block slewroute_$tag $existing 280.0]}]
 set skew [skew_pads $block skew_$tag 5.0 $hold_target_ps]
 set pads [hold_pads $block hold_$tag $hold_target_ps $slice_extra_ps]
 set pads [expr {$pads + $skew + $repeaters}]
+# The nets of every new cell and of every moved clock buffer lose their wires below.
 foreach inst [$block getInsts] {
-  if { [dict exists $existing [$inst getName]] } {
+  if { [dict exists $existing [$inst getName]] && ![dict exists $moved [$inst getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {

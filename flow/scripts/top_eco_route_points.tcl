@@ -113,13 +113,14 @@ namespace eval route_points {
   }
 
   # Whether slew_pads finds a free point in the box between (dx, dy) and (lx, ly): the same grid of
-  # twentieths, 2 to 18 on each side, so that the nets it would buffer are left to it.
+  # twentieths, 2 to 18 on each side, and its own test (slew_pad_blocked, top_slew_pads.tcl), so
+  # that the nets it would buffer are left to it.
   proc box_has_free_point { boxes dx dy lx ly } {
     for { set i 2 } { $i <= 18 } { incr i } {
       for { set j 2 } { $j <= 18 } { incr j } {
         set x [expr {int($dx + $i / 20.0 * ($lx - $dx))}]
         set y [expr {int($dy + $j / 20.0 * ($ly - $dy))}]
-        if { [inside $boxes $x $y] < 0 } {
+        if { ![slew_pad_blocked $boxes $x $y] } {
           return 1
         }
       }
@@ -252,8 +253,9 @@ proc slew_route_pads { block prefix existing { limit_ps 280.0 } { min_um 40.0 } 
       lappend left "$net_name (no driver)"
       continue
     }
+    set iterms [lsort -unique $iterms]
     lassign [$driver getAvgXY] found dx dy
-    lassign [route_points::centre [lsort -unique $iterms]] lx ly
+    lassign [route_points::centre $iterms] lx ly
     set length_um [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
     if { $length_um < $min_um } {
       lappend left [format "%s (%.1f um from its driver)" $net_name $length_um]
@@ -271,12 +273,12 @@ proc slew_route_pads { block prefix existing { limit_ps 280.0 } { min_um 40.0 } 
     set buffer_net [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffer_net
-    foreach iterm [lsort -unique $iterms] {
+    foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $buffer_net
     }
     puts [format "slew route pads %s: %s, %d pins, %.1f um, repeater at (%.1f, %.1f) um" $prefix $net_name \
-      [llength [lsort -unique $iterms]] $length_um [expr {[lindex $at 0] / double($dbu)}] \
+      [llength $iterms] $length_um [expr {[lindex $at 0] / double($dbu)}] \
       [expr {[lindex $at 1] / double($dbu)}]]
     incr buffers
   }
@@ -299,9 +301,9 @@ proc slew_route_pads { block prefix existing { limit_ps 280.0 } { min_um 40.0 } 
 # driven by the tree's own buffer (on that build a net with no register on it: its other loads are
 # a buffer and a load cell, and the timing round reads the slew of any register there). Where that
 # centre is inside a block (and more than 3 um from a free point), the buffer goes to its output
-# net's route point between its parent and its loads instead. A first build of 9101727, with the route point alone,
-# left max_length20819 at (307.3, 248.8) um, still 53.8 um from the centre of its loads and its
-# registers over 58 ps at SS.
+# net's route point between its parent and its loads instead. A first build of 9101727, with the
+# route point alone, left max_length20819 at (307.3, 248.8) um, still 53.8 um from the centre of its
+# loads and its registers over 58 ps at SS.
 # Returns a dict of the moved buffers (name to instance); the caller removes the wires of their
 # nets, leaves them out of the lock and legalises them with the pads.
 proc clock_moves { block { limit_ps 58.0 } { min_um 30.0 } } {
@@ -346,21 +348,18 @@ proc clock_moves { block { limit_ps 58.0 } { min_um 30.0 } } {
     lassign [$parent getAvgXY] found px py
     lassign [$output getAvgXY] found bx by
     lassign [route_points::centre $loads] lx ly
-    set xs {}
-    set ys {}
+    set points {}
     foreach load $loads {
-      lassign [$load getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
+      lappend points [lrange [$load getAvgXY] 1 2]
     }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
+    set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+    set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
     set cx [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
     set cy [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
     set far_now 0
     set far_centre 0
-    foreach load $loads {
-      lassign [$load getAvgXY] found x y
+    foreach point $points {
+      lassign $point x y
       set far_now [expr {max($far_now, abs($x - $bx) + abs($y - $by))}]
       set far_centre [expr {max($far_centre, abs($x - $cx) + abs($y - $cy))}]
     }
