@@ -460,9 +460,11 @@ are nearest equal, where that centre is blocked). Long wires whose box between d
 loads is a slice or an SRAM, and the slices' input pins, which have no
 slew limit in their views (up to 570.5 ps at SS on that build), get a
 repeater at that point of their route after the box-based repeaters
-(``flow/scripts/top_eco_route_points.tcl``, 9101727 and 6590c22;
-``runs/release.rst``, "The top's ECO and sign-off on the build of
-3320afc").
+(``flow/scripts/top_eco_route_points.tcl``, 9101727 and 6590c22). On the
+ECO of 173d22f the buffer moved to (330.2, 269.6) um and 84 repeaters
+went in; sign-off then read the worst register clock pin at 44.3 ps at
+TT and the worst slew at 296.0 ps at SS (``runs/release.rst``, "The
+top's ECO of 173d22f and its sign-off").
 
 Power grid
 ----------

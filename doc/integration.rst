@@ -18,6 +18,12 @@ note) is the layout of the release run on e2c72f2. The slice passes
 sign-off there; the top misses setup by 5.8 ps at SS on one path and
 the slew limit on one pin, and two of our own checks fail on it (see
 Known limits). The pending list holds no row for the slice.
+The layouts of the mended RTL that followed release 1.0 (the slice built
+on 3320afc, the top with its ECO on 173d22f) pass sign-off at both
+levels, SIGNOFF PASS (Release run record, section "The top's ECO of
+173d22f and its sign-off"); no release note covers them yet and their
+hand-off views have not been built, so these notes stay those of
+release 1.0 where they give figures of its layout.
 
 Outline and the FFT notch
 -------------------------

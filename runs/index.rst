@@ -927,3 +927,21 @@ folder.
      - 
      - first round's route 0
      - 83 repeaters, 1 clock buffer moved; 2 limited pins and 1 slice pin over 280 ps left after round 1
+   * - top ECO with clock moves to the loads' centre, release build (``release``)
+     - 173d22f
+     - ECO, final
+     - +1.7
+     - 0
+     - +2.9
+     - 
+     - ECO routes 0
+     - 251,717 um2 (64%); 1 clock buffer moved, 84 repeaters; 0 pins over either slew limit
+   * - top sign-off on the mended RTL (``release``)
+     - 8c8763c (top of 3320afc, ECO on 173d22f)
+     - sign-off
+     - +1.7
+     - 0
+     - +3.1 (FF)
+     - 
+     - 0
+     - SIGNOFF PASS, 29 checks; slew 296.0 ps SS, clock-pin slew 44.3 ps TT

@@ -23,8 +23,7 @@ column, and the ports on the north edge.*
 ![Routed top](doc/images/srs_chest.png)
 
 *The routed top on the mended RTL (6_final of the release build on
-3320afc with its ECO on 3926c53, the layout of the top's sign-off on
-93bb72b; drawn by `flow/scripts/slice_image.tcl` as in `make chest-image
+3320afc with its ECO on 173d22f, the layout signed off on 8c8763c; drawn by `flow/scripts/slice_image.tcl` as in `make chest-image
 CHEST_IMAGE_STAGE=6_final`): the west arm of six slices and the south
 arm of two as abstracts, the 10 um channels with the tap merge's first
 stages in front of each slice, the corridor and the hub with the top's
@@ -36,25 +35,21 @@ and 761cd4b, to mend four faults (occasion records that never ended, a
 stale one-hop occasion after `WINDOW_MISS`, `MAT_ADDR` waits during a core
 reset, and the status word during a core reset; `runs/occasion_records.rst`),
 and in 784cb14 the correlation sum keeps one register per name for the
-RTL comparison. `srs_slice` on the mended RTL is signed off: SIGNOFF PASS,
-28 checks, on the slice built by `make release-build` on 3320afc
-(`runs/release.rst`, section "Slice clock steps and the build on the
-mended RTL"). `srs_chest` on the mended RTL is not signed off: its
-sign-off on 93bb72b, of the top built on 3320afc with its ECO on 3926c53
-(`runs/release.rst`, section "The top's ECO and sign-off on the build of
-3320afc"), ended SIGNOFF OPEN with 27 groups passing, the RTL comparison
-and the levels check among them, and two open: electrical (five pins
-over 320 ps of slew at SS, on wires whose box is a slice) and clocks
-(three `clk_fabric` register clock pins at 103.3 ps at TT behind one
-buffer 109.7 um from them), each in `signoff/pending`. 92573c9, 9101727
-and 6590c22 add the top ECO steps that answer both; no build of them had
-ended at the landing, so the layout and figures here are those of
-3926c53's ECO. Both levels' build inputs up to the top's ECO are those
-of this commit. The figures below name their run; `release` there is
-release 1.0 (the release run on e2c72f2, RTL of d82d461), `mended` the
-release runs on the new RTL, `slice 3320afc` the slice's build and
-sign-off on 3320afc, `top 3320afc` the top's build on 3320afc, its ECO on
-3926c53 and its sign-off on 93bb72b.**
+RTL comparison. Both levels on the mended RTL are signed off.
+`srs_slice`: SIGNOFF PASS, 28 checks, on the slice built by `make
+release-build` on 3320afc (`runs/release.rst`, section "Slice clock
+steps and the build on the mended RTL"). `srs_chest`: SIGNOFF PASS, 29
+checks, in its sign-off on 8c8763c of the top built on 3320afc with its
+ECO on 173d22f (`runs/release.rst`, section "The top's ECO of 173d22f and
+its sign-off"); the ECO's clock move and route repeaters (92573c9,
+9101727, 6590c22) closed the two groups that the ECO of 3926c53 had left
+open, slew and register clock-pin slew. Own checks that still fail are
+listed under Open. Both levels' build inputs are those of this commit.
+The figures below name their run; `release` there is release 1.0 (the
+release run on e2c72f2, RTL of d82d461), `mended` the release runs on
+the new RTL, `slice 3320afc` the slice's build and sign-off on 3320afc,
+`top 173d22f` the top's build on 3320afc, its ECO on 173d22f and its
+sign-off on 8c8763c.**
 
 ## RTL freeze
 
@@ -107,26 +102,26 @@ are typical only.
 | target | specification | measured | record, commit |
 |---|---|---|---|
 | core clock, slice | 1.0172 ns at SS, 5% OCV, 30 ps uncertainty | sign-off, func and scan_capture: setup +8.0 ps SS, +227.8 ps TT, +280.3 ps FF; scan_shift +5,518.3 / +5,617.5 / +5,670.0 ps; hold in every mode +21.0 ps SS, +14.0 ps TT, +3.2 ps FF: pass (release 1.0: +8.9 ps setup, +6.6 ps hold) | `slice 3320afc` |
-| core clock, top | as above | sign-off's timing, func and scan_capture: setup +1.7 ps SS, +126.6 ps TT, +186.4 ps FF; scan_shift +6,541.2 / +6,649.2 / +6,697.5 ps; hold in every mode +7.1 ps SS, +8.5 ps TT, +3.1 ps FF: pass (top of 4195b1c: +5.3 ps setup, +3.4 ps hold; release 1.0: -5.8 ps at SS from `tap_tready`) | `top 3320afc` |
-| clock distribution | port registers within 50.9 ps of the mean, register clock pins 60 ps at TT; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | slice sign-off: port-register skew 28.8 ps, register clock-pin slew 39.1 ps (pass; 73.8 ps on the slice of abda38f); top sign-off clocks: 21 of 24 items pass, port skew 36.3 ps (clk_core) and 62.8 ps (clk_fabric) at SS; **register clock-pin slew 103.3 ps at TT** on 3 clk_fabric pins in each mode (open). Own checks: slice skew **114.6 ps SS** (64.0 ps FF), insertion 389.3 ps (`slice 3320afc`); top clk_core skew 72.9 ps SS, 71.4 ps FF (pass; 102.0 ps on the top of 4195b1c), insertion **700.2 ps SS** (449.6 ps FF), clk_fabric insertion **580.7 ps SS**; every slice's registers -13.0 to +38.4 ps from the top registers facing them at SS (pass); each slice's latest register 729.7 to 769.8 ps at SS (fails, bar 500) | `top 3320afc` |
+| core clock, top | as above | sign-off's timing, func: setup +1.7 ps SS, +128.1 ps TT, +188.9 ps FF (scan_capture +1.7 / +128.0 / +169.1 ps); scan_shift +6,553.7 / +6,649.0 / +6,696.0 ps; hold in every mode +7.2 ps SS, +8.7 ps TT, +3.1 ps FF: pass (ECO of 3926c53: +1.7 ps setup, +3.1 ps hold; release 1.0: -5.8 ps at SS from `tap_tready`) | `top 173d22f` |
+| clock distribution | port registers within 50.9 ps of the mean, register clock pins 60 ps at TT; own check: skew 101.7 ps, insertion 500 ps, slices within 50 ps of the registers facing them | slice sign-off: port-register skew 28.8 ps, register clock-pin slew 39.1 ps (pass; 73.8 ps on the slice of abda38f); top sign-off clocks: 24 of 24 items pass, port skew 39.5 ps (clk_core) and 66.3 ps (clk_fabric) at SS, register clock-pin slew 44.3 ps at TT (103.3 ps on 3 pins on the ECO of 3926c53). Own checks: slice skew **114.6 ps SS** (64.0 ps FF), insertion 389.3 ps (`slice 3320afc`); top clk_core skew 77.6 ps SS, 75.3 ps FF (pass), insertion **703.3 ps SS** (453.3 ps FF), clk_fabric insertion **580.3 ps SS**; every slice's registers -15.8 to +39.8 ps from the top registers facing them at SS (pass); each slice's latest register 728.8 to 769.8 ps at SS (fails, bar 500) | `top 173d22f` |
 | fabric clock, top | 2.5 ns, 75 ps uncertainty | met at placement, +155.0 ps worst on `ahb_hrdata[22]`; met at sign-off in the top's timing above | `full_pass`, 90b67bd; `mended` |
 | fit latency, N = 64, one lane | at most 512 (N + 64) + 2,000 = 67,536 cycles | 65,762 cycles (the slice's sign-off bench on the mended RTL); N = 512: 295,138 of 296,912 (release 1.0) | `mended`; `release`, e2c72f2 |
-| alignment loop | at most 28 cycles | 28 cycles, also when a slice misses its window and when that correction meets a Gram command (`make check-loop`, `make check-loop-corner` on the RTL of 784cb14: pass) | `top 3320afc` |
+| alignment loop | at most 28 cycles | 28 cycles, also when a slice misses its window and when that correction meets a Gram command (`make check-loop`, `make check-loop-corner` on the RTL of 784cb14: pass) | `mended`, RTL of 784cb14 |
 | slice cells | about 28,000 (estimate) | 56,853 logic cells at sign-off; 67,144 placed | `slice 3320afc` |
-| top cells of its own | about 14,000 (estimate) | 56,344 placed cells at sign-off, utilization 63.58%; hold buffers 455 and 633 in the ECO's hold rounds (top of 4195b1c: 58,625 cells) | `top 3320afc` |
-| all placed cells | about 238,000 | 593,496 (8 x 67,144 and the top's 56,344); 490,039 at both levels by sign-off's count | `slice 3320afc`, `top 3320afc` |
+| top cells of its own | about 14,000 (estimate) | 56,472 placed cells at sign-off, utilization 63.58%; hold buffers 459 and 683 in the ECO's hold rounds, 84 repeaters (top of 4195b1c: 58,625 cells) | `top 173d22f` |
+| all placed cells | about 238,000 | 593,624 (8 x 67,144 and the top's 56,472); 490,039 at both levels by sign-off's count | `slice 3320afc`, `top 173d22f` |
 | slice utilization | 53% | 53.54% | `slice 3320afc` |
 | slice routing | clean, M1 to M6 | 0 router violations, 0 DRC violations (17,956 markers in 13 rules that stock blocks break too, not judged), LVS pass, signals on M2 to M5 | `slice 3320afc` |
-| top routing | clean, M1 to M7 | global route overflow 342 (DR-2 asks for none); detailed route 0 violations; the ECO's routes of 891 and 943 nets 0 (the first in its third session, after two stops on DRT-1231); sign-off: DRC 0 (454,871 markers in 19 stock rules, not judged), routing 0 on 57,372 signal nets, LVS pass | `top 3320afc` |
+| top routing | clean, M1 to M7 | global route overflow 342 (DR-2 asks for none); detailed route 0 violations; the ECO's routes of 1,041 and 1,004 nets 0 (the first in its second session, after a stop on DRT-1231); sign-off: DRC 0 (454,902 markers in 19 stock rules, not judged), routing 0 on 57,500 signal nets, LVS pass | `top 173d22f` |
 | channels between slices | at most 10 um | 9.984 to 9.990 um | `mended` |
 | flops behind clock gates | at least 90% per level | slice 90.22%, top 91.47% | `mended` |
-| SLVT share | at most 32% of cells | slice 3.03%, top 2.97% | `mended` |
-| electrical, top | slew at most 320 ps, clock pins 60 ps | **5 pins over at SS**, worst `wire20810/A` 389.8 ps, 2 at TT and FF (377.1 and 371.6 ps), in every mode (open, pending row); the slice's electrical group passes | `top 3320afc` |
-| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | slice sign-off 0.273% (estimate, `slice 3320afc`); top sign-off 1.03% VSS, 0.95% VDD (estimates, `top 3320afc`); our check at 1.25 times full load not run on it | release 1.0 in `runs/release.rst` |
-| idle and partial-load power | at most 15% and 60% of full load | not run on the mended layout (stopped for memory, `runs/release.rst`); release 1.0: idle 9.4%, partial 54.6% (estimates, pass) | `release` |
-| no SRAM enable in idle | none asserted | not run on the mended layout; release 1.0: none of 50 asserted (pass) | `release` |
+| SLVT share | at most 32% of cells | slice 3.10%, top 3.45% (own physical checks) | `slice 3320afc`, `top 173d22f` |
+| electrical, top | slew at most 320 ps, clock pins 60 ps | 0 pins over in any mode or corner, worst `u_ingress/_3165_/A` 296.0 ps SS (5 pins over, to 389.8 ps, on the ECO of 3926c53); the slice's electrical group passes | `top 173d22f` |
+| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | slice sign-off 0.273% (estimate, `slice 3320afc`); top sign-off 1.03% VSS, 0.95% VDD (estimates, `top 173d22f`); our check at 1.25 times full load not ended at this commit | release 1.0 in `runs/release.rst` |
+| idle and partial-load power | at most 15% and 60% of full load | not ended on the top of 173d22f at this commit; release 1.0: idle 9.4%, partial 54.6% (estimates, pass) | `release` |
+| no SRAM enable in idle | none asserted | not ended on the top of 173d22f at this commit; release 1.0: none of 50 asserted (pass) | `release` |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks (slack, electrical, clocks, power 25.38 mW, IR, DRC, LVS, routing, bench, coverage 98.79% / 96.45%, mutants 90% / 95%, equivalence, RTL comparison, crossings); the slice of abda38f had SIGNOFF FAIL on clock-pin slew (release 1.0: SIGNOFF PASS, 29 checks) | `slice 3320afc`, sign-off on 42c7c09 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**, 27 passed (lock, size, placement, design, structure, equivalence, LVS, crossings, parasitics, corners, slack, grid, exceptions, constrained, SDC, power 216.06 mW, bench, RTL comparison, IR drop, coverage 99.04% / 97.90%, macros, gate-level simulation, routing, mutants 90% / 90%, DRC, levels, goals); open: clocks and electrical (rows above) (release 1.0: SIGNOFF FAIL, 27 passed) | `top 3320afc`, sign-off on 93bb72b |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock, size, placement, design, structure, equivalence, LVS, crossings, parasitics, electrical, corners, slack, grid, exceptions, clocks, constrained, SDC, power 216.06 mW, bench, RTL comparison, IR drop, coverage 99.04% / 97.90%, macros, gate-level simulation, routing, mutants 90% / 90%, DRC, levels, goals); the ECO of 3926c53 had SIGNOFF OPEN on clocks and electrical (release 1.0: SIGNOFF FAIL, 27 passed) | `top 173d22f`, sign-off on 8c8763c |
 
 ## What is closed and what is open
 
@@ -156,21 +151,22 @@ Closed:
   built by `make release-build` on 3320afc from committed scripts with
   stamps by input keys (0 router and 0 DRC violations, setup +8.0 ps SS,
   hold +3.2 ps FF, register clock-pin slew 39.1 ps at TT)
-- the top's layout on the mended RTL of 784cb14 (build on 3320afc, ECO
-  on 3926c53): routed to 0 violations, DRC 0
-- `srs_chest` on that layout, in its sign-off on 93bb72b: every group but
-  clocks and electrical passes, among them every timing item of slack in
-  every mode and corner, the RTL comparison (9,236 of 9,239 registers
-  proved, 3 on random cycles) and the levels check
+- `srs_chest` on the mended RTL of 784cb14: SIGNOFF PASS, 29 checks, in
+  its sign-off on 8c8763c of the top built by `make release-build` on
+  3320afc with its ECO on 173d22f (0 router and 0 DRC violations, setup
+  +1.7 ps SS, hold +3.1 ps FF, slew 296.0 ps at most, register clock-pin
+  slew 44.3 ps at TT, the RTL comparison with 9,229 of 9,239 registers
+  proved and 10 on random cycles, and the levels check on the slice's
+  passing run)
 - of our own checks on the mended RTL: on the slice of 3320afc its scan
   flush, flat timing (+8.0 ps setup SS, +3.2 ps hold FF), the four-state
   reset check from its final netlist (from RTL on abda38f, the slice's
   RTL being the same), utilization (53.54%), SLVT share (3.10%), gated
-  flops (90.22%) and layers; on the top of 3320afc its scan flush, the
+  flops (90.22%) and layers; on the top of 173d22f its scan flush, the
   four-state reset check from its final netlist, physical checks of the
-  level (utilization, SLVT share 3.48%, gated flops 91.47%, layers,
-  channels 9.984 to 9.990 um), clk_core skew (72.9 ps SS) and the slices'
-  clock offsets against the top registers facing them (-13.0 to +38.4 ps
+  level (utilization, SLVT share 3.45%, gated flops 91.47%, layers,
+  channels 9.984 to 9.990 um), clk_core skew (77.6 ps SS) and the slices'
+  clock offsets against the top registers facing them (-15.8 to +39.8 ps
   at SS); on the RTL of 784cb14 the RTL reset check and the alignment
   loops (`check-loop`: 28 cycles against 28; `check-loop-corner`)
 - `make signoff` from an empty build folder, taken up with `make
@@ -179,41 +175,21 @@ Closed:
 
 Open (each with its figure in `signoff/pending` or `runs/release.rst`):
 
-- `srs_chest` on the mended RTL: SIGNOFF OPEN on clocks and electrical
-  (sign-off on 93bb72b). 92573c9, 9101727 and 6590c22 put repeaters on
-  the route of long wires round a block or into a slice and move a
-  clock buffer with slow register clock pins to the centre of its loads,
-  in the ECO's hold rounds; a probe on this layout moved the one buffer
-  and placed 71 repeaters, all legalized. A build of 9101727 (route point
-  for the buffer) cleared the slew at 280 ps in its first round but left
-  the buffer's registers over 58 ps at SS, and was in its second round at
-  the landing; no build of 6590c22 has run. `make
-  release-build` on this commit starts at `chest-eco` where the build
-  folder is kept, then the top's sign-off and own checks follow
 - our own slice clock check: skew 114.6 ps at SS (bar 101.7; 111.6 ps
   before the ECO's clock steps), between the gated trees' registers
   across the slice
-- the top's slew: five pins over 320 ps at SS, worst `wire20810/A`
-  389.8 ps, on nets whose box between driver and load is a slice or the
-  SRAMs, where the ECO's box-based repeaters find no free site (release
-  1.0 and the top of 4195b1c had one such pin each); the slices' own
-  input pins, which have no limit in their views, read up to 570.5 ps at
-  SS in a probe
-- the top's clock-pin slew: `u_reg_mirror/u_core_reset_sync/second`,
-  `first` and `clear_mask[25]` up to 103.3 ps at TT (bar 60), behind
-  `max_length20819`, left 109.7 um from them by the global route's repair
-- own clock check of the top: insertion 700.2 ps SS (bar 500),
-  clk_fabric insertion 580.7 ps SS, each slice's latest register 729.7
-  to 769.8 ps at SS; skew now passes (72.9 ps SS)
-- own flat timing of the top: func hold -19.9 ps at FF (TNS -206.5 ps;
-  -33.0 ps on the top of 4195b1c) at slice 6's `coef_data_q[5]` and nine
-  more endpoints of slices 6, 7, 4 and 0 and of `u_corr_sum/near_data`,
-  which sign-off's timing on the slice's views passes; setup passes
-  (+1.7 ps SS). Each slice's latest register 714.8 to 755.0 ps at SS
-  (bar 500)
-- our own power checks on the mended top not run: power ratios
-  (stopped in its bench build to keep memory for the sign-off), no SRAM
-  enable in idle, IR drop at 1.25 times full load; release 1.0's passed
+- own clock check of the top: insertion 703.3 ps SS (bar 500),
+  clk_fabric insertion 580.3 ps SS, each slice's latest register 728.8
+  to 769.8 ps at SS; skew passes (77.6 ps SS)
+- own flat timing of the top: func hold -17.3 ps at FF (TNS -237.3 ps;
+  -19.9 ps on the ECO of 3926c53) at slice 6's `coef_data_q[5]` and nine
+  more endpoints of slices 6, 7 and 0 and of `u_corr_sum/near_data`,
+  which sign-off's timing on the slice's views passes (+3.1 ps); setup
+  passes (+1.7 ps SS). Each slice's latest register 714.0 to 754.9 ps at
+  SS (bar 500)
+- our own power checks on the top of 173d22f (power ratios, no SRAM
+  enable in idle, IR drop at 1.25 times full load) had not ended at this
+  commit; release 1.0's passed
 - sign-off's bench, coverage and mutants run none of the 14 bench runs
   of the mends, since sign-off takes at most 12 runs; short forms folded
   into four of the 12 (1f61b85) made sign-off's C++ build of the bench
@@ -240,7 +216,7 @@ plain SDC from the final databases (`sdc/`), the power reports of the
 three workloads for the top and each slice with the ratio table and the
 drop analyses at 1.25 times full load (`power/`), and each level's
 sign-off report with the release summary (`signoff/`). None of it is
-committed. The release run's hand-off was built with `make handoff THREADS=4` in its build folder: 52 files, 767 MB (1 GDS, 1 LEF, 3 Liberty views, 2 netlists, 6 SPEF, 6 SDC, 30 power and drop files, 3 sign-off files with the summary). They hand over a top that is not signed off.
+committed. The release run's hand-off was built with `make handoff THREADS=4` in its build folder: 52 files, 767 MB (1 GDS, 1 LEF, 3 Liberty views, 2 netlists, 6 SPEF, 6 SDC, 30 power and drop files, 3 sign-off files with the summary). They hand over release 1.0's top, which was not signed off; `make handoff` has not run on the signed-off layouts of the mended RTL.
 
 ## Using it
 
@@ -258,7 +234,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-gds` | the slice's later stages |
 | `make slice-views`, `make slice-eco` | the slice's Liberty and LEF views, one session a corner; the ECO on its routed database, then its timing round (`make slice-eco-timing`) |
 | `make chest-cts CHEST_STAGE=do-`, `make chest-grt`, `make chest-route`, `make chest-final CHEST_STAGE=do-` | a top stage on the saved database of the one before; `chest-grt` repairs slew and pads hold on a first global route, then routes again and pads once more with an incremental reroute |
-| `make chest-eco` | the top's ECO on its routed database: on the route's own parasitics, a clock buffer that drives a register clock pin over 58 ps at SS from over 30 um moved to its route point, repeaters on wires over 280 ps of slew (at the box's free middle, or on the route where the box is a block, and on slice input pins), clock pads for useful skew where a register's launched paths and hold allow, and hold pads to 8 ps (`ECO_HOLD_TARGET` sets another), with a route of the nets they split and, in the first round, of each net that a marker of the detailed route names, which must end at 0 violations; a second such round on the first one's extraction, which also takes out a clock pad above launch registers with setup misses where the registers below it have the room, and pads endpoints fed by a slice to 35 ps more; then cells on failing setup paths and drivers over the slew limits to SLVT; then its final report and GDS, in place of `chest-final`. `CHEST_ECO_FROM=2` starts at the second round |
+| `make chest-eco` | the top's ECO on its routed database: on the route's own parasitics, a clock buffer that drives a register clock pin over 58 ps at SS moved to the centre of its loads where that brings its farthest load over 30 um nearer (to its route point where that centre is blocked), repeaters on wires over 280 ps of slew (at the box's free middle, or on the route where the box is a block, and on slice input pins), clock pads for useful skew where a register's launched paths and hold allow, and hold pads to 8 ps (`ECO_HOLD_TARGET` sets another), with a route of the nets they split and, in the first round, of each net that a marker of the detailed route names, which must end at 0 violations; a second such round on the first one's extraction, which also takes out a clock pad above launch registers with setup misses where the registers below it have the room, and pads endpoints fed by a slice to 35 ps more; then cells on failing setup paths and drivers over the slew limits to SLVT; then its final report and GDS, in place of `chest-final`. `CHEST_ECO_FROM=2` starts at the second round |
 | `make chest-clock-probe PROBE_STAGE=5_1_grt` | clock arrivals at every register and placed clock driver of a saved top stage, on its global route or on `PROBE_SPEF` |
 | `make chest-grt-probe PROBE_STAGE=4_cts PROBE_ADJ=0.25` | one global route of a saved top stage, not written back, for its overflow |
 | `signoff run signoff/srs_slice.toml --record`, `signoff run signoff/srs_chest.toml -D slice_variant=eco --record` | each level's whole sign-off, its figures into `runs/signoff.csv` |
