@@ -117,9 +117,9 @@ are typical only.
 | flops behind clock gates | at least 90% per level | slice 90.22%, top 91.47% | `mended` |
 | SLVT share | at most 32% of cells | slice 3.10%, top 3.45% (own physical checks) | `slice 3320afc`, `top 173d22f` |
 | electrical, top | slew at most 320 ps, clock pins 60 ps | 0 pins over in any mode or corner, worst `u_ingress/_3165_/A` 296.0 ps SS (5 pins over, to 389.8 ps, on the ECO of 3926c53); the slice's electrical group passes | `top 173d22f` |
-| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | slice sign-off 0.273% (estimate, `slice 3320afc`); top sign-off 1.03% VSS, 0.95% VDD (estimates, `top 173d22f`); our check at 1.25 times full load not ended at this commit | release 1.0 in `runs/release.rst` |
-| idle and partial-load power | at most 15% and 60% of full load | not ended on the top of 173d22f at this commit; release 1.0: idle 9.4%, partial 54.6% (estimates, pass) | `release` |
-| no SRAM enable in idle | none asserted | not ended on the top of 173d22f at this commit; release 1.0: none of 50 asserted (pass) | `release` |
+| static IR drop | 2.0% top, 0.4% slice at full load; 3% per rail at 1.25 times full load, slice and top together | slice sign-off 0.273% (estimate, `slice 3320afc`); top sign-off 1.03% VSS, 0.95% VDD (estimates, `top 173d22f`); our check at 1.25 times full load started and stopped unfinished at the landing | release 1.0 in `runs/release.rst` |
+| idle and partial-load power | at most 15% and 60% of full load | started on the top of 173d22f and stopped unfinished at the landing; release 1.0: idle 9.4%, partial 54.6% (estimates, pass) | `release` |
+| no SRAM enable in idle | none asserted | started on the top of 173d22f and stopped unfinished at the landing; release 1.0: none of 50 asserted (pass) | `release` |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks (slack, electrical, clocks, power 25.38 mW, IR, DRC, LVS, routing, bench, coverage 98.79% / 96.45%, mutants 90% / 95%, equivalence, RTL comparison, crossings); the slice of abda38f had SIGNOFF FAIL on clock-pin slew (release 1.0: SIGNOFF PASS, 29 checks) | `slice 3320afc`, sign-off on 42c7c09 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock, size, placement, design, structure, equivalence, LVS, crossings, parasitics, electrical, corners, slack, grid, exceptions, clocks, constrained, SDC, power 216.06 mW, bench, RTL comparison, IR drop, coverage 99.04% / 97.90%, macros, gate-level simulation, routing, mutants 90% / 90%, DRC, levels, goals); the ECO of 3926c53 had SIGNOFF OPEN on clocks and electrical (release 1.0: SIGNOFF FAIL, 27 passed) | `top 173d22f`, sign-off on 8c8763c |
 
@@ -184,12 +184,15 @@ Open (each with its figure in `signoff/pending` or `runs/release.rst`):
 - own flat timing of the top: func hold -17.3 ps at FF (TNS -237.3 ps;
   -19.9 ps on the ECO of 3926c53) at slice 6's `coef_data_q[5]` and nine
   more endpoints of slices 6, 7 and 0 and of `u_corr_sum/near_data`,
-  which sign-off's timing on the slice's views passes (+3.1 ps); setup
+  which sign-off's timing on the slice's views passes (its worst hold,
+  +3.1 ps at FF, is on an SRAM input); setup
   passes (+1.7 ps SS). Each slice's latest register 714.0 to 754.9 ps at
   SS (bar 500)
 - our own power checks on the top of 173d22f (power ratios, no SRAM
-  enable in idle, IR drop at 1.25 times full load) had not ended at this
-  commit; release 1.0's passed
+  enable in idle, IR drop at 1.25 times full load): started at 2 threads
+  after the other own checks and stopped unfinished at the landing, with
+  the power bench of the top's netlist still compiling
+  (`runs/release.rst`); release 1.0's passed
 - sign-off's bench, coverage and mutants run none of the 14 bench runs
   of the mends, since sign-off takes at most 12 runs; short forms folded
   into four of the 12 (1f61b85) made sign-off's C++ build of the bench
